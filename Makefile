@@ -12,7 +12,7 @@ BUILD        ?= $(PROJECT_ROOT)/build/$(DESIGN)
 include flow/config.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place image check-floorplan check-scan check-vectors outline clean
+.PHONY: all synth floorplan place cts grt route final image check-floorplan check-scan check-vectors outline clean
 all: place image
 
 # ==============================================================================
@@ -59,8 +59,13 @@ floorplan: synth $(BUILD)/settings.stamp
 # The engine does not follow the settings, so a change of them drops the
 # floorplan and placement. Synthesis settings need a clean build.
 $(BUILD)/settings.stamp: flow/config.mk flow/place.tcl flow/rc.tcl
-	rm -f $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/placed.*
+	rm -f $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/placed.* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_*
 	mkdir -p $(BUILD)
+	touch $@
+
+# Settings from the clock tree on drop only what follows the placement
+$(BUILD)/late.stamp: $(BUILD)/settings.stamp flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/flow.sdc
+	rm -f $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_*
 	touch $@
 
 place: floorplan
@@ -74,6 +79,22 @@ $(BUILD)/reports/place.rpt: $(BUILD)/placed.odb flow/report_place.tcl
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	grep -q "Final congestion report" $@
+
+# From the clock tree on, both corners are loaded and repair keeps margins
+LATE = CORNERS="slow fast" SETUP_SLACK_MARGIN=$(EVL_SETUP_SLACK_MARGIN) \
+  HOLD_SLACK_MARGIN=$(EVL_HOLD_SLACK_MARGIN)
+
+cts: place $(BUILD)/late.stamp
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) cts
+
+grt: cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) grt
+
+route: grt
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) route
+
+final: route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) finish
 
 # ==============================================================================
 # Pictures and checks
@@ -123,3 +144,9 @@ check-vectors:
 
 clean:
 	rm -rf $(BUILD)
+
+# ==============================================================================
+# Sign-off and the project's own checks on the final design
+# ==============================================================================
+
+include flow/checks.mk

@@ -88,3 +88,10 @@ export SCAN_CHAINS_FILE       = $(RESULTS_DIR)/$(DESIGN_NAME).chains
 # Setup repair after placement works on the worst 5% of the failing
 # endpoints, which keeps the run to placement within the time CI allows
 export TNS_END_PERCENT = 5
+
+# ==============================================================================
+# Clock tree, routing and finishing
+# ==============================================================================
+
+# Kept apart so that a change there leaves the placement standing
+include $(PROJECT_ROOT)/flow/late.mk

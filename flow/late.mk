@@ -1,0 +1,37 @@
+# ==============================================================================
+# late.mk  Flow settings from the clock tree on, included by config.mk
+# ==============================================================================
+
+# ==============================================================================
+# Corners
+# ==============================================================================
+
+# The Makefile sets CORNERS = slow fast from the clock tree on, so that hold
+# is repaired at the fast corner. Placement repairs setup at the slow corner
+# alone (CORNER = WC).
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# One strong buffer through the tree, on clock wires estimated at M5
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/cts_pre.tcl
+
+# The flow's repair after the tree is replaced by the project's, which first
+# reads the SDC again for the port budgets and taps the macro clock pins
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
+export EVL_FLOW_SDC           = $(PROJECT_ROOT)/constraints/flow.sdc
+
+# Lead of the macro clock pins over the registers that drive them at the
+# slow corner, for at least 36 ps at the fast one (plan, section 9.3)
+export EVL_MACRO_LEAD_SS_PS = 75
+
+# Margins that repair leaves from the tree on, over the extracted timing of
+# sign-off. They are passed on make's command line with CORNERS (Makefile),
+# since placement repairs without them.
+EVL_SETUP_SLACK_MARGIN = 10
+EVL_HOLD_SLACK_MARGIN  = 10
