@@ -12,7 +12,7 @@ BUILD        ?= $(PROJECT_ROOT)/build/$(DESIGN)
 include flow/config.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final image check-floorplan check-scan check-vectors outline clean
+.PHONY: all synth floorplan place cts cts-report grt route final power-sources image check-floorplan check-scan check-vectors outline clean
 all: place image
 
 # ==============================================================================
@@ -64,7 +64,8 @@ $(BUILD)/settings.stamp: flow/config.mk flow/place.tcl flow/rc.tcl
 	touch $@
 
 # Settings from the clock tree on drop only what follows the placement
-$(BUILD)/late.stamp: $(BUILD)/settings.stamp flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/flow.sdc
+$(BUILD)/late.stamp: $(BUILD)/settings.stamp flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl \
+  flow/clock_taps.tcl constraints/flow.sdc
 	rm -f $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_*
 	touch $@
 
@@ -80,12 +81,21 @@ $(BUILD)/reports/place.rpt: $(BUILD)/placed.odb flow/report_place.tcl
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	grep -q "Final congestion report" $@
 
-# From the clock tree on, both corners are loaded and repair keeps margins
+# From the clock tree on, both corners are loaded and repair keeps margins.
+# The engine's metrics take minutes a stage with two corners, and sign-off
+# and the project's reports give the figures.
 LATE = CORNERS="slow fast" SETUP_SLACK_MARGIN=$(EVL_SETUP_SLACK_MARGIN) \
-  HOLD_SLACK_MARGIN=$(EVL_HOLD_SLACK_MARGIN)
+  HOLD_SLACK_MARGIN=$(EVL_HOLD_SLACK_MARGIN) SKIP_REPORT_METRICS=1
 
 cts: place $(BUILD)/late.stamp
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) cts
+
+# Tree figures, one corner a session
+cts-report: cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" CORNER=WC EVL_CTS_DB=4_cts.odb run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_cts.tcl RUN_LOG_NAME_STEM=4_report_cts_WC
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" CORNER=BC EVL_CTS_DB=4_cts.odb run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_cts.tcl RUN_LOG_NAME_STEM=4_report_cts_BC
 
 grt: cts
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) grt
@@ -131,6 +141,10 @@ check-scan: $(BUILD)/placed.odb
 outline: synth
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/outline.tcl RUN_LOG_NAME_STEM=1_outline
+
+# Sign-off's feed points, from those that the power grid writes
+power-sources: floorplan
+	python3 flow/feed_points.py $(BUILD)/reports/feed_points.txt > signoff/arbroath_evl.power.toml
 
 # ==============================================================================
 # Test vectors

@@ -10,7 +10,7 @@ set_wire_rc -clock -layer M5
 # from a point that arrives ahead of the registers that drive the macros
 # (plan, section 9.3). Each pin is disconnected here and its branch's root
 # net is kept for cts_post.tcl.
-set ::evl_macro_branches {}
+set branches [open $::env(RESULTS_DIR)/macro_branches.txt w]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -19,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 910 "Macro [$inst getName] has no connected clock pin."
   }
-  lappend ::evl_macro_branches [list [$inst getName] [[$iterm getNet] getName]]
+  puts $branches [list [$inst getName] [[$iterm getNet] getName]]
   $iterm disconnect
 }
-utl::info FLW 911 "Macro clock pins held back from the tree: [llength $::evl_macro_branches]."
+close $branches

@@ -20,6 +20,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/cts_pre.tcl
 
+# The tree before repair is kept, so that cts_post.tcl can be rerun alone
+export CTS_SNAPSHOTS = 1
+
 # The flow's repair after the tree is replaced by the project's, which first
 # reads the SDC again for the port budgets and taps the macro clock pins
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -28,7 +31,7 @@ export EVL_FLOW_SDC           = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # Lead of the macro clock pins over the registers that drive them at the
 # slow corner, for at least 36 ps at the fast one (plan, section 9.3)
-export EVL_MACRO_LEAD_SS_PS = 75
+export EVL_MACRO_LEAD_SS_PS = 85
 
 # Margins that repair leaves from the tree on, over the extracted timing of
 # sign-off. They are passed on make's command line with CORNERS (Makefile),

@@ -2,13 +2,17 @@
 # arbroath_evl.toml  Sign-off configuration of the Arbroath-EVL block
 # ============================================================================
 
-include = "signoff/arbroath_evl.limits.toml"
+include = ["signoff/arbroath_evl.limits.toml", "signoff/arbroath_evl.power.toml"]
 design  = "design.json"
 patience = 6
 
+# A stage's database can be judged early with -D final=4_cts
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/arbroath_evl/1_synth.v"
-odb   = "build/arbroath_evl/6_final.odb"
+odb   = "build/arbroath_evl/$final.odb"
 gds   = "build/arbroath_evl/6_final.gds"
 
 # Modes
