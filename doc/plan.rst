@@ -927,7 +927,7 @@ bist_fault           None                A bridge in region 1, which the solid
                                          with region 1's fail bit alone
 limits               limits              16 and 8,191 literals, 0 and 4,095 sequences,
                                          11-bit codes, both tree forms, accuracies 5
-                                         and 6
+                                         and 6, and tables that one code fills
 mixed                mixed               Random frames across the supported ranges
 corrupt              limits, small,      A flipped bit in every region. Each block that
                      errors              the flip reaches is reported FAIL with no

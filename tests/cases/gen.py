@@ -676,11 +676,32 @@ def set_limits():
     assert sp["h"] == 128
     specs.append(sp)
     fb.commit(r_after)
+    # one code in each table: counts of 64 fill LL and ML at accuracy 6
+    specs.append(one_code_block(random.Random(0xE71A0008), fb, 40))
     # FSE-compressed tree, weight accuracy 5, the last block
     specs.append(small_block(rng, fb, 900, 200, tree_form=1, ll_al=5, ml_al=5,
                              wt_al=5, last=1, note="FSE-compressed tree (wt5)"))
     specs[-1]["last"] = 1
     return finish(specs)
+
+
+def one_code_block(rng, fb, s):
+    """Every sequence has literal length 16, match length 4 and an offset
+    value of 8 to 15, so each table holds one code.  The offsets cycle
+    through eight values and never repeat one of the last three."""
+    r = fb.start_block()
+    n = 16 * s + 10
+    lits = text_literals(rng, n)
+    seqs = [(16, 4, 8 + j % 8) for j in range(s)]
+    rep_before = list(r.rep)
+    for ll, ml, ov in seqs:
+        r.apply(ll, ov)
+    src = M.execute_sequences(lits, seqs, b"", rep_before)
+    sp = make_spec(lits, seqs, tree_form=1, ll_al=6, ml_al=6, source=src,
+                   note="one code per table, LL and ML counts of 64")
+    assert max(sp["ll"]) == 64 and max(sp["ml"]) == 64 and max(sp["of"]) == 32
+    fb.commit(r)
+    return sp
 
 
 def mutate_counts(counts, delta):
@@ -853,6 +874,14 @@ def set_errors():
         raise RuntimeError("no tree above 127 bytes")
     sp2["expect"] = ("REJECT", 10)
     specs.append(sp2)
+    good()
+    # reason 3 again, in FSE-compressed form
+    sp = base(tree_form=1, note="FSE tree, weights sum not a power of two")
+    w = sp["weights"]
+    i = max(range(len(w)), key=lambda k: (w[k], -k))
+    w[i] += 1
+    sp["expect"] = ("REJECT", 3)
+    specs.append(sp)
     good()
     return finish(specs)
 
