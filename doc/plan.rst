@@ -922,9 +922,10 @@ bist                 small               Both backgrounds through the TAP with D
                                          PASS, a core reset during a run setting
                                          ABORTED, RUN needing 0 then 1 after every core
                                          reset, and traffic afterwards
-bist_fault           None                A bridge in region 1, which the solid
-                                         background passes and the checkerboard finds
-                                         with region 1's fail bit alone
+bist_fault           None                A bridge in region 1 at bit 180 of row 3,
+                                         which the solid background passes and the
+                                         checkerboard finds with region 1's fail bit
+                                         alone
 limits               limits              16 and 8,191 literals, 0 and 4,095 sequences,
                                          11-bit codes, both tree forms, accuracies 5
                                          and 6, and tables that one code fills
