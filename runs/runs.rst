@@ -22,6 +22,7 @@ R04   Trial placement, LANES 2            placement  -195.5   -20.3    26.8     
 R05a  Placement with scan, R04 RTL        placement  -289.1   -55.4    -1.0      \-        \-   11,855.2
 R05   Placement with scan, timing fixes   placement  +21.1    0        +0.6      \-        \-   11,811.1
 R06   Mutant runs                         RTL        \-       \-       \-        \-        \-   \-
+R07   Mutant runs, second round           RTL        \-       \-       \-        \-        \-   \-
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 Each run that decided something has a record in this folder

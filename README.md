@@ -30,7 +30,7 @@ in `runs/`.
 | Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | bench, RTL | met |
 | Testbench runs on the RTL | all pass | 12 of 12 | bench, RTL | met |
 | Line and branch coverage | 90% | 94.2% lines, 92.2% branches | R06 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 / 17 of 20 | R06 | open |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 | R07 | open |
 | Placed setup slack at SS (5% OCV, 35 ps, ideal clocks) | -59 ps or better | +21.1 ps, TNS 0 | R05 | met at placement |
 | Placed hold slack at SS | 0 or better | +0.6 ps | R05 | met at placement |
 | Setup and hold, four modes, SS and FF | met | not run | | open |
@@ -44,8 +44,9 @@ in `runs/`.
 | Four-state check of control outputs after reset | none unknown | pass, 401 samples | xcheck | met |
 | Model frames through the zstd tool | all decompress | 47 blocks, 25 frames | model | met |
 
-The placement figures come from commit f620db2 (run R05), and the bench,
-coverage and mutant figures from the runs that R06 names.
+The placement figures come from commit f620db2 (run R05), the bench and
+coverage figures from the runs that R06 names, and the mutant figures
+from R07.
 
 ## Tools
 
@@ -97,7 +98,8 @@ make from committed files.
   flip-flops of the fill group, a first pass that sizes the tree
   description, and sharing the verify group's Huffman weight table
   build with the offset table's builder.
-- Mutants: 25 of 30 caught against 26 (R06).
+- Mutants: 25 of 30 caught against 26 (R07). Three of the five survivors
+  change only the time of a report, and their reasons are in R07.
 - Clock tree, routing, GDS, the full sign-off in every mode and corner,
   IR drop, hold buffers and gate-level BIST are not done yet.
 - Utilization is sized to 56% at placement, while the plan sets the
