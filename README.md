@@ -42,7 +42,7 @@ in `runs/`.
 | Scan chains: 24, lengths within 2%, 30 um spacing | met | 24 of 515 to 516, longest link 23.1 um, 40 lockups | R05 | met at placement |
 | Memory BIST on the routed netlist | pass | RTL passes, netlist not run | bench | open |
 | Four-state check of control outputs after reset | none unknown | pass, 401 samples | xcheck | met |
-| Model frames through the zstd tool | all decompress | 47 blocks, 25 frames | model | met |
+| Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 
 The placement figures come from commit f620db2 (run R05), the bench and
 coverage figures from the runs that R06 names, and the mutant figures
