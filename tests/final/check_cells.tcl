@@ -36,8 +36,12 @@ proc area {master} {
 # Database
 # ==============================================================================
 
-if {![info exists ::env(CELLS_DB)] || ![file readable $::env(CELLS_DB)]} {
-  fail "CELLS_DB is not set to a readable database"
+if {![info exists ::env(CELLS_DB)]} {
+  fail "CELLS_DB is not set"
+  verdict
+}
+if {![file readable $::env(CELLS_DB)]} {
+  fail "no readable database at $::env(CELLS_DB)"
   verdict
 }
 if {[catch {read_db $::env(CELLS_DB)} message]} {
