@@ -29,7 +29,7 @@ for check in "$@"; do
       result=FAIL
       signoff_failed=1
     fi
-    printf '%-18s %-6s %s (exit %s)\n' "$check" "$result" "${line:-no verdict}" "$status"
+    printf '%-18s %-8s %s (exit %s)\n' "$check" "$result" "${line:-no verdict}" "$status"
     continue
   fi
 
@@ -39,8 +39,11 @@ for check in "$@"; do
   else
     failed=$((failed + 1))
   fi
-  printf '%-18s %-6s %s\n' "$check" "$result" "${line:-no verdict line}"
+  printf '%-18s %-8s %s\n' "$check" "$result" "${line:-no verdict line}"
 done
 
 echo "Own checks: $passed passed, $failed failed"
+if [ "$signoff_failed" -ne 0 ]; then
+  echo "Sign-off did not end in PASS or OPEN"
+fi
 [ "$failed" -eq 0 ] && [ "$signoff_failed" -eq 0 ]
