@@ -67,6 +67,8 @@ missing.
 | `make check-vectors` | The committed vectors against the generator |
 | `python3 model/check_frames.py tests/cases/vectors` | Every passing block through the zstd tool |
 | `bash tests/xcheck/run.sh` | The four-state check |
+| `make check-cells`, `make check-scan-final`, `make check-shift`, `make check-xcheck` | The own checks on the final database and netlist. `CHECK_DB`, `CHECK_NETLIST` and `CHECK_CHAINS` point them at other inputs |
+| `make signoff` | The design to GDS, the sign-off run with `--record` into `build/signoff/full`, every own check and a summary |
 | `signoff run signoff/arbroath_evl.toml --only lock,design,bench` | The testbench on the RTL |
 
 `build/` may be a link to a cache folder. Everything in it is rebuilt by
