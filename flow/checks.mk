@@ -20,9 +20,10 @@ OWN_CHECKS = check-cells check-scan-final check-shift check-xcheck
 # A check passes on its exit code and its own pass line together, so that a
 # crash that exits 0 still fails. The result file feeds the summary.
 define own_check
-	mkdir -p $(CHECKS_DIR)
-	rm -f $(CHECKS_DIR)/$@.result
-	$(1) > $(CHECKS_DIR)/$@.log 2>&1; status=$$?; cat $(CHECKS_DIR)/$@.log; \
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/$@.result
+	@echo "$(1)"
+	@$(1) > $(CHECKS_DIR)/$@.log 2>&1; status=$$?; cat $(CHECKS_DIR)/$@.log; \
 	  if [ $$status -eq 0 ] && grep -q '$(2)' $(CHECKS_DIR)/$@.log; then \
 	    echo PASS > $(CHECKS_DIR)/$@.result; \
 	  else \

@@ -204,8 +204,14 @@ row "Utilization, cells and macros over core" [percent $signoff_utilization] \
 row "SLVT share of cells" [percent $slvt_share] \
   [format "%.1f%%" $slvt_limit] [judged $slvt_share $slvt_limit]
 row "Hold buffers" [format "%d, %.1f um2" $hold_count $hold_area]
+set hold_state [judged $hold_share $hold_limit 1]
+if {$tree_count == 0} {
+  set hold_state "no clock tree"
+} elseif {$hold_count == 0} {
+  set hold_state "none found"
+}
 row "Hold-buffer share of cell area" [percent $hold_share] \
-  [format "under %.1f%%" $hold_limit] [judged $hold_share $hold_limit 1]
+  [format "under %.1f%%" $hold_limit] $hold_state
 row "Clock tree buffers" $tree_count
 
 # ==============================================================================
