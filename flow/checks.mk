@@ -41,7 +41,7 @@ check-scan-final:
 
 # A pattern flushed through every chain of the final netlist
 check-shift:
-	$(call own_check,python3 tests/scan/shift_sim/run_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --top $(DESIGN) --work $(CHECKS_DIR)/shift,^run_shift: PASS)
+	$(call own_check,FLOW_HOME=$(FLOW_HOME) python3 tests/scan/shift_sim/run_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --top $(DESIGN) --work $(CHECKS_DIR)/shift,^run_shift: PASS)
 
 # Control outputs known after reset, from an unknown start
 check-xcheck:

@@ -5,8 +5,8 @@
 # Run in OpenROAD:
 #   CELLS_DB=6_final.odb openroad -no_init -no_splash -exit tests/final/check_cells.tcl
 
-# The plan sizes the outline for 56% on the final database, as the high end,
-# and states no tolerance. Half a point covers the rounding of its figures.
+# The plan sizes the outline for 56% on the final database as the high end
+# and gives no tolerance, so the check allows half a point over it.
 set utilization_limit 56.5
 set slvt_limit        35.0
 set hold_limit        8.0
