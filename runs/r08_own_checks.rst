@@ -16,9 +16,9 @@ database), ``check-shift`` (the scan shift simulation on the final netlist)
 and ``check-xcheck`` (the four-state check). No final database exists yet,
 so each target was run by hand on the latest inputs that do, through
 ``CHECK_DB``, ``CHECK_NETLIST`` and ``CHECK_CHAINS``, and then on a damaged
-copy of one of them. Utilization follows the plan, standard cells with taps
-and tie cells but without fill and decap over the core less the macro
-outlines. The SLVT share counts the instances whose master ends in
+copy of one of them. Utilization is taken as the plan defines it, the area
+of the standard cells with taps and tie cells but without fill and decap
+over the core less the macro outlines. The SLVT share counts the instances whose master ends in
 ``_ASAP7_75t_SL`` among all standard cells but fill, decap and taps, and
 hold buffers are the instances named ``hold<N>``, taken over the same cell
 area as utilization. The good inputs were built from commit ffb7da8 with
@@ -31,19 +31,27 @@ Input      Content
 =========  ==================================================================
 placed     ``placed.odb``, its netlist and ``arbroath_evl.chains``
 tree       ``4_1_pre_repair_hold_setup.odb``, the cts stage's database once
-           the tree is built and before any repair, and its netlist
+           the tree is built and before any repair, and its netlist, from
+           an earlier run of the stage than cts
 tree+hold  A copy of tree after ``repair_timing -hold -hold_margin 5
            -max_buffer_percent 0.3`` at FF, which stopped at its cap of 294
            buffers, and its netlist
+cts        ``4_cts.odb``, the cts stage's result after the flow's own repair
+           at both corners, and its netlist
 =========  ==================================================================
 
-That short repair was run only to have hold buffers in a database and a
-netlist. It confirms that the installed OpenROAD names them ``hold<N>``
-(``hold11762`` and up, all ``HB4xp67_ASAP7_75t_L``). Six of them sit
-between a ``scan_in`` port and the first element of its chain (chains 0, 1,
-11, 13, 14 and 17), so the shift simulation of tree+hold passes through hold
-buffers as well as the clock tree's 1,299 ``clkbuf`` buffers. ``run_shift.py`` needed no change
-for either, and each shift run took about 2 minutes 15 seconds.
+That short repair was run to have hold buffers in a database before the
+cts stage had finished. It confirms that the installed OpenROAD names them
+``hold<N>`` (``hold11762`` and up, all ``HB4xp67_ASAP7_75t_L``). Six of
+them sit between a ``scan_in`` port and the first element of its chain
+(chains 0, 1, 11, 13, 14 and 17), so the shift simulation of tree+hold
+passes through hold buffers as well as the clock tree's 1,299 ``clkbuf``
+buffers. In cts the
+flow's repair inserted 1,426 hold buffers, all ``BUFx2_ASAP7_75t_L``, and
+the cell check counts the same 1,426 by name as the flow's log reports
+(FLW-0917). In its netlist 556 scan inputs sit directly behind a hold
+buffer. ``run_shift.py`` needed no change for the tree or the hold buffers,
+and each shift run took 2 to 2.5 minutes.
 
 The damaged inputs are given in the table below. None of them is
 committed.
@@ -97,6 +105,7 @@ The fail lines of the other inputs follow.
 
 ::
 
+  cts        CHECK FAIL: utilization 58.19% is over 56.5%
   placed     CHECK FAIL: no clock tree buffers (clkbuf_*), so hold repair has not run on this database
   tree       CHECK FAIL: a clock tree of 1299 buffers but no hold buffer (hold<N>) was found; utilization 57.69% is over 56.5%
   missing    CHECK FAIL: no readable database at /nonexistent/6_final.odb
@@ -111,7 +120,7 @@ check-xcheck``. Their output follows.
 
 ::
 
-  placed, tree and tree+hold
+  placed, tree, tree+hold and cts
     check_chains: 24 chains of 515 to 516, 12379 core flip-flops, 47 lockups, longest link 23.7 um
     check_chains: PASS
   tree+hold, chains
@@ -121,7 +130,7 @@ check-xcheck``. Their output follows.
                   where u_verify_group.u_dec_hdr.u_reader.part_data\[33\]$_DFFE_PP_ is listed
     check_chains: FAIL, 3 faults
 
-  placed, tree and tree+hold
+  placed, tree, tree+hold and cts
     shift: 24 chains, 580 cycles, 1565 bits checked, 0 wrong, 0 unknown
     run_shift: PASS, 24 chains of 515 to 516 flip-flops
   placed, cut SI
@@ -149,22 +158,24 @@ The table below gives each own check on its good and its bad input.
 ================  ==========  =========================  ==================
 Check             Good input  Good result                Bad input, result
 ================  ==========  =========================  ==================
-check-cells       tree+hold   FAIL, utilization 57.84%   slvt, SLVT 40.25%
+check-cells       cts         FAIL, utilization 58.19%   slvt, SLVT 40.25%
                                                          hold, 8.40%
                                                          missing, truncated
-check-scan-final  tree+hold   PASS                       chains, 3 faults
-check-shift       tree+hold   PASS                       cut SI, 65 unknown
+check-scan-final  cts         PASS                       chains, 3 faults
+check-shift       cts         PASS                       cut SI, 65 unknown
 check-xcheck      clean       PASS                       fault patch, 399
                                                          of 401 unknown
 ================  ==========  =========================  ==================
 
 The cell check has not passed on any input. The tree alone takes the plan's
 utilization from 55.95% at placement to 57.69%, because the 1,299 tree
-buffers add 303.0 um2 and the 949 dummy loads of the tree 66.5 um2, and hold
-repair has still to add its buffers. The plan sizes the outline for 56% as
-the high end and states no tolerance, so the check fails above 56.5%. The
-floorplan check at placement keeps its own band of 1.5 points around 56%.
+buffers add 303.0 um2 and the 949 dummy loads of the tree 66.5 um2. After
+the flow's repair cts reads 58.19%, with 1,426 hold buffers of 104.0 um2
+(0.84% of the cell area) and an SLVT share of 0.52%. The plan sizes the
+outline for 56% as the high end and states no tolerance, so the check fails
+above 56.5%. The floorplan check at placement keeps its own band of 1.5
+points around 56%.
 
 Not checked in this run: ``make signoff`` as a whole, ``6_final.odb`` and
-``6_final.v``, which the flow has not yet built, the hold-buffer share
-after the flow's own repair at both corners, and the sign-off run itself.
+``6_final.v``, which the flow has not yet built, the hold buffers that
+repair after global routing may add, and the sign-off run itself.
