@@ -18,10 +18,10 @@ so each target was run by hand on the latest inputs that do, through
 ``CHECK_DB``, ``CHECK_NETLIST`` and ``CHECK_CHAINS``, and then on a damaged
 copy of one of them. Utilization is taken as the plan defines it, the area
 of the standard cells with taps and tie cells but without fill and decap
-over the core less the macro outlines. The SLVT share counts the instances whose master ends in
-``_ASAP7_75t_SL`` among all standard cells but fill, decap and taps, and
-hold buffers are the instances named ``hold<N>``, taken over the same cell
-area as utilization. The good inputs were built from commit ffb7da8 with
+over the core less the macro outlines. The SLVT share counts the instances
+whose master ends in ``_ASAP7_75t_SL`` among all standard cells but fill,
+decap and taps. Hold buffers are the instances named ``hold<N>``, and their
+area is taken over the same cell area as utilization. The good inputs were built from commit ffb7da8 with
 clock-tree settings that were not yet committed. They are given in the
 table below, and each netlist was written from its database with
 ``write_verilog``.
