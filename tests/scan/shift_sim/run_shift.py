@@ -272,6 +272,9 @@ def main():
     parser.add_argument("--work", help="folder for the models and the compiled bench")
     args = parser.parse_args()
 
+    for path in (args.netlist, args.chains):
+        if not os.path.isfile(path):
+            fail(f"no file at {path}")
     chains = read_chains(args.chains)
     defined, cells, connected, tops = read_netlist(args.netlist)
     top = args.top
