@@ -93,3 +93,36 @@ reason = "the chains are stitched after placement, and scan_mode only opens the 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between clock branches"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_sts_tdata[30]", "m_axis_sts_tdata[31]", "m_axis_sts_tlast"]
+reason = "the status kind in bits 31:28 is 1 to 3, and every status word is a packet of one beat"
+
+# Crossings between tck and clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.u_link.status_toggle", "u_tap.mbist_checker", "u_tap.mbist_run", "u_tap.mbist_write", "u_tap.u_status.status_ack"]
+reason = "single-bit controls and the status handshake, each through an evl_sync of two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.u_link.status_word", "u_mbist.u_link.fresh"]
+reason = "the BIST status word is held from its toggle until the TAP side acknowledges it, and is read only when the synchronized toggle differs from the acknowledge; synthesis merges the fresh flag with its bit of the word"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1_n", "u_reset_sync.stage2_n"]
+reason = "the core reset is asserted asynchronously and released through evl_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["jtag_trst_n"]
+to     = ["u_tap.u_status.u_toggle_sync.stage1", "u_tap.u_status.u_toggle_sync.sync_out"]
+reason = "the TAP reset clears the status toggle synchronizer with the rest of the TAP"
+
+[[crossing]]
+scheme = "other"
+from   = ["jtag_trst_n"]
+reason = "TRST resets the TAP registers asynchronously, as IEEE 1149.1 defines it, and is released while tck is idle"
