@@ -12,7 +12,7 @@ BUILD        ?= $(PROJECT_ROOT)/build/$(DESIGN)
 include flow/config.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts cts-report grt route final power-sources image check-floorplan check-scan check-vectors outline clean
+.PHONY: all synth floorplan place cts cts-report grt route final power-sources image image-final check-floorplan check-scan check-vectors outline clean
 all: place image
 
 # ==============================================================================
@@ -123,6 +123,14 @@ $(BUILD)/placed.def: $(BUILD)/placed.odb
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/image.py
 	klayout -zz -r flow/image.py -rd design=$< -rd picture=$@ -rd width=800 \
 	  -rd lefs="$(IMAGE_LEFS)" > $(BUILD)/logs/image.log 2>&1
+	test -s $@
+
+# The routed layout, from the final DEF that the engine writes
+image-final: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/6_final.def flow/image.py
+	klayout -zz -r flow/image.py -rd design=$< -rd picture=$@ -rd width=800 -rd routed=1 \
+	  -rd lefs="$(IMAGE_LEFS)" > $(BUILD)/logs/image_final.log 2>&1
 	test -s $@
 
 # Fails on any fault of the placed floorplan against the plan

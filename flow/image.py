@@ -1,5 +1,5 @@
 # ==============================================================================
-# image.py  Layout picture of a placed design, by KLayout
+# image.py  Layout picture of a placed or routed design, by KLayout
 # ==============================================================================
 
 import os
@@ -33,6 +33,19 @@ styles = {
     "M4.PIN": (0xe02020, 0),
     "M5.PIN": (0xe02020, 0),
 }
+
+# A routed picture shows the signal layers in place of the straps
+if globals().get("routed", "0") == "1":
+    styles.update({
+        "M2": (0xc8d8f0, 1),
+        "M3": (0xf0c8c8, 1),
+        "M4": (0xc8f0c8, 1),
+        "M5": (0xf0e0a0, 1),
+        "M6": (0xd0b8f0, 1),
+        "M7": (0xa0d8e0, 1),
+    })
+    styles.pop("M4.OBS")
+
 for layer in view.each_layer():
     name = layer.source.split(" ")[0].split("@")[0]
     layer.visible = name in styles

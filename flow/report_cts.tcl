@@ -47,7 +47,7 @@ foreach pin [all_registers -clock_pins -clock clk] {
   lassign [arrivals $pin] early late
   set middle [expr {($early + $late) / 2}]
   lappend middles $middle
-  dict set middle_of $name $middle
+  dict set middle_of [string map {\\ ""} $name] $middle
 }
 set mean_arrival [mean $middles]
 
@@ -66,13 +66,12 @@ proc branch_registers {root_name} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^(BUF|INV|CKINV)} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
-          }
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
         }
       } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-        lappend found "[$inst getName]/CLK"
+        lappend found [string map {\\ ""} "[$inst getName]/CLK"]
       }
     }
   }
@@ -121,6 +120,7 @@ foreach pin [get_fanin -to $stream_outputs -startpoints_only -flat] {
 set worst 0.0
 set worst_name ""
 foreach name [lsort -unique $port_registers] {
+  set name [string map {\\ ""} $name]
   if {![dict exists $middle_of $name]} {
     continue
   }
