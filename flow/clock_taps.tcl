@@ -86,51 +86,50 @@ proc evl_wire_delay {dist load} {
   return [expr {0.0193 * $dist * (0.1716 * $dist / 2 + $load)}]
 }
 
-# Tree buffer outputs below the root of a branch, with arrival and place.
-# The root nets are left out, because a long wire there slows the whole
-# branch.
-proc evl_tap_points {root_name} {
-  set points {}
+# Register clock pins of a branch, found down the tree from its root net
+proc evl_branch_sinks {root_name} {
+  set sinks {}
   foreach net [evl_branch_nets $root_name] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK" \
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# The nets from a register's leaf net up to its branch root, each with the
+# arrival at its driver and its nearest pin to a point
+proc evl_path_up {iterm x y} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      continue
+      break
     }
     set inst [$driver getInst]
     if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-      continue
+      break
     }
-    lassign [$driver getAvgXY] found x y
-    set arrival [evl_arrival "[$inst getName]/[[$driver getMTerm] getName]"]
-    lappend points [list [$net getName] $arrival [evl_um $x] [evl_um $y]]
-  }
-  return $points
-}
-
-# Tap whose estimated arrival at the macro is nearest the target, with a
-# later arrival counted three times over
-proc evl_pick_tap {points x y target correction} {
-  set best ""
-  set best_cost 1e9
-  foreach point $points {
-    lassign $point net arrival tap_x tap_y
-    set dist [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    set estimate [expr {$arrival + [evl_wire_delay $dist $::evl_tap_input_load] + $::evl_tap_buffer_delay + $correction}]
-    set error [expr {$estimate - $target}]
-    set cost [expr {$error > 0 ? 3 * $error : -$error}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $estimate $dist]
+    set nearest 1e9
+    foreach member [$net getITerms] {
+      lassign [$member getAvgXY] found member_x member_y
+      set nearest [expr {min($nearest, abs([evl_um $member_x] - $x) + abs([evl_um $member_y] - $y))}]
     }
+    lappend path [list [$net getName] [evl_arrival "[$inst getName]/[[$driver getMTerm] getName]"] $nearest]
+    set net [[$inst findITerm A] getNet]
   }
-  return $best
+  return $path
 }
 
 # Each macro clock pin gets a buffer of its own beside the pin, so that the
 # wire from the tap loads the tree with a buffer input only
 set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::evl_tap_input_load  0.6
-set ::evl_tap_buffer_delay 20.0
+set ::evl_tap_buffer_delay 17.0
 
 # Targets from the registers that drive each macro
 set macros {}
@@ -167,45 +166,62 @@ foreach entry $::evl_macro_branches {
   incr index
 
   dict set macros $macro [dict create root $root_name registers [llength $clock_pins] reg_min $reg_min \
-    target [expr {$reg_min - $lead_ss}] x [evl_um $buffer_x] y [evl_um $pin_y] buffer [$buffer getName] correction 0.0]
+    target [expr {$reg_min - $lead_ss}] x [evl_um $buffer_x] y [evl_um $pin_y] buffer [$buffer getName]]
 }
 
-# Each pass moves every tap still off its target, then measures. The
-# estimate misses the tap net's extra load and the real wire, which the next
-# pass takes as a correction.
-set points_of {}
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set moved 0
+# Each macro is tapped from the path of the nearest register of its own
+# branch, at the lowest level that arrives early enough. Staying on that
+# path keeps the wire short, so the lead is made of tree buffers and holds
+# better at the fast corner. A measured pass moves a late tap one level up.
+dict for {macro info} $macros {
+  set best_iterm ""
+  set best_dist 1e9
+  foreach iterm [evl_branch_sinks [dict get $info root]] {
+    lassign [$iterm getAvgXY] found x y
+    set dist [expr {abs([evl_um $x] - [dict get $info x]) + abs([evl_um $y] - [dict get $info y])}]
+    if {$dist < $best_dist} {
+      set best_dist $dist
+      set best_iterm $iterm
+    }
+  }
+  set path [evl_path_up $best_iterm [dict get $info x] [dict get $info y]]
+  set level [expr {[llength $path] - 1}]
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    lassign [lindex $path $index] net arrival dist
+    if {$arrival + [evl_wire_delay $dist $::evl_tap_input_load] + $::evl_tap_buffer_delay <= [dict get $info target]} {
+      set level $index
+      break
+    }
+  }
+  dict set macros $macro path $path
+  dict set macros $macro level $level
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
   dict for {macro info} $macros {
-    set root [dict get $info root]
-    if {[dict exists $info arrival] && abs([dict get $info arrival] - [dict get $info target]) <= 8.0} {
-      continue
-    }
-    if {![dict exists $points_of $root]} {
-      dict set points_of $root [evl_tap_points $root]
-    }
-    lassign [evl_pick_tap [dict get $points_of $root] [dict get $info x] [dict get $info y] \
-      [dict get $info target] [dict get $info correction]] net estimate dist
+    lassign [lindex [dict get $info path] [dict get $info level]] net arrival dist
     set input [[$block findInst [dict get $info buffer]] findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
     $input connect [$block findNet $net]
     dict set macros $macro tap $net
-    dict set macros $macro estimate $estimate
     dict set macros $macro dist $dist
-    incr moved
-  }
-  if {$moved == 0} {
-    break
   }
   estimate_parasitics -placement
+  set moved 0
   dict for {macro info} $macros {
     set arrival [evl_arrival "$macro/clk"]
     dict set macros $macro arrival $arrival
-    dict set macros $macro correction [expr {[dict get $info correction] + $arrival - [dict get $info estimate]}]
+    if {$arrival > [dict get $info target] + 8.0 && [dict get $info level] < [llength [dict get $info path]] - 1} {
+      dict set macros $macro level [expr {[dict get $info level] + 1}]
+      incr moved
+    }
   }
-  utl::info FLW 918 "Macro clock taps, pass $pass: $moved moved."
+  utl::info FLW 918 "Macro clock taps, pass $pass: $moved moved up."
+  if {$moved == 0} {
+    break
+  }
 }
 
 set report [open $::env(REPORTS_DIR)/macro_clock.rpt w]

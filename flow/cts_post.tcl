@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts_post.tcl  After the clock tree: port budgets, macro clock taps, repair
+# cts_post.tcl  After the clock tree: port budgets, balance, taps, repair
 # ==============================================================================
 
 # Port delays count from the registers' mean clock arrival, which exists only
@@ -10,9 +10,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ==============================================================================
-# Macro clock taps
+# Branches and macro clock taps
 # ==============================================================================
 
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
 source $::env(PROJECT_ROOT)/flow/clock_taps.tcl
 
 # ==============================================================================
