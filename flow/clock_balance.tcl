@@ -69,7 +69,7 @@ if {$free_net eq "NULL" || [dict size $starts] != 4} {
   utl::error FLW 931 "Expected the clk_regs net and four clock gates after the tree."
 }
 foreach iterm [$free_net getITerms] {
-  if {[$iterm getIoType] eq "INPUT"} {
+  if {[$iterm getIoType] eq "INPUT" && [string match clkbuf* [[$iterm getInst] getName]]} {
     dict set starts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [[[$iterm getInst] findITerm Y] getNet]
   }
 }
