@@ -1,0 +1,19 @@
+# ==============================================================================
+# views.sdc  Functional mode for the block's timing models
+# ==============================================================================
+
+# The timing models take func.sdc whole except for set_driving_cell.
+# write_timing_model counts a port's driving cell into every arc from that
+# port, the clock port's too, and the top then adds its own driver again.
+# Left in, it makes every arc slower and hides hold at the top.
+
+set func_sdc [file join [file dirname [file normalize [info script]]] func.sdc]
+set stream [open $func_sdc]
+set func_text [read $stream]
+close $stream
+
+set dropped [regsub -all -line {^set_driving_cell\s.*$} $func_text {} func_text]
+if {$dropped != 1 || [string match *set_driving_cell* $func_text]} {
+  error "views.sdc: $func_sdc has $dropped whole set_driving_cell lines, one expected"
+}
+eval $func_text
