@@ -5,7 +5,8 @@
 # The timing models take func.sdc whole except for set_driving_cell.
 # write_timing_model counts a port's driving cell into every arc from that
 # port, the clock port's too, and the top then adds its own driver again.
-# Left in, it makes every arc slower and hides hold at the top.
+# Left in, it adds the driver's delay to every arc, and the top reads hold
+# at the block's pins as better than it is.
 
 set func_sdc [file join [file dirname [file normalize [info script]]] func.sdc]
 set stream [open $func_sdc]
