@@ -69,6 +69,7 @@ missing.
 | `python3 model/check_frames.py tests/cases/vectors` | Every passing block through the zstd tool |
 | `bash tests/xcheck/run.sh` | The four-state check |
 | `make check-cells`, `make check-scan-final`, `make check-shift`, `make check-xcheck` | The own checks on the final database and netlist. `CHECK_DB`, `CHECK_NETLIST` and `CHECK_CHAINS` point them at other inputs |
+| `make views` | The hand-off views of the final design in `build/arbroath_evl/views/`, which are the GDS, the LEF abstract, the netlist without physical cells, the SPEF, a Liberty model at SS and one at FF, and the SDC of each mode. `make view-files` writes them without running the flow, and `VIEWS_DB` and `VIEWS_GDS` point it at other inputs |
 | `make signoff` | The design to GDS, the sign-off run with `--record` into `build/signoff/full`, every own check and a summary |
 | `signoff run signoff/arbroath_evl.toml --only lock,design,bench` | The testbench on the RTL |
 
