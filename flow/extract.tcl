@@ -30,10 +30,7 @@ if {$routed == 0} {
 # Extraction
 # ==============================================================================
 
-# The rules hold one process corner, which serves SS and FF alike. The
-# extractor leaves a file of total capacitance in the working folder.
-cd $views
+# The rules hold one process corner, which serves SS and FF alike
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/$design.spef
-file delete -force $views/$design.totCap
