@@ -3,10 +3,10 @@
 # ==============================================================================
 
 # The timing models take func.sdc whole except for set_driving_cell.
-# write_timing_model counts a port's driving cell into every arc from that
+# write_timing_model counts a port's driving cell into the arcs from that
 # port, the clock port's too, and the top then adds its own driver again.
-# Left in, it adds the driver's delay to every arc, and the top reads hold
-# at the block's pins as better than it is.
+# Left in, it delays the block's clock tree and outputs by the driver's
+# delay a second time, which the top reads as hold margin.
 
 set func_sdc [file join [file dirname [file normalize [info script]]] func.sdc]
 set stream [open $func_sdc]
