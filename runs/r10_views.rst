@@ -69,15 +69,17 @@ estimates).
   slow  clk  min_clock_tree_path  235.2  247.2   max_clock_tree_path  437.9  472.5
   fast  clk  min_clock_tree_path  150.9  158.6   max_clock_tree_path  298.7  320.2
 
-The FF model was also written from ``func.sdc`` with its driving cell. The
-``BUFx2`` on the clock port then added 16.3 to 17.0 ps to the insertion
-of ``clk``, 8.0 to 8.5 ps to every clock-to-output arc and 11.3 ps on
-average to the hold constraints of the inputs.
+The FF model was written the same way from ``func.sdc`` with its driving
+cell as well. The ``BUFx2`` on the clock port then added 16.3 to 17.0 ps
+to the insertion of ``clk`` and 8.0 to 8.5 ps to every clock-to-output
+arc, and it moved the setup and hold constraints of the inputs by up to
+14.4 ps.
 
 The extraction and model scripts were also run on the platform's ``gcd``
-example after the stock flow had routed and finished it. The SPEF and the
-netlist equalled the stock flow's ``6_final.spef`` and ``6_final.v`` byte
-for byte, and both models were written from the SPEF.
+example after the stock flow had routed and finished it. The netlist
+equalled the stock flow's ``6_final.v`` and the SPEF its ``6_final.spef``,
+except for the date in the header, and both models were written from that
+SPEF.
 
 3 Not checked
 =============
@@ -85,8 +87,8 @@ for byte, and both models were written from the SPEF.
 ``make views`` has not run after ``make final``, since no final database
 exists, so the GDS copy, the SPEF of this design and both Liberty models
 from it are untested here. The extraction rules hold a single process
-corner, so both models read the same parasitics, while the plan times FF
-with minimum RC (section 9.1). The models carry the derates of
+corner, so both models read the same parasitics, while *Arbroath-EVL
+plan*, section 9.1, times FF with minimum RC. The models carry the derates of
 ``func.sdc``. They also list VDD and VSS as plain inputs of no
 capacitance, because ``write_timing_model`` writes no ``pg_pin``, and no
 top has yet read them beside the abstract.
