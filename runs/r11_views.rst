@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r10_views.rst  Hand-off views written by make views
+.. r11_views.rst  Hand-off views written by make views
 .. ==========================================================================
 
 =========================================
-R10 Hand-off views
+R11 Hand-off views
 =========================================
 
 1 Runs
