@@ -81,12 +81,30 @@ equalled the stock flow's ``6_final.v`` and the SPEF its ``6_final.spef``,
 except for the date in the header, and both models were written from that
 SPEF.
 
-3 Not checked
+3 Views of the first full pass
+==============================
+
+After R10, ``make -k view-files NUM_CORES=2`` wrote every view from the
+final database of the first full pass, with no step failing. The files
+and their sizes are given below.
+
+=============================  =============
+File                           Bytes
+=============================  =============
+``arbroath_evl.gds``           125,015,376
+``arbroath_evl.lef``           84,187
+``arbroath_evl.v``             11,677,385
+``arbroath_evl.spef``          158,369,704
+``arbroath_evl_slow.lib``      462,232
+``arbroath_evl_fast.lib``      461,039
+``func.sdc`` and three more    4,502 to 4,573
+=============================  =============
+
+4 Not checked
 =============
 
-``make views`` has not run after ``make final``, since no final database
-exists, so the GDS copy, the SPEF of this design and both Liberty models
-from it are untested here. The extraction rules hold a single process
+``make views`` itself has not run after a ``make final`` of the same
+session. The extraction rules hold a single process
 corner, so both models read the same parasitics, while *Arbroath-EVL
 plan*, section 9.1, times FF with minimum RC. The models carry the derates of
 ``func.sdc``. They also list VDD and VSS as plain inputs of no

@@ -7,10 +7,14 @@ Arbroath-EVL runs
 =========================================
 
 The table below gives every run that reached a stage of the flow or a
-sign-off check that decided something. Slack is at the slow corner with
-placement parasitics and ideal clocks, hold is the worst hold slack, and
-area is standard-cell area without taps. A dash marks a figure that the
-stage does not give.
+sign-off check that decided something. Up to placement, slack is at the
+slow corner with placement parasitics and ideal clocks. From the clock
+tree on, slack and hold are the flow's own with both corners loaded and
+propagated clocks (placement or global-route parasitics), except the
+routed row of R10, which gives sign-off's worst over all modes and
+corners on extracted parasitics. Area is standard-cell area, without taps
+up to R07 and with them from R08 on. DRC counts the router's
+violations. A dash marks a figure that the stage does not give.
 
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 Run   What                                Stage      WNS, ps  TNS, ns  Hold, ps  Overflow  DRC  Area, um2
@@ -23,6 +27,13 @@ R05a  Placement with scan, R04 RTL        placement  -289.1   -55.4    -1.0     
 R05   Placement with scan, timing fixes   placement  +21.1    0        +0.6      \-        \-   11,811.1
 R06   Mutant runs                         RTL        \-       \-       \-        \-        \-   \-
 R07   Mutant runs, second round           RTL        \-       \-       \-        \-        \-   \-
+R08   Own final checks and their faults   CTS        \-       \-       \-        \-        \-   12,346.9
+R09   First clock tree                    CTS        +12.5    0        +10.0     \-        \-   12,423
+R09b  Balanced tree, commit e445756       CTS        +12.5    0        +9.2      \-        \-   \-
+R09c  Balanced tree, commit e445756       global     +11.0    0        +10.0     0         \-   \-
+R10   First full pass, global route       global     +4.0     0        +10.0     0         \-   \-
+R10   First full pass, routed             GDS        +3.4     0        +4.0      0         0    12,430.1
+R11   Hand-off views                      global     \-       \-       \-        \-        \-   \-
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 Each run that decided something has a record in this folder

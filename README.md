@@ -10,14 +10,16 @@ total equal the encoder's. A failing, overflowing or rejected block is
 reported on the status stream for raw storage. The block has scan, March
 C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 
-![Placed layout](doc/img/placed.png)
+![Routed layout](doc/img/routed.png)
 
-The picture is the placed design of run R05 (commit f620db2, the continuous-integration run on a clean clone), drawn by `make image`.
+The picture is the routed design of run R10 (the first full pass), drawn
+by `make image-final`.
 
-**Not signed off.** The design is placed on its floorplan with scan chains
-stitched, and placed setup and hold are met at the slow corner with ideal
-clocks. Clock tree, routing, GDS and the full sign-off run have not been
-done yet, and the open items are listed below and in `signoff/pending`.
+**Not signed off.** The first full pass is routed with no router
+violations and streamed to GDS, and the whole sign-off run on it ends
+SIGNOFF OPEN: every miss is listed in `signoff/pending` with its figure.
+Setup and hold are met in all four modes at SS and FF, and LVS and the
+layout checks pass. The open items are listed below.
 
 ## Targets
 
@@ -27,26 +29,42 @@ in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | bench, RTL | met |
-| Testbench runs on the RTL | all pass | 12 of 12 | bench, RTL | met |
-| Line and branch coverage | 90% | 94.2% lines, 92.2% branches | R06 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 | R07 | open |
-| Placed setup slack at SS (5% OCV, 35 ps, ideal clocks) | -59 ps or better | +21.1 ps, TNS 0 | R05 | met at placement |
-| Placed hold slack at SS | 0 or better | +0.6 ps | R05 | met at placement |
-| Setup and hold, four modes, SS and FF | met | not run | | open |
-| Utilization, cells over core less macros | 56% | 55.8% at placement (sign-off's figure 69.9%) | R05 | open on the final database |
-| Placed cells | about 52,000 | 91,269 (LANES = 2, 10 macros) | R05 | over |
-| SLVT share of cells | at most 35% | 0.0% at placement | R05 | open until final |
-| Hold buffers | under 8% of cell area | not run | | open |
-| Static IR drop per rail | 2.4% at workload power | not run | | open |
-| Scan chains: 24, lengths within 2%, 30 um spacing | met | 24 of 515 to 516, longest link 23.1 um, 40 lockups | R05 | met at placement |
-| Memory BIST on the routed netlist | pass | RTL passes, netlist not run | bench | open |
-| Four-state check of control outputs after reset | none unknown | pass, 401 samples | xcheck | met |
+| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | bench, R10 | met |
+| Testbench runs on the RTL | all pass | 12 of 12 | bench, R10 | met |
+| Line and branch coverage | 90% | sign-off's coverage check passes | R10 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 | R10 | open |
+| Setup slack, four modes, SS and FF, routed | 0 or better | +3.4 ps at SS (func, mbist), +289 ps at FF; scan modes +3.78 ns | R10 | met |
+| Hold slack, four modes, SS and FF, routed | 0 or better | +4.0 ps at FF, +5.9 ps at SS, every mode | R10 | met |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | 27 pins over 0.32 ns at SS, 60 at FF | R10 | open |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | -54.1 ps at SS in the routed design's tree (sign-off's clocks check, whose ASAP7 bar is 5% of the period, passes); +15.0 ps in the tree of e445756 | R09, R10 | open |
+| SRAM clock pins ahead of their registers at FF | 36 ps | -82 to +19 ps (first tree), -41 to +61 ps (tree of e445756) | R09 | open |
+| Utilization, cells over core less macros, final | 56% | 58.23% (sign-off's figure 71.52%) | R10 | open |
+| Placed cells | about 52,000 | 95,452 final (LANES = 2, 10 macros) | R10 | over |
+| SLVT share of cells | at most 35% | 0.55% | R10 | met |
+| Hold buffers | under 8% of cell area | 1,532 buffers, 0.90% | R10 | met |
+| Static IR drop per rail | 2.4% at workload power | 3.36% on VSS, 3.29% on VDD (estimate) | R10 | open |
+| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass, the macros taken as their LEF pins | R10 | met |
+| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 515 to 516, longest link 23.7 um, 47 lockups | R10 | met |
+| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R10 | met |
+| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | all 12 runs pass on the routed netlist, BIST on all 10 macros | R10 | met |
+| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R10 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 
-The placement figures come from commit f620db2 (run R05), the bench and
-coverage figures from the runs that R06 names, and the mutant figures
-from R07.
+The R10 figures come from the sign-off run `signoff run
+signoff/arbroath_evl.toml --record` and `make own-checks` on the routed
+design of the first full pass. Its RTL is that of commit dc4061d, frozen
+below, and its flow settings are those of commit dddaaa6. The clock tree
+of the flow changed after it (R09), so `make signoff` at the head commit
+builds a different tree, which has been measured through global routing
+but not yet routed.
+
+## RTL freeze
+
+The RTL is frozen at commit dc4061d, whose `rtl/` tree the
+continuous-integration run of that commit placed and R10 routed. Coverage
+runs in continuous integration from here on, and an RTL change from now on
+names in its commit the report, review finding or failing test that calls
+for it.
 
 ## Tools
 
@@ -63,12 +81,15 @@ missing.
 |---|---|
 | `bash .ci/run` | The continuous-integration checks, ending in `CI: N passed, N failed` |
 | `make place` | Synthesis, floorplan, scan swap and stitch, placement and the placed report in `build/arbroath_evl/` |
-| `make image` | `build/arbroath_evl/placed.png` |
+| `make cts`, `make grt`, `make route`, `make final` | The clock tree with its taps, balance and repair, global routing, detailed routing with fill, and the final database, netlist, SPEF and GDS (`6_final.*`) |
+| `make cts-report` | The tree's latency, branch arrivals, port-register offset, macro leads and hold buffers at SS and at FF, in `build/arbroath_evl/reports/cts_WC.rpt` and `cts_BC.rpt` |
+| `make image`, `make image-final` | `build/arbroath_evl/placed.png` and the routed `final.png` |
+| `make power-sources` | `signoff/arbroath_evl.power.toml`, the bump feed points for the drop analysis, from those that the power grid writes |
 | `make check-floorplan`, `make check-scan` | The floorplan and chain rules on the placed design |
 | `make check-vectors` | The committed vectors against the generator |
 | `python3 model/check_frames.py tests/cases/vectors` | Every passing block through the zstd tool |
 | `bash tests/xcheck/run.sh` | The four-state check |
-| `make check-cells`, `make check-scan-final`, `make check-shift`, `make check-xcheck` | The own checks on the final database and netlist. `CHECK_DB`, `CHECK_NETLIST` and `CHECK_CHAINS` point them at other inputs |
+| `make own-checks`, or `make check-cells`, `make check-scan-final`, `make check-shift`, `make check-xcheck` | The own checks on the final database and netlist, with a summary. `CHECK_DB`, `CHECK_NETLIST` and `CHECK_CHAINS` point them at other inputs |
 | `make views` | The hand-off views of the final design in `build/arbroath_evl/views/`, which are the GDS, the LEF abstract, the netlist without physical cells, the SPEF, a Liberty model at SS and one at FF, and the SDC of each mode. `make view-files` writes them without running the flow, and `VIEWS_DB` and `VIEWS_GDS` point it at other inputs |
 | `make signoff` | The design to GDS, the sign-off run with `--record` into `build/signoff/full`, every own check and a summary |
 | `signoff run signoff/arbroath_evl.toml --only lock,design,bench` | The testbench on the RTL |
@@ -92,10 +113,21 @@ make from committed files.
 
 ## Open items
 
-- Placed slack is met with ideal clocks only; the paths closest to zero
-  (status counters from `m_axis_sts_tready`, the sequence encoder's state
-  loop) have tens of picoseconds, which the clock tree can take away.
-- The hub middle zone is at 66.1%, over the plan's 65%.
+- Slew: 27 pins are over the 0.32 ns limit at SS and 60 at FF on the
+  routed design (R10). An ECO stage that runs `repair_design` on the routed
+  database and routes the change is the next step.
+- The SRAM clock pins do not lead their registers by 36 ps at FF. The tree
+  of commit e445756 brings the port registers within 15 ps of the mean and
+  the branches within 23 ps of each other, but the macros' taps lie 80 to
+  190 um from their pins, and wire delay does not scale with the corner
+  (R09). A trunk past the macros' pin edges, or clock gates placed at the
+  centre of their branches, is the next step. Hold is repaired at FF
+  instead.
+- The head commit's clock tree has been measured through global routing
+  (R09) but not yet routed. The routed figures are from the first tree.
+- Utilization is 58.23% on the final database against the plan's 56%,
+  because the clock tree and hold buffers add 2.3 points. The outline is
+  to be redrawn for the final cell area.
 - The design is 1.8 times the planned cell count even after the area cuts
   of R03. The remaining levers are local clock gating of the FSE table
   flip-flops of the fill group, a first pass that sizes the tree
@@ -103,11 +135,7 @@ make from committed files.
   build with the offset table's builder.
 - Mutants: 25 of 30 caught against 26 (R07). Three of the five survivors
   change only the time of a report, and their reasons are in R07.
-- Clock tree, routing, GDS, the full sign-off in every mode and corner,
-  IR drop, hold buffers and gate-level BIST are not done yet.
-- Utilization is sized to 56% at placement, while the plan sets the
-  target on the final database, which will read higher.
-- A one-hot register for the FSE build's lookup-port select is in the
-  head commit after f620db2. The CI run of that commit placed at WNS
-  +11.6 ps, TNS 0 and worst hold -4.2 ps (ideal clocks, before any hold
-  repair), within the placement noise seen between runs.
+- The hub middle zone is at 66.1%, over the plan's 65% (R05).
+- The hand-off views are written from the final database (R11), but no
+  top has read them yet, and the Liberty models list the supplies as plain
+  inputs.
