@@ -77,10 +77,24 @@ on the same database.
   OPEN  mutants      1 of 2 items passed, 2187 s
           fail all: 83.333 % (at least 85), 25 of 30 caught (5 others proved equivalent)
 
+  OPEN  rtl          4 of 6 items passed, 3418 s
+          fail registers: 8897 of 13089 registers' next states differ from the RTL
+          fail macros: 106 of 1063 macro inputs differ from the RTL
+          note: 1288 registers of the RTL have no partner
+          note: 256 registers of the final netlist have no partner: _177995_, _177996_, ...
+  PASS  goals        1 of 1 items passed, 0 s
+  figures: bench_block_cycles=3366 cell_area_um2=12330 power_mw=53.853
+           setup_slack_ns=0.003384 hold_slack_ns=0.00401
+  SIGNOFF FAIL arbroath_evl (not signed off): 10 passed; failed: gatesim, size,
+    equiv, placement, macros, grid, routing, antenna, power, drc, lvs, corners,
+    parasitics, slack, clocks, faults, record; open: mutants, rtl, ir, electrical
+
+The run took 63 minutes on ten jobs and wrote ``runs/signoff.csv``.
 In the same run antenna, placement, size, grid, macros, parasitics,
-corners, slack, lvs, power, clocks, gatesim, equiv, drc and routing
-passed every item of their own and failed only on their rows in the
-pending list, which came from before the routed design and are removed.
+corners, slack, lvs, power, clocks, gatesim, equiv, drc, routing, faults
+and record passed every item of their own and failed only on their rows
+in the pending list, which came from before the routed design. Those rows
+are removed, which is why the verdict was FAIL and not OPEN.
 The kit has no antenna rules. DRC ran on 69 of the die's 345 windows and
 left 43,888 markers in 14 rules that stock blocks break too.
 
@@ -119,6 +133,14 @@ The own checks on ``6_final.odb`` and ``6_final.v`` gave these lines.
 
 3 Diagnosis
 ===========
+
+The RTL comparison fails on matching, not on a difference that a test
+shows. 256 flip-flops of ``1_synth.v`` already carry Yosys's own names
+(``_177995_`` and on), so 1,288 RTL registers have no partner and every
+register whose next state reads one of them stays unproved. The final
+netlist equals ``files.synth`` in the equiv check and passes every bench
+run in gatesim. Synthesis is to keep the flip-flop names before the cell
+mapping.
 
 The slew misses are on long signal nets that placement's buffers left
 and that routing lengthened, 27 pins at SS and 60 at FF in each mode.

@@ -16,10 +16,14 @@ The picture is the routed design of run R10 (the first full pass), drawn
 by `make image-final`.
 
 **Not signed off.** The first full pass is routed with no router
-violations and streamed to GDS, and the whole sign-off run on it ends
-SIGNOFF OPEN: every miss is listed in `signoff/pending` with its figure.
-Setup and hold are met in all four modes at SS and FF, and LVS and the
-layout checks pass. The open items are listed below.
+violations and streamed to GDS, and the whole sign-off run on it (R10)
+met setup and hold in all four modes at SS and FF, with LVS, DRC,
+routing, clocks, equivalence with the synthesized netlist and gate-level
+BIST passing. It ended SIGNOFF FAIL, because seventeen checks that passed
+still had rows in `signoff/pending` from before the routed design. Those
+rows are removed, and the checks that failed (slew, static drop, mutants
+and the RTL comparison) are listed there with their figures, beside the
+project's own misses. The open items are listed below.
 
 ## Targets
 
@@ -33,6 +37,7 @@ in `runs/`.
 | Testbench runs on the RTL | all pass | 12 of 12 | bench, R10 | met |
 | Line and branch coverage | 90% | sign-off's coverage check passes | R10 | met |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 | R10 | open |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | 8,897 of 13,089 registers unmatched, names lost in synthesis | R10 | open |
 | Setup slack, four modes, SS and FF, routed | 0 or better | +3.4 ps at SS (func, mbist), +289 ps at FF; scan modes +3.78 ns | R10 | met |
 | Hold slack, four modes, SS and FF, routed | 0 or better | +4.0 ps at FF, +5.9 ps at SS, every mode | R10 | met |
 | Slew, capacitance and fanout | within Liberty's and the SDC's limits | 27 pins over 0.32 ns at SS, 60 at FF | R10 | open |
@@ -113,6 +118,10 @@ make from committed files.
 
 ## Open items
 
+- RTL comparison: 256 flip-flops lose their names in synthesis, so
+  sign-off cannot match 8,897 of 13,089 registers of the final netlist to
+  the RTL (R10). The netlist equals the synthesized one and passes every
+  bench run. Synthesis is to keep the flip-flop names.
 - Slew: 27 pins are over the 0.32 ns limit at SS and 60 at FF on the
   routed design (R10). An ECO stage that runs `repair_design` on the routed
   database and routes the change is the next step.
