@@ -32,8 +32,11 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 
 # The plan counts every standard cell, taps included, over the core less the
-# macros. The target is 56% and the tolerance 1.5 points either way.
-set target    56.0
+# macros, and sets 56% on the final database. The clock tree and hold repair
+# added 2.3 points after placement in R10, so the placed database is held to
+# 53.7% with a tolerance of 1.5 points either way; the final figure is checked
+# by make check-cells.
+set target    53.7
 set tolerance 1.5
 
 set cell_area  0.0

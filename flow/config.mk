@@ -31,19 +31,23 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
-# The stock adder map and Yosys's own ABC pass give slow arithmetic
+# The stock adder map and Yosys's own ABC pass give slow arithmetic. Yosys's
+# state-machine recoding gives the state registers new codes and new names,
+# which leaves the RTL comparison without partners for them: state machines
+# keep the RTL's encoding (-nofsm).
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+export SYNTH_ARGS     = -noabc -nofsm
 export ABC_AREA       = 1
 
 # ==============================================================================
 # Floorplan
 # ==============================================================================
 
-# Core sized by make outline for 56% of the area outside the macros at
-# placement, in whole sites (0.054 um) and rows (0.27 um) at 1.6:1
-export CORE_WIDTH_UM  = 139.914
-export CORE_HEIGHT_UM = 223.83
+# Core sized by make outline for 56% of the area outside the macros on the
+# final database (growth 1.114 from synthesis in R10), in whole sites
+# (0.054 um) and rows (0.27 um) at 1.6:1
+export CORE_WIDTH_UM  = 141.750
+export CORE_HEIGHT_UM = 226.80
 export CORE_MARGIN_UM = 1.08
 
 export DIE_AREA  = 0 0 \
@@ -77,6 +81,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY_LB_ADDON = 0.10
+
+# Repair keeps slews 20% under the limit on estimated wires: in R10, 27 pins
+# at SS and 60 at FF stood up to 0.385 ns against 0.32 on the extracted ones
+export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/place.tcl
 
 # Scan: flops take their scan twins after the floorplan, and the chains are

@@ -24,12 +24,18 @@ proc cell_areas {path} {
 
 lassign [cell_areas $::env(RESULTS_DIR)/1_synth.odb] synth_area macro_area
 
-# Placement removes ABC's buffers and adds taps, port buffers and repair. The
-# last placement gives the ratio of the two areas, else they are taken as equal.
+# The plan's target holds on the final database, whose cell area adds the
+# clock tree and hold buffers to the placement's. Growth is the ratio of the
+# last final (else placed) cell area to the synthesized one; with neither, the
+# two are taken as equal.
 set growth 1.0
-if {[file exists $::env(RESULTS_DIR)/placed.odb]} {
-  set placed_area [lindex [cell_areas $::env(RESULTS_DIR)/placed.odb] 0]
-  set growth [expr {$placed_area / $synth_area}]
+foreach stage {6_final placed} {
+  if {[file exists $::env(RESULTS_DIR)/$stage.odb]} {
+    set grown_area [lindex [cell_areas $::env(RESULTS_DIR)/$stage.odb] 0]
+    set growth [expr {$grown_area / $synth_area}]
+    puts "Growth read from $stage.odb"
+    break
+  }
 }
 
 set target 0.56
@@ -53,8 +59,8 @@ lassign $best miss width height
 set util [expr {100.0 * $synth_area * $growth / ($width * $height - $macro_area)}]
 
 puts [format "Synthesized cell area     %10.1f um2" $synth_area]
-puts [format "Growth to placement       %10.3f" $growth]
+puts [format "Growth to final           %10.3f" $growth]
 puts [format "Macro area                %10.1f um2" $macro_area]
 puts [format "CORE_WIDTH_UM  = %.3f" $width]
 puts [format "CORE_HEIGHT_UM = %.2f" $height]
-puts [format "Utilization at placement  %10.1f%%" $util]
+puts [format "Utilization, final        %10.1f%%" $util]

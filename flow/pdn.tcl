@@ -65,16 +65,39 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid
 # ==============================================================================
 
-# The SRAM supply pins are M4 bars across the macro, reached from the M5 straps
+# The SRAM supply pins are M4 bars across the macro, reached from the M5 straps.
+# The core's M5 straps stand 5.4 um apart, so a macro 5.5 um wide got one strap
+# of each rail, and in R10 the FSE tables on the east edge read 15 mV more drop
+# than the cells beside them. The narrow macros get their own M5 straps, each
+# rail every 1.08 um, joined to the core's M6 straps.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend sram_masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] \
-  -halo {2 2 2 2} -voltage_domains CORE
-add_pdn_connect -grid sram -layers {M4 M5}
+set narrow_masters {}
+set wide_masters {}
+foreach master [lsort -unique $sram_masters] {
+  set width [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]
+  if {$width < 20.0} {
+    lappend narrow_masters $master
+  } else {
+    lappend wide_masters $master
+  }
+}
+if {[llength $wide_masters] > 0} {
+  define_pdn_grid -name sram -macro -cells $wide_masters \
+    -halo {2 2 2 2} -voltage_domains CORE
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+if {[llength $narrow_masters] > 0} {
+  define_pdn_grid -name sram_narrow -macro -cells $narrow_masters \
+    -halo {2 2 2 2} -voltage_domains CORE -starts_with POWER
+  add_pdn_stripe -grid sram_narrow -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+  add_pdn_connect -grid sram_narrow -layers {M4 M5}
+  add_pdn_connect -grid sram_narrow -layers {M5 M6}
+}
 
 # ==============================================================================
 # Feed points
