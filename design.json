@@ -92,7 +92,7 @@
       "+test=bist_fault +macro_fault=g_region[1] +macro_fault_kind=bridge +macro_fault_row=3 +macro_fault_bit=180 +fail_bit=1",
       "+test=limits",
       "+test=mixed",
-      "+test=corrupt +macro_fault=g_region +macro_fault_kind=flip +macro_fault_row=140 +macro_fault_bit=19"
+      "+test=corrupt +macro_fault=g_region +macro_fault_kind=flip +macro_fault_row=140 +macro_fault_bit=19 +halt_fault_tag=09 +halt_fault_row=244 +halt_fault_bit=100"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,6 +11,6 @@ files=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.jso
 
 cd "$root"
 iverilog -g2012 -o "$out/xcheck.vvp" -s evl_xcheck_tb \
-  $files tb/models/*.sv tests/xcheck/icg_model.v tests/xcheck/evl_xcheck_tb.sv
+  $files tb/arbroath_evl_tb_pkg.sv tb/models/*.sv tests/xcheck/icg_model.v tests/xcheck/evl_xcheck_tb.sv
 vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
 grep -q "^XCHECK PASS" "$out/xcheck.log"
