@@ -867,6 +867,10 @@ flip       Every write to row R stores bit B          Verification of the
            inverted                                   block, as FAIL
 =========  =========================================  =========================
 
+The bench can also arm a second flip in every buffer region while a run is
+going, through ``region_flip_row`` and ``region_flip_bit`` in its own package,
+which the region model reads. Row -1 leaves it off.
+
 The bridge is missed by the solid background, because every bit of a word
 then holds the same value. In the corrupt run the flip is placed in all three
 regions at row 140, bit 19. That byte lies in Huffman stream 1 of the
@@ -934,7 +938,10 @@ corrupt              limits, small,      A flipped bit in every region. Each blo
                      errors              the flip reaches is reported FAIL with no
                                          output and is followed by a good block, a
                                          reject arrives while a block verifies, and the
-                                         blocks clear of the flip then pass
+                                         blocks clear of the flip then pass. Last, one
+                                         block fails with a read granted in the cycle
+                                         that verify halts, alone, and a good block
+                                         follows
 ===================  ==================  ================================================
 
 In the errors run the block of literal count 0 is followed by two blocks of
@@ -947,7 +954,14 @@ record.
 The corrupt run works out from each block's expected output packet which
 piece holds the flipped byte, using the rows of section 4.3, and expects FAIL
 exactly for the blocks that it reaches. It sends no flagged block, because a
-failure earlier in its frame would make it OFFSET_FAIL. The bist run checks
+failure earlier in its frame would make it OFFSET_FAIL. Its last phase arms
+the second flip at row 244, bit 100, which lies in the sequence bitstream of
+tag 09 of the ``limits`` set, and which the model decodes to an overrun. That
+block's sequence side fails while both lanes still read, and one lane's read
+is granted in the first cycle of the halt. Because the block is sent alone,
+no region waits in VERIFY behind it and the verify clock stops once it is
+reported, before that read returns. The good block after it shows whether
+the read port's return queue is still in step. The bist run checks
 the RUN rule twice, once after an even and once after an odd number of
 MBIST_CTRL writes, so that a write indication left over from before the core
 reset cannot start a run in either case.
