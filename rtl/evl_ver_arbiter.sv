@@ -99,6 +99,8 @@ module evl_ver_arbiter
   // One part of the returned row for every client
   assign data = ver_rd_data[PART_BITS*owner_part[head] +: PART_BITS];
 
-  assign idle = (inflight == 3'd0);
+  // A grant in this cycle is a read in flight from the next, so the group
+  // must not halt its clock on it
+  assign idle = (inflight == 3'd0) && !any;
 
 endmodule
