@@ -34,7 +34,7 @@ R09c  Balanced tree, commit e445756       global     +11.0    0        +10.0    
 R10   First full pass, global route       global     +4.0     0        +10.0     0         \-   \-
 R10   First full pass, routed             GDS        +3.4     0        +4.0      0         0    12,430.1
 R11   Hand-off views, final database      GDS        \-       \-       \-        \-        \-   \-
-R12   Mutant runs, halt phase added       RTL        \-       \-       \-        \-        \-   \-
+R12   Mutants, halt phase, correction     RTL        \-       \-       \-        \-        \-   \-
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 Each run that decided something has a record in this folder

@@ -34,9 +34,9 @@ in `runs/`.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | bench, R10 | met |
-| Testbench runs on the RTL | all pass | 11 of 12, the corrupt run hangs in its halt phase | bench, R12 | open |
-| Line and branch coverage | 90% | passed in R10; cannot run while the corrupt run fails | R10, R12 | open |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 before the halt phase; cannot run while the corrupt run fails | R12 | open |
+| Testbench runs on the RTL | all pass | 12 of 12, the corrupt run with its halt phase | bench, R12 | met |
+| Line and branch coverage | 90% | sign-off's coverage check passes | R12 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 | R12 | open |
 | Sign-off's comparison of the final netlist with the RTL | every register matched | 8,897 of 13,089 registers unmatched, names lost in synthesis | R10 | open |
 | Setup slack, four modes, SS and FF, routed | 0 or better | +3.4 ps at SS (func, mbist), +289 ps at FF; scan modes +3.78 ns | R10 | met |
 | Hold slack, four modes, SS and FF, routed | 0 or better | +4.0 ps at FF, +5.9 ps at SS, every mode | R10 | met |
@@ -70,6 +70,10 @@ continuous-integration run of that commit placed and R10 routed. Coverage
 runs in continuous integration from here on, and an RTL change from now on
 names in its commit the report, review finding or failing test that calls
 for it.
+
+| Commit | RTL change | Reason |
+|---|---|---|
+| 876fd19 | `evl_ver_arbiter` reports idle only when no read is granted in the same cycle | the corrupt run's halt phase hung on the frozen RTL (R12) |
 
 ## Tools
 
@@ -142,19 +146,10 @@ make from committed files.
   flip-flops of the fill group, a first pass that sizes the tree
   description, and sharing the verify group's Huffman weight table
   build with the offset table's builder.
-- Verify read port: a block whose decode fails while a read is granted
-  in the first cycle of the halt, with no region waiting in VERIFY behind
-  it, leaves the read port's return queue one entry behind, because
-  `evl_ver_arbiter` reports idle without counting that grant and the
-  verify clock stops before the read returns. The next block then never
-  reports (R12). The corrupt run's halt phase shows it, and idle must also
-  wait for a grant in the same cycle. The RTL is frozen, so the fix needs
-  that failing run named in its commit.
-- Mutants: 25 of 30 caught against 26 before the halt phase (R12), with
-  the five survivors of R07. Mutants and coverage cannot run while the
-  corrupt run fails. No passing test reaches the survivors: two change only
-  the time of a FAIL, one cannot fire, one changes only power, and the
-  in-flight count shows only through the read-port fault above.
+- Mutants: 25 of 30 caught against 26 (R12), with the five survivors of
+  R07. No passing test reaches them: two change only the time of a FAIL,
+  one cannot fire, one changes only power, and the in-flight count shows
+  only in the read-port fault that commit 876fd19 corrected.
 - The hub middle zone is at 66.1%, over the plan's 65% (R05).
 - The hand-off views are written from the final database (R11), but no
   top has read them yet, and the Liberty models list the supplies as plain
