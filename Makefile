@@ -102,6 +102,7 @@ grt: cts
 
 route: grt
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) route
+	EVL_ROUTE_DB=$(BUILD)/5_route.odb $(OPENROAD) flow/rename_nets.tcl
 
 final: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) finish
