@@ -598,6 +598,21 @@ proc scan::stitch {} {
       }
     }
 
+    # Each chain input gets its own buffer beside the port
+    set first [$block findInst [lindex [lindex [lindex $group 0] 4] 0]]
+    set vt [vt_of [[$first getMaster] getName]]
+    set buffer [odb::dbInst_create $block [master BUFx2_ASAP7_75t_$vt] scan_in_buffer_$k]
+    set buffered_net [odb::dbNet_create $block scan_in_net_$k]
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $buffered_net
+    lassign [$port getFirstPinLocation] placed x y
+    if {$placed} {
+      place_near $buffer $x $y
+    } else {
+      place_near $buffer {*}[$first getLocation]
+    }
+    set source_net $buffered_net
+
     set source_inst NULL
     set source_branch ""
     set link 0
