@@ -11,7 +11,7 @@ sign-off check that decided something. Up to placement, slack is at the
 slow corner with placement parasitics and ideal clocks. From the clock
 tree on, slack and hold are the flow's own with both corners loaded and
 propagated clocks (placement or global-route parasitics), except the
-routed row of R10, which gives sign-off's worst over all modes and
+routed rows of R10 and R13, which give sign-off's worst over all modes and
 corners on extracted parasitics. Area is standard-cell area, without taps
 up to R07 and with them from R08 on. DRC counts the router's
 violations. A dash marks a figure that the stage does not give.
@@ -35,6 +35,8 @@ R10   First full pass, global route       global     +4.0     0        +10.0    
 R10   First full pass, routed             GDS        +3.4     0        +4.0      0         0    12,430.1
 R11   Hand-off views, final database      GDS        \-       \-       \-        \-        \-   \-
 R12   Mutants, halt phase, correction     RTL        \-       \-       \-        \-        \-   \-
+R13   Second full pass, global route      global     +10.1    0        +10.0     0         \-   \-
+R13   Second full pass, routed            GDS        +18.5    0        -3.8      0         0    12,418.5
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 Each run that decided something has a record in this folder

@@ -12,18 +12,19 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of run R10 (the first full pass), drawn
+The picture is the routed design of run R13 (the second full pass), drawn
 by `make image-final`.
 
-**Not signed off.** The first full pass is routed with no router
-violations and streamed to GDS, and the whole sign-off run on it (R10)
-met setup and hold in all four modes at SS and FF, with LVS, DRC,
-routing, clocks, equivalence with the synthesized netlist and gate-level
-BIST passing. It ended SIGNOFF FAIL, because seventeen checks that passed
-still had rows in `signoff/pending` from before the routed design. Those
-rows are removed, and the checks that failed (slew, static drop, mutants
-and the RTL comparison) are listed there with their figures, beside the
-project's own misses. The open items are listed below.
+**Not signed off.** The second full pass (R13) was built by `make
+signoff` from a clean checkout, routed with no router violations and
+streamed to GDS. Its sign-off run passed 24 checks, among them setup in
+all four modes at SS and FF, slew and capacitance, LVS, DRC, routing,
+clocks, equivalence with the synthesized netlist and gate-level BIST on
+every macro. It ended SIGNOFF FAIL on two hold misses of 3.8 ps (SS) and
+0.9 ps (FF) at scan inputs, which had no pending row, and left four checks
+open: static drop, the RTL comparison, mutants and one unbuffered scan
+input. Every miss is now listed in `signoff/pending` with its figure, and
+the open items are listed below.
 
 ## Targets
 
@@ -33,35 +34,34 @@ in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | bench, R10 | met |
+| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | bench, R13 | met |
 | Testbench runs on the RTL | all pass | 12 of 12, the corrupt run with its halt phase | bench, R12 | met |
 | Line and branch coverage | 90% | sign-off's coverage check passes | R12 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 | R12 | open |
-| Sign-off's comparison of the final netlist with the RTL | every register matched | 8,897 of 13,089 registers unmatched, names lost in synthesis | R10 | open |
-| Setup slack, four modes, SS and FF, routed | 0 or better | +3.4 ps at SS (func, mbist), +289 ps at FF; scan modes +3.78 ns | R10 | met |
-| Hold slack, four modes, SS and FF, routed | 0 or better | +4.0 ps at FF, +5.9 ps at SS, every mode | R10 | met |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | 27 pins over 0.32 ns at SS, 60 at FF | R10 | open |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | -54.1 ps at SS in the routed design's tree (sign-off's clocks check, whose ASAP7 bar is 5% of the period, passes); +15.0 ps in the tree of e445756 | R09, R10 | open |
-| SRAM clock pins ahead of their registers at FF | 36 ps | -82 to +19 ps (first tree), -41 to +61 ps (tree of e445756) | R09 | open |
-| Utilization, cells over core less macros, final | 56% | 58.23% (sign-off's figure 71.52%) | R10 | open |
-| Placed cells | about 52,000 | 95,452 final (LANES = 2, 10 macros) | R10 | over |
-| SLVT share of cells | at most 35% | 0.55% | R10 | met |
-| Hold buffers | under 8% of cell area | 1,532 buffers, 0.90% | R10 | met |
-| Static IR drop per rail | 2.4% at workload power | 3.36% on VSS, 3.29% on VDD (estimate) | R10 | open |
-| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass, the macros taken as their LEF pins | R10 | met |
-| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 515 to 516, longest link 23.7 um, 47 lockups | R10 | met |
-| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R10 | met |
-| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | all 12 runs pass on the routed netlist, BIST on all 10 macros | R10 | met |
-| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R10 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 | R12, R13 | open |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | 10,092 of 13,365 registers and 39 of 1,063 macro inputs unproved; 24 flip-flops mapped from memories lose their names in synthesis | R13 | open |
+| Setup slack, four modes, SS and FF, routed | 0 or better | +18.5 ps at SS (func, mbist), +296 ps at FF; scan modes +3.77 ns | R13 | met |
+| Hold slack, four modes, SS and FF, routed | 0 or better | -3.8 ps at SS and -0.9 ps at FF, one scan input each, every mode | R13 | open |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over in any mode or corner | R13 | met |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 17.6 ps at SS, 13.3 ps at FF (tree report at the clock tree) | R13 | met |
+| SRAM clock pins ahead of their registers at FF | 36 ps | -34.2 to +72.2 ps, one macro of ten at 36 ps or more (tree report at the clock tree) | R09, R13 | open |
+| Utilization, cells over core less macros, final | 56% | 55.99% (sign-off's figure 69.64%) | R13 | met |
+| Placed cells | about 52,000 | 95,215 final (LANES = 2, 10 macros) | R13 | over |
+| SLVT share of cells | at most 35% | 0.54% | R13 | met |
+| Hold buffers | under 8% of cell area | 1,486 buffers, 0.87% | R13 | met |
+| Static IR drop per rail | 2.4% at workload power | 2.90% on VSS, 3.61% on VDD (estimate) | R13 | open |
+| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass, the macros taken as their LEF pins | R13 | met |
+| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 512 to 513, longest link 24.7 um, 44 lockups | R13 | met |
+| Scan shift through every chain of the final netlist | pass | pass, 24 chains, 1,571 bits | R13 | met |
+| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | all 12 runs pass on the routed netlist at SS and FF, BIST on all 10 macros | R13 | met |
+| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R13 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 
-The R10 figures come from the sign-off run `signoff run
-signoff/arbroath_evl.toml --record` and `make own-checks` on the routed
-design of the first full pass. Its RTL is that of commit dc4061d, frozen
-below, and its flow settings are those of commit dddaaa6. The clock tree
-of the flow changed after it (R09), so `make signoff` at the head commit
-builds a different tree, which has been measured through global routing
-but not yet routed.
+The R13 figures come from `make signoff` in a clean checkout, whose sign-off
+run (`signoff run signoff/arbroath_evl.toml --record`) and own checks ran
+on the routed design of the second full pass. Synthesis to detailed
+routing ran at commit b64e4eb and the last stages at commit f4f7222, which
+only renames nets that share an instance's name (R13). The head commit
+adds a buffer at each scan input (c6500fa), which has not yet been routed.
 
 ## RTL freeze
 
@@ -122,25 +122,30 @@ make from committed files.
 
 ## Open items
 
-- RTL comparison: 256 flip-flops lose their names in synthesis, so
-  sign-off cannot match 8,897 of 13,089 registers of the final netlist to
-  the RTL (R10). The netlist equals the synthesized one and passes every
-  bench run. Synthesis is to keep the flip-flop names.
-- Slew: 27 pins are over the 0.32 ns limit at SS and 60 at FF on the
-  routed design (R10). An ECO stage that runs `repair_design` on the routed
-  database and routes the change is the next step.
-- The SRAM clock pins do not lead their registers by 36 ps at FF. The tree
-  of commit e445756 brings the port registers within 15 ps of the mean and
-  the branches within 23 ps of each other, but the macros' taps lie 80 to
-  190 um from their pins, and wire delay does not scale with the corner
-  (R09). A trunk past the macros' pin edges, or clock gates placed at the
-  centre of their branches, is the next step. Hold is repaired at FF
-  instead.
-- The head commit's clock tree has been measured through global routing
-  (R09) but not yet routed. The routed figures are from the first tree.
-- Utilization is 58.23% on the final database against the plan's 56%,
-  because the clock tree and hold buffers add 2.3 points. The outline is
-  to be redrawn for the final cell area.
+- Hold: two scan inputs miss hold by 3.8 ps at SS and 0.9 ps at FF in
+  every mode (R13), and scan_in[4] reaches its chain with no buffer.
+  Commit c6500fa puts a buffer at each scan input, which lengthens both
+  paths. It has been stitched and checked on a placed design, but not
+  routed.
+- Static drop: 2.90% on VSS and 3.61% on VDD against 2.4% (R13), worst at
+  the FSE table macros on the east edge. Own M5 straps over the narrow
+  macros lowered VSS from 3.36% and raised VDD from 3.29%, so the straps
+  over the macros do not set it. The bump lattice's origin, which leaves
+  no VSS pad column within 48 um of that edge, and the M8 and M9 mesh there
+  are next.
+- RTL comparison: 10,092 of 13,365 registers stay unproved (R13). State
+  machines keep their names since R13, but 24 flip-flops that synthesis
+  maps from memories still carry Yosys's names. The netlist equals the
+  synthesized one and passes every bench run.
+- The SRAM clock pins do not lead their registers by 36 ps at FF: one
+  macro of ten does in R13. The taps reach the branch roots, but each tap's
+  buffer stands at its macro, so the root's own buffer drives a wire of up
+  to 190 um to it. A strong buffer at the tap end of that wire is next.
+  Hold is repaired at FF instead.
+- The flow has no ECO stage for last violations on the routed database
+  yet. In a fresh session, detailed routing after `repair_design` routed
+  every net again (33 GB, stopped), so the stage is to run in the router's
+  own session. R13 needed none for slew.
 - The design is 1.8 times the planned cell count even after the area cuts
   of R03. The remaining levers are local clock gating of the FSE table
   flip-flops of the fill group, a first pass that sizes the tree
@@ -151,6 +156,7 @@ make from committed files.
   one cannot fire, one changes only power, and the in-flight count shows
   only in the read-port fault that commit 876fd19 corrected.
 - The hub middle zone is at 66.1%, over the plan's 65% (R05).
-- The hand-off views are written from the final database (R11), but no
+- The hand-off views were written from R10's final database (R11), not
+  from R13's, and no
   top has read them yet, and the Liberty models list the supplies as plain
   inputs.
