@@ -157,6 +157,5 @@ make from committed files.
   only in the read-port fault that commit 876fd19 corrected.
 - The hub middle zone is at 66.1%, over the plan's 65% (R05).
 - The hand-off views were written from R10's final database (R11), not
-  from R13's, and no
-  top has read them yet, and the Liberty models list the supplies as plain
-  inputs.
+  from R13's. No top has read them yet, and the Liberty models list the
+  supplies as plain inputs.
