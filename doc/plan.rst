@@ -1060,10 +1060,10 @@ Clock-to-output and wire, least (est.)          22
 Lead needed                                     36
 ==============================================  ==========
 
-The lead is at least 36 ps at FF. A lead made of buffers grows by about half
-at SS, so it is 65 to 125 ps there, and setup into the macros is checked at
-SS with it. The lead takes that much from the paths into the macros and gives
-it to the read paths. Each macro clock pin is fed by a chain of ``BUFx12``
+The lead is at least 36 ps at FF. Because it is made of buffers, it is 60 to
+120 ps at SS, and setup into the macros is checked at SS with it. The lead
+takes that much from the paths into the macros and gives it to the read
+paths. Each macro clock pin is fed by a chain of ``BUFx12``
 cells from its tap: one at the tap, one beside the pin and one every 50 um
 between them, so that the tree sees a single buffer input and no long wire.
 The tap is the latest point of the macro's own branch at which the pin still
