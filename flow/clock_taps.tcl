@@ -283,7 +283,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   dict for {macro info} $macros {
     lassign [dict get $info choice] estimate tap dist
     lassign [evl_build_tap [dict get $info index] $tap [dict get $info iterm] [dict get $info x] [dict get $info y]] dist count
-    dict set macros $macro stages $count
+    dict set macros $macro built [list $tap $dist $count]
   }
   estimate_parasitics -placement
   set moved 0
@@ -323,10 +323,10 @@ set report [open $::env(REPORTS_DIR)/macro_clock.rpt w]
 puts $report "Macro clock taps after the tree, placement parasitics, platform clock wires (ps)"
 puts $report [format "%-58s %5s %8s %8s %7s %7s %6s %6s  %s" Macro Regs "Reg FF" "Clk FF" "FF" "SS" "Dist" Stages Tap]
 dict for {macro info} $macros {
-  lassign [dict get $info choice] estimate tap dist
+  lassign [dict get $info built] tap dist stages
   puts $report [format "%-58s %5d %8.1f %8.1f %7.1f %7.1f %6.1f %6d  %s" $macro [dict get $info registers] \
     [dict get $info reg_early] [dict get $info late_ff] [expr {[dict get $info reg_early] - [dict get $info late_ff]}] \
-    [expr {0.95 / 1.05 * [dict get $info reg_late_ss] - [dict get $info late_ss]}] $dist [dict get $info stages] \
+    [expr {0.95 / 1.05 * [dict get $info reg_late_ss] - [dict get $info late_ss]}] $dist $stages \
     "[[$tap getInst] getName]/[[$tap getMTerm] getName]"]
 }
 close $report

@@ -112,7 +112,9 @@ FSE table 2         +37.5     +22.7     +81.3     +43.5
 Every macro now leads its registers by 38.1 to 48.3 ps at FF, against
 36 ps required. The leads came out 2 to 5 ps below the taps' own estimate
 (``macro_clock.rpt``), after legalization and repair, which the 6 ps margin
-covered with 2.1 ps to spare on region 0.
+covered with 2.1 ps to spare on region 0. Code table 0 is tapped at its
+gate's output, the earliest point of the fill branch, and the flow warns
+that it stays 1.1 ps short of the 42 ps target there (FLW-0919).
 
 The other figures of the stage are given below. Setup and hold are the
 flow's own, with both corners loaded and clock wires at M5.
@@ -166,6 +168,11 @@ enough. Hold into the macros at FF rose from
 +8.3 ps at least (R13) to +54.1 ps. The worst hold slack of the whole design
 in these sessions was -27.3 ps in R13 and -16.8 ps in R14, on paths that the
 flow's repair with M5 clock wires had closed.
+
+The chains also sharpen the clock at the macros. In the same session at SS
+the slew at the macro clock pins fell from 65 to 72 ps (R13) to 28 to 29 ps,
+and the worst slew at a tap chain's input is 39 ps. In R13 the input of
+region 1's ``BUFx4``, at the end of its 205 um wire, saw 481 ps.
 
 5 Not checked
 =============
