@@ -77,7 +77,7 @@ R14   The outline was sized on the bare logic,    Serious   The outline is sized
 R15   The plan's 56% and sign-off's               Minor     56% is standard cells over the core less    utilization check, and the
       ``utilisation_pct``, which counts the                 the macros, and the documents give both     run records
       macros and reads about 74%, disagree                  figures
-R16   A 50 ps SRAM clock lead at SS shrinks to    Minor     The lead is at least 36 ps at FF (60 to     clock-tree run R14, hold
+R16   A 50 ps SRAM clock lead at SS shrinks to    Minor     The lead is at least 36 ps at FF (60 to     clock-tree run R15, hold
       about 30 ps at FF, a few ps short of the              120 ps at SS), and setup into the macros    at FF on the macro inputs
       macro hold plus uncertainty on 1,221                  is checked at SS with it                    and the hold-buffer count
       macro inputs

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r14_clock_lead.rst  Macro clock lead at FF, clock tree stage
+.. r15_clock_lead.rst  Macro clock lead at FF, clock tree stage
 .. ==========================================================================
 
 =========================================
-R14 Macro clock lead
+R15 Macro clock lead
 =========================================
 
 1 Run
@@ -95,7 +95,7 @@ The table below gives the lead of each macro from ``flow/report_cts.tcl``
 (R13) and after the change.
 
 ==================  ========  ========  ========  ========
-Macro               R13 SS    R13 FF    R14 SS    R14 FF
+Macro               R13 SS    R13 FF    R15 SS    R15 FF
 ==================  ========  ========  ========  ========
 Region 0            +15.7     -18.8     +88.7     +38.1
 Region 1            +12.2     -21.9     +91.5     +40.4
@@ -120,7 +120,7 @@ The other figures of the stage are given below. Setup and hold are the
 flow's own, with both corners loaded and clock wires at M5.
 
 ====================================  ==============  ==============
-Figure                                R13             R14
+Figure                                R13             R15
 ====================================  ==============  ==============
 Mean register arrival, SS / FF, ps    455.4 / 302.4   543.9 / 353.9
 Spread of registers, SS / FF, ps      209.7 / 155.8   209.8 / 131.7
@@ -144,7 +144,7 @@ slack into it at FF. Each corner was loaded alone, with the report's wire
 values, so the figures differ from the flow's own.
 
 ==================  ==========  ==========  ==========  ==========  ==========  ==========
-Macro               Into, R13   Into, R14   Out, R13    Out, R14    Hold, R13   Hold, R14
+Macro               Into, R13   Into, R15   Out, R13    Out, R15    Hold, R13   Hold, R15
 ==================  ==========  ==========  ==========  ==========  ==========  ==========
 Region 0            +171.8      +92.5       +435.7      +513.0      +30.8       +90.1
 Region 1            +149.6      +64.7       +532.1      +634.1      +8.3        +86.5
@@ -166,7 +166,7 @@ session the worst setup slack of the design fell from +9.0 ps (R13) to
 the clock-tree stage, so the next full pass must show whether that is
 enough. Hold into the macros at FF rose from
 +8.3 ps at least (R13) to +54.1 ps. The worst hold slack of the whole design
-in these sessions was -27.3 ps in R13 and -16.8 ps in R14, on paths that the
+in these sessions was -27.3 ps in R13 and -16.8 ps in R15, on paths that the
 flow's repair with M5 clock wires had closed.
 
 The chains also sharpen the clock at the macros. In the same session at SS
