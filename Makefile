@@ -12,7 +12,7 @@ BUILD        ?= $(PROJECT_ROOT)/build/$(DESIGN)
 include flow/config.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts cts-report grt route final power-sources image image-final check-floorplan check-scan check-vectors outline clean
+.PHONY: all synth floorplan place cts cts-report grt route final power-sources ir-levels image image-final check-floorplan check-scan check-vectors outline clean
 all: place image
 
 # ==============================================================================
@@ -154,6 +154,11 @@ outline: synth
 # Sign-off's feed points, from those that the power grid writes
 power-sources: floorplan
 	python3 flow/feed_points.py $(BUILD)/reports/feed_points.txt > signoff/arbroath_evl.power.toml
+
+# Drop at the worst cell and macro, split by grid level, from a sign-off run
+IR_DIR ?= build/signoff/full/ir
+ir-levels:
+	python3 flow/ir_levels.py $(IR_DIR)
 
 # ==============================================================================
 # Test vectors
