@@ -742,8 +742,7 @@ south-west zone.
 --------------
 
 Signals route on M1 to M7. M8 and M9 carry power only. The grid layers are
-given in the table below. The pitches of M7 and M8 are planned values that
-the IR analysis of the first full pass confirms.
+given in the table below, with the pitch between straps of one rail.
 
 =====  ==========  ============================================  ==========
 Layer  Direction   Use                                           Pitch, um
@@ -753,22 +752,42 @@ M2     Along rows  Rails over the M1 rails                       0.54
 M4     Horizontal  Macro supply pins                             Macro
 M5     Vertical    Straps, over the macros too                   5.4
 M6     Horizontal  Straps                                        5.4
-M7     Vertical    Straps                                        10.8
+M7     Vertical    Straps, both rails over every FSE table       5.4
 M8     Horizontal  Power mesh                                    10.0
-M9     Vertical    Power mesh, straps under the bump pads        25.0
+M9     Vertical    Power mesh, straps under the bump pads        10.0
 =====  ==========  ============================================  ==========
 
-The M9 straps of each rail run under that rail's columns of pads, several to a
+The M9 straps of each rail run under that rail's columns of pads, two to a
 pad, and the columns of the two rails alternate every 25 um. The macros join
-the grid through their M4 pins and the M5 straps above them.
+the grid through their M4 pins and the M5 straps above them. Macros narrower
+than 20 um get their own M5 straps, each rail every 1.08 um, joined to the
+M6 straps.
+
+The FSE tables draw the densest current of the block, 2.5 mW each in a
+column 5.51 um wide, so each must lie under an M7 strap of each rail. With
+M7 at 10.8 um, their VDD current ran up to 9 um along M6 and the drop there
+reached 3.61% (R13). At 5.4 um the M7 straps take 11.7% of the M7 routing
+capacity, on the layer that signals use least (R14).
 
 7.6 Bumps and IR drop
 ---------------------
 
 Each rail has bumps on a 50 um square lattice, with VSS offset from VDD by
-25 um in x and in y. A bump pad is 20 um square. Over the 27,510 um2 core each
-rail has about 27,510 / 2,500 = 11 pads, the exact number depending on the
-lattice's phase. The IR analysis feeds each rail at the points of its M9
+25 um in x and in y. A bump pad is 20 um square and lies wholly over the die.
+The lattice's phase puts the VDD pad centres at x = 33.9 + 50i and
+y = 18.9 + 50j um from the die's lower-left corner, and the VSS pad centres
+at x = 58.9 + 50i and y = 43.9 + 50j um. The table below gives the pads that
+fit on the 143.91 by 228.96 um die.
+
+====  =======  ====  ====  ===================================
+Rail  Columns  Rows  Pads  Column nearest the east edge, um
+====  =======  ====  ====  ===================================
+VDD   3        5     15    133.9 (10.0 from the edge)
+VSS   2        4     8     108.9 (35.0 from the edge)
+====  =======  ====  ====  ===================================
+
+A pad column of each rail then lies within 35 um of the FSE tables on the
+east edge. The IR analysis feeds each rail at six points on its two M9
 straps under each of its pads.
 
 The limit is 3% per rail at 1.25 times the sustained workload's power. Static
@@ -776,7 +795,9 @@ drop scales with current, so at the workload's power the limit is
 3% / 1.25 = 2.4%, the figure that sign-off checks. The block is fed from the
 bumps with no grid of another level between, so the whole 2.4% is its own.
 The sustained verify workload draws the most power, and its activity comes
-from the workload run. The macros add their active power as given below.
+from the workload run. The macros add their active power as given below,
+on top of the power of their Liberty views at the workload (1.6 to 2.5 mW
+each), so an FSE table draws 2.5 mW.
 
 =================  =====  ========  =========
 Macro              Count  Each, mW  Total, mW

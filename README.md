@@ -48,7 +48,7 @@ in `runs/`.
 | Placed cells | about 52,000 | 95,215 final (LANES = 2, 10 macros) | R13 | over |
 | SLVT share of cells | at most 35% | 0.54% | R13 | met |
 | Hold buffers | under 8% of cell area | 1,486 buffers, 0.87% | R13 | met |
-| Static IR drop per rail | 2.4% at workload power | 2.90% on VSS, 3.61% on VDD (estimate) | R13 | open |
+| Static IR drop per rail | 2.4% at workload power | 2.11% on VSS, 1.55% on VDD with the new grid on R13's routed database (estimate) | R14 | met, full pass to confirm |
 | Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass, the macros taken as their LEF pins | R13 | met |
 | Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 512 to 513, longest link 24.7 um, 44 lockups | R13 | met |
 | Scan shift through every chain of the final netlist | pass | pass, 24 chains, 1,571 bits | R13 | met |
@@ -128,11 +128,10 @@ make from committed files.
   paths. It has been stitched and checked on a placed design, but not
   routed.
 - Static drop: 2.90% on VSS and 3.61% on VDD against 2.4% (R13), worst at
-  the FSE table macros on the east edge. Own M5 straps over the narrow
-  macros lowered VSS from 3.36% and raised VDD from 3.29%, so the straps
-  over the macros do not set it. The bump lattice's origin, which leaves
-  no VSS pad column within 48 um of that edge, and the M8 and M9 mesh there
-  are next.
+  the FSE table macros on the east edge, where M6 carried most of it. M7
+  straps every 5.4 um and a new bump lattice phase give 2.11% and 1.55%
+  on R13's routed database with the grid rebuilt (R14). The new grid has
+  not yet been placed and routed through.
 - RTL comparison: 10,092 of 13,365 registers stay unproved (R13). State
   machines keep their names since R13, but 24 flip-flops that synthesis
   maps from memories still carry Yosys's names. The netlist equals the
