@@ -299,6 +299,54 @@ After a core reset, the upstream must rebuild from the restarted history,
 or store raw, every flagged block that it built before the failure, because
 the reset clears the record of the failure.
 
+5.4 Report timing
+-----------------
+
+Each block report is given within a bound after the block's start point.
+The start point is the later of two cycles: the one in which the last beat
+of the block's packets is accepted, on either input stream, and the one in
+which the block report before it transfers. After a core reset, the cycle
+in which the reset is released stands for the report before. Cycles in
+which the output or status stream holds a beat that the consumer does not
+take are not counted, nor is the cycle in which a configuration answer
+transfers. Because the start point is an accepted beat, the bounds hold
+whatever the upstream's pace, and a block held by ENABLE at 0 or by BIST
+starts only once its beats are taken.
+
+The bounds are given in the table below, where ``n`` and ``s`` are the
+descriptor's literal and sequence counts and ``b`` is the number of beats of
+the block's output packet.
+
+=================================================  ============================
+Report                                             Bound, cycles
+=================================================  ============================
+REJECT, OVERFLOW                                   200
+PASS                                               1,600 + 3s + n/2 + b
+FAIL with the region as written, OFFSET_FAIL      1,600 + 3s + n/2
+FAIL, malformed weight table description           200
+FAIL, other region content that differs            No bound
+=================================================  ============================
+
+REJECT and OVERFLOW are decided while the block fills, so their bound only
+covers the end of fill and the report. The bound of a verified block is the
+sum of the stage budgets in section 3 of the *Arbroath-EVL plan* at
+``LANES = 2``, with the two sides of verify added instead of overlapped:
+about 900 cycles of header, tree and table parses, table builds, symbol
+lists and CRC combine, three cycles a sequence, one literal a cycle in each
+of two lanes and one cycle a drained beat. The other 700 cycles cover the
+end of fill after the last beat, the report and contention at the region's
+read port. More lanes only shorten the literal side.
+
+A block whose region holds content other than what the encoder wrote is
+reported FAIL once decoding meets the difference, so its report time
+depends on where the difference lies. A FAIL with the region as written
+comes from the figure compare, as after INJECT. It is bounded in one case. When the
+Huffman tree description is FSE-compressed and its FSE table description is
+malformed (an accuracy above 6, counts for symbols beyond weight 11, or
+counts that run past the end of the tree description), the block is
+reported within 200 cycles. The description is parsed first, ahead of any
+table built from it, and the parse stops at the fault.
+
 6 Configuration registers
 =========================
 

@@ -886,7 +886,8 @@ first.
 The self-checking SystemVerilog testbench is written from this plan and the
 interface specification, independently of the RTL. It drives both input
 streams from the vector files and compares every output beat and status word
-with them. Each run ends with a quiesce check after *Formal Verification of
+with them. Every block report is also held to the report timing bounds of the
+*Arbroath-EVL interface* (section 5.4) in every run. Each run ends with a quiesce check after *Formal Verification of
 Stream Decoders* (slide "Quiesce Check"), in which STATE shows every region
 empty and the counters equal the reports seen. The macros are the project's
 own models, which drive X on ``rd_out`` after an edge with ``ce_in`` low, as
@@ -941,7 +942,9 @@ corrupt              limits, small,      A flipped bit in every region. Each blo
                                          blocks clear of the flip then pass. Last, one
                                          block fails with a read granted in the cycle
                                          that verify halts, alone, and a good block
-                                         follows
+                                         follows. Then each flip in row 1 that leaves
+                                         a weight description malformed, with its
+                                         block sent alone
 ===================  ==================  ================================================
 
 In the errors run the block of literal count 0 is followed by two blocks of
@@ -961,7 +964,18 @@ block's sequence side fails while both lanes still read, and one lane's read
 is granted in the first cycle of the halt. Because the block is sent alone,
 no region waits in VERIFY behind it and the verify clock stops once it is
 reported, before that read returns. The good block after it shows whether
-the read port's return queue is still in step. The bist run checks
+the read port's return queue is still in step.
+
+The corrupt run ends on the weight table descriptions of the ``limits`` set.
+For each block with an FSE-compressed tree, at most 512 literal beats and no
+repeat-offset flag (tags 05, 08 and 09), the testbench parses the weight
+description from the block's expected output with each bit of row 1
+inverted in turn, following RFC 8878, section 4.1.1. Each inversion that
+leaves the description malformed in the sense of the interface (34 of them)
+is armed as the region flip, and the block is sent alone and must be
+reported FAIL within the 200-cycle bound. A clean block follows. Without
+that bound a parse that misses a malformed description still fails the
+block, later, when the table built from it is checked. The bist run checks
 the RUN rule twice, once after an even and once after an odd number of
 MBIST_CTRL writes, so that a write indication left over from before the core
 reset cannot start a run in either case.
