@@ -35,9 +35,9 @@ in `runs/`.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | bench, R13 | met |
-| Testbench runs on the RTL | all pass | 12 of 12, the corrupt run with its halt phase | bench, R12 | met |
+| Testbench runs on the RTL | all pass | 12 of 12, every block report within the interface's timing bounds | bench, R14 | met |
 | Line and branch coverage | 90% | sign-off's coverage check passes | R12 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 | R12, R13 | open |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14 | met |
 | Sign-off's comparison of the final netlist with the RTL | every register matched | 10,092 of 13,365 registers and 39 of 1,063 macro inputs unproved; 24 flip-flops mapped from memories lose their names in synthesis | R13 | open |
 | Setup slack, four modes, SS and FF, routed | 0 or better | +18.5 ps at SS (func, mbist), +296 ps at FF; scan modes +3.77 ns | R13 | met |
 | Hold slack, four modes, SS and FF, routed | 0 or better | -3.8 ps at SS and -0.9 ps at FF, one scan input each, every mode | R13 | open |
@@ -151,10 +151,6 @@ make from committed files.
   flip-flops of the fill group, a first pass that sizes the tree
   description, and sharing the verify group's Huffman weight table
   build with the offset table's builder.
-- Mutants: 25 of 30 caught against 26 (R12), with the five survivors of
-  R07. No passing test reaches them: two change only the time of a FAIL,
-  one cannot fire, one changes only power, and the in-flight count shows
-  only in the read-port fault that commit 876fd19 corrected.
 - The hub middle zone is at 66.1%, over the plan's 65% (R05).
 - The hand-off views were written from R10's final database (R11), not
   from R13's. No top has read them yet, and the Liberty models list the
