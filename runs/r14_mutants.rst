@@ -82,7 +82,7 @@ corrupt          45       tag 05, PASS     1,793 of 2,545
 ===============  =======  ===============  ======================
 
 The check was seen to fail on a copy of the RTL in the build folder whose
-status arbiter takes each block report 1,000 cycles late. Ten runs failed,
+status arbiter takes each block report 1,000 cycles late. Nine runs failed,
 among them these lines.
 
 ::
@@ -92,7 +92,7 @@ among them these lines.
   MISMATCH cycle 41112: tag 05: FAIL report 1088 cycles after its last beat or the report before it, bound 200
 
 The workload and mixed runs passed on that copy, because their nearest
-reports kept more than 1,000 cycles in hand.
+reports kept more than 1,000 cycles in hand, and bist_fault sends no block.
 
 3 Malformed weight descriptions
 ===============================
