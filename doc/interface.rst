@@ -322,7 +322,7 @@ Report                                             Bound, cycles
 =================================================  ============================
 REJECT, OVERFLOW                                   200
 PASS                                               1,600 + 3s + n/2 + b
-FAIL with the region as written, OFFSET_FAIL      1,600 + 3s + n/2
+FAIL with the region as written, OFFSET_FAIL       1,600 + 3s + n/2
 FAIL, malformed weight table description           200
 FAIL, other region content that differs            No bound
 =================================================  ============================
@@ -337,12 +337,12 @@ of two lanes and one cycle a drained beat. The other 700 cycles cover the
 end of fill after the last beat, the report and contention at the region's
 read port. More lanes only shorten the literal side.
 
-A block whose region holds content other than what the encoder wrote is
-reported FAIL once decoding meets the difference, so its report time
-depends on where the difference lies. A FAIL with the region as written
-comes from the figure compare, as after INJECT. It is bounded in one case. When the
-Huffman tree description is FSE-compressed and its FSE table description is
-malformed (an accuracy above 6, counts for symbols beyond weight 11, or
+A FAIL with the region as written comes from the figure compare, as after
+INJECT. A block whose region holds content other than what the encoder
+wrote is reported FAIL once decoding meets the difference, so its report
+time depends on where the difference lies, and it is bounded in one case.
+When the Huffman tree description is FSE-compressed and its FSE table
+description is malformed (an accuracy above 6, counts for symbols beyond weight 11, or
 counts that run past the end of the tree description), the block is
 reported within 200 cycles. The description is parsed first, ahead of any
 table built from it, and the parse stops at the fault.
