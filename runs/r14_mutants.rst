@@ -63,7 +63,8 @@ verified bound adds the stage budgets of the plan's throughput section at
 
 The testbench checks every block report of every run against these bounds
 and prints the report nearest its bound. The bist_fault run sends no block.
-The table below gives the nearest report of each run on the RTL.
+The table below gives the nearest report of each run on the RTL, from
+the bench logs of the sign-off run.
 
 ===============  =======  ===============  ======================
 Run              Reports  Nearest          Cycles of bound
