@@ -11,16 +11,18 @@ R14 Mutants
 
 ``signoff run signoff/arbroath_evl.toml --only
 lock,design,bench,coverage,mutants --out build/signoff/mut -j 3`` ran on
-commit 061b782, with the bench of sections 2 and 3 and the frozen RTL of R12 and
-R13. It reported the lines below.
+commit 5a42ac1, with the bench of sections 2 and 3 and the frozen RTL of R12
+and R13. It reported the lines below. An earlier run on commit 061b782,
+whose bench differs only in the order of two declarations, gave the same
+verdicts with mutants in 697 s.
 
 ::
 
   PASS  lock         2 of 2 items passed, 0 s
-  PASS  design       14 of 14 items passed, 9 s
-  PASS  bench        16 of 16 items passed, 131 s
-  PASS  coverage     3 of 3 items passed, 135 s
-  PASS  mutants      2 of 2 items passed, 697 s
+  PASS  design       14 of 14 items passed, 10 s
+  PASS  bench        16 of 16 items passed, 136 s
+  PASS  coverage     3 of 3 items passed, 139 s
+  PASS  mutants      2 of 2 items passed, 743 s
           note: survivor 1 (all): rtl/evl_huf_lane.sv:138: ...g_lane[0].u_lane.too_long[8] stuck at 0
           note: survivor 14 (all): rtl/evl_ver_arbiter.sv:82: u_buffer.ver_rd_valid stuck at 1 ...
           note: survivor 15 (all): rtl/evl_buffer.sv:116: '!(|ver_sel)' stuck at 1 ...
@@ -39,7 +41,7 @@ The table below compares the bench of R12 and R13 with this one.
 Bench                               All            Control        Commit
 ==================================  =============  =============  ==========
 R12 and R13, halt phase             25 of 30       18 of 20       876fd19
-Report timing, weight descriptions  26 of 30       18 of 20       061b782
+Report timing, weight descriptions  26 of 30       18 of 20       5a42ac1
 ==================================  =============  =============  ==========
 
 The survivors were first run by hand in a bench built from the mutated
@@ -190,7 +192,9 @@ reasons below.
 5 Not run
 =========
 
-The gate-level runs were not run. The corrupt run now takes 73,751
-cycles against 31,264, which lengthens gatesim's netlist runs of it in
-proportion. The bounds were measured at ``LANES = 2`` only, where the
-literal side is longest.
+Sign-off's gatesim check was not run. The 12 runs were run by hand on the
+final netlist of R13 with this testbench, from all ones and from one
+random start, and all 24 passed. The corrupt run took 14.4 s of wall time
+there, against about 6.5 s in R13's gatesim, because it now takes 73,751
+cycles against 31,264. The synthesized netlist was not run. The bounds
+were measured at ``LANES = 2`` only, where the literal side is longest.
