@@ -452,11 +452,8 @@ whose test enable is driven by ``scan_mode``, so every gate is transparent in
 both scan modes.
 
 The macro clock pins are tapped from their branch ahead of the registers that
-drive the macros (section 9.3). The symbol lists lie 120 to 150 um from the
-verify gate, so a chain of five buffers right below that gate holds the
-verify registers back, and the macro taps stay above it. The other branches
-are balanced to the verify branch. The stream port registers sit on a
-balanced part of the tree. ``tck`` has a small tree of its own, which is not
+drive the macros (section 9.3). The stream port registers sit on a balanced
+part of the tree. ``tck`` has a small tree of its own, which is not
 balanced with ``clk``.
 
 5.3 Resets
@@ -1095,14 +1092,10 @@ Clock-to-output and wire, least (est.)          22
 Lead needed                                     36
 ==============================================  ==========
 
-The lead is at least 36 ps at FF. Because it is made of buffers, it is 60 to
-120 ps at SS, and setup into the macros is checked at SS with it. The lead
-takes that much from the paths into the macros and gives it to the read
-paths. Each macro clock pin is fed by a chain of ``BUFx12``
-cells from its tap: one at the tap, one beside the pin and one every 50 um
-between them, so that the tree sees a single buffer input and no long wire.
-The tap is the latest point of the macro's own branch at which the pin still
-meets the lead at FF. The 14 macros have 1,221 inputs besides
+The lead is at least 36 ps at FF, about 60 ps at SS, and the 14 macro clock
+pins arrive within a narrow window of each other. Setup into the macros is
+checked at SS with that lead, which takes about 60 ps from the paths into the
+macros and gives it to the read paths. The 14 macros have 1,221 inputs besides
 their clocks, so a short lead costs many hold buffers. Read data is
 registered in the cycle after the read, or ``ce_in`` and the address are held
 until its last use, because the macro model drives X on ``rd_out`` after any

@@ -77,47 +77,6 @@ if {[dict size $starts] != 5} {
   utl::error FLW 932 "The free-running tree has no single first buffer."
 }
 
-# ==============================================================================
-# Delay below a gate
-# ==============================================================================
-
-# A macro far from its gate cannot lead the gate's registers from a tap
-# below the gate, because a tap chain is no faster than the registers' own
-# tree. A chain right below such a gate delays its registers alone, and the
-# macro taps stay ahead of it. The balance below then delays the other
-# branches by as much.
-foreach {gate count} $::env(EVL_GATE_DELAY) {
-  set inst [$::evl_block findInst $gate]
-  if {$inst eq "NULL"} {
-    utl::error FLW 936 "Clock gate $gate is not in the design."
-  }
-  set gated_net [[$inst findITerm GCLK] getNet]
-  set loads {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads $iterm
-    }
-  }
-  lassign [[$inst findITerm GCLK] getAvgXY] found x y
-  set upstream $gated_net
-  for {set index 0} {$index < $count} {incr index} {
-    set name "clock_delay_[string map {. _} $gate]_$index"
-    set buffer [odb::dbInst_create $::evl_block $::evl_chain_master $name]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $upstream
-    set upstream [odb::dbNet_create $::evl_block $name]
-    $upstream setSigType CLOCK
-    [$buffer findITerm Y] connect $upstream
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $upstream
-  }
-  utl::info FLW 937 "Delay below $gate: $count buffers ahead of [llength $loads] loads."
-}
-estimate_parasitics -placement
-
 # Depth of each branch below its start
 set depth {}
 dict for {pin net} $starts {

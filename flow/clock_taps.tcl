@@ -2,35 +2,13 @@
 # clock_taps.tcl  Macro clock pins tapped ahead of their registers
 # ==============================================================================
 
-set block [ord::get_db_block]
-set lead_ff $::env(EVL_MACRO_LEAD_FF_PS)
-
-# The lead is measured with the platform's clock wire values, as the tree
-# report reads it. They are about twice as slow on a long wire as the M5
-# values that the tree was built with, so a tap that meets the lead here
-# also meets it in the report.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-# Only both corners together are loaded. The early arrival is the fast
-# corner's, and the late arrival at the fast corner follows from it through
-# the 5% derates, since every delay on a clock path carries them.
-set ::evl_late_over_early [expr {1.05 / 0.95}]
-
-proc evl_early {pin} {
-  set value [get_property [get_pins $pin] arrival_min_rise]
+# Latest arrival of a rising clock at a pin over the loaded corners, in ps
+proc evl_arrival {pin} {
+  set value [get_property [get_pins $pin] arrival_max_rise]
   if {![string is double -strict $value]} {
     utl::error FLW 912 "No clock arrival at $pin."
   }
   return $value
-}
-
-proc evl_late_ff {pin} {
-  return [expr {[evl_early $pin] * $::evl_late_over_early}]
-}
-
-proc evl_late_ss {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
 }
 
 proc evl_um {dbu} {
@@ -91,246 +69,167 @@ proc evl_driver_clock_pins {macro} {
   return [lsort -unique $clock_pins]
 }
 
-# ==============================================================================
-# Tap chains
-# ==============================================================================
-
-# A tap is a chain of strong buffers from a pin of the tree to the macro's
-# clock pin. The first buffer stands at the tap, so that the tree sees one
-# buffer input and no long wire, and the last beside the macro's pin, which
-# loads about 12 fF. Others divide the run into segments of 50 um at most.
-set ::evl_tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set ::evl_tap_segment 50.0
-
-set ::evl_macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend ::evl_macro_boxes [list [evl_um [$box xMin]] [evl_um [$box yMin]] [evl_um [$box xMax]] [evl_um [$box yMax]]]
-  }
-}
-
-# A point inside a macro or its halo moves to the nearest side outside it
-proc evl_clear_of_macros {x y} {
-  foreach box $::evl_macro_boxes {
-    lassign $box x0 y0 x1 y1
-    set x0 [expr {$x0 - 3.0}]
-    set y0 [expr {$y0 - 3.0}]
-    set x1 [expr {$x1 + 3.0}]
-    set y1 [expr {$y1 + 3.0}]
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-      lassign [lindex [lsort -real -index 0 $moves] 0] moved x y
-    }
-  }
-  return [list $x $y]
-}
-
-proc evl_tap_segments {dist} {
-  if {$dist < 12.0} {
-    return 0
-  }
-  return [expr {max(1, int(ceil($dist / $::evl_tap_segment)))}]
-}
-
-proc evl_remove_tap {index} {
-  set block [ord::get_db_block]
-  for {set stage 0} {1} {incr stage} {
-    set inst [$block findInst "macro_clock_buffer_${index}_$stage"]
-    if {$inst eq "NULL"} {
-      break
-    }
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-  }
-}
-
-# Chain from tree pin tap (an ITerm) to the clock pin of macro index
-proc evl_build_tap {index tap macro_iterm spot_x spot_y} {
-  set block [ord::get_db_block]
-  evl_remove_tap $index
-  lassign [$tap getAvgXY] found tap_x tap_y
-  set tap_x [evl_um $tap_x]
-  set tap_y [evl_um $tap_y]
-  set dist [expr {abs($spot_x - $tap_x) + abs($spot_y - $tap_y)}]
-  set segments [evl_tap_segments $dist]
-  set upstream [$tap getNet]
-  for {set stage 0} {$stage <= $segments} {incr stage} {
-    set fraction [expr {$segments == 0 ? 0.0 : double($stage) / $segments}]
-    lassign [evl_clear_of_macros [expr {$tap_x + $fraction * ($spot_x - $tap_x)}] \
-      [expr {$tap_y + $fraction * ($spot_y - $tap_y)}]] x y
-    set buffer [odb::dbInst_create $block $::evl_tap_master "macro_clock_buffer_${index}_$stage"]
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $upstream
-    set upstream [odb::dbNet_create $block "macro_clock_${index}_$stage"]
-    $upstream setSigType CLOCK
-    [$buffer findITerm Y] connect $upstream
-  }
-  $macro_iterm connect $upstream
-  return [list $dist [expr {$segments + 1}]]
-}
-
-# Late arrival at the fast corner from the tap to the macro's pin, in ps,
-# from a measured 19 ps a buffer and the platform's clock wire values
-proc evl_chain_delay {dist} {
-  set segments [evl_tap_segments $dist]
-  if {$segments == 0} {
-    return [expr {19.0 + 0.0514 * $dist * (0.0723 * $dist + 12.0)}]
-  }
-  set length [expr {$dist / $segments}]
-  return [expr {19.0 + $segments * (19.0 + 0.0514 * $length * (0.0723 * $length + 0.7)) + 2.0}]
-}
-
-# ==============================================================================
-# Targets and candidate taps
-# ==============================================================================
-
 # Branch of each macro, as cts_pre.tcl found it
-set macro_branches {}
+set ::evl_macro_branches {}
 set branches [open $::env(RESULTS_DIR)/macro_branches.txt r]
 while {[gets $branches line] >= 0} {
-  lappend macro_branches $line
+  lappend ::evl_macro_branches $line
 }
 close $branches
 
-# Every pin of the macro's own branch is a candidate tap, with the late
-# arrival at the fast corner that a chain from it would give
+set lead_ss $::env(EVL_MACRO_LEAD_SS_PS)
+set block [ord::get_db_block]
+
+# Elmore delay in ps of a clock wire of dist um on M5 into a load in fF, with
+# the platform's M5 values in kohm and fF per um
+proc evl_wire_delay {dist load} {
+  return [expr {0.0193 * $dist * (0.1716 * $dist / 2 + $load)}]
+}
+
+# Register clock pins of a branch, found down the tree from its root net
+proc evl_branch_sinks {root_name} {
+  set sinks {}
+  foreach net [evl_branch_nets $root_name] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK" \
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# The nets from a register's leaf net up to its branch root, each with the
+# arrival at its driver and its nearest pin to a point
+proc evl_path_up {iterm x y} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set nearest 1e9
+    foreach member [$net getITerms] {
+      lassign [$member getAvgXY] found member_x member_y
+      set nearest [expr {min($nearest, abs([evl_um $member_x] - $x) + abs([evl_um $member_y] - $y))}]
+    }
+    lappend path [list [$net getName] [evl_arrival "[$inst getName]/[[$driver getMTerm] getName]"] $nearest]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $path
+}
+
+# Each macro clock pin gets a buffer of its own beside the pin, so that the
+# wire from the tap loads the tree with a buffer input only
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::evl_tap_input_load  0.6
+set ::evl_tap_buffer_delay 17.0
+
+# Targets from the registers that drive each macro
 set macros {}
 set index 0
-foreach entry $macro_branches {
+foreach entry $::evl_macro_branches {
   lassign $entry macro root_name
   set clock_pins [evl_driver_clock_pins $macro]
   if {[llength $clock_pins] == 0} {
     utl::error FLW 914 "No register drives macro $macro."
   }
-  set reg_early 1e9
-  set reg_late_ss 1e9
+  set reg_min 1e9
   foreach clock_pin $clock_pins {
-    set reg_early [expr {min($reg_early, [evl_early $clock_pin])}]
-    set reg_late_ss [expr {min($reg_late_ss, [evl_late_ss $clock_pin])}]
+    set reg_min [expr {min($reg_min, [evl_arrival $clock_pin])}]
   }
 
-  # Chain end just outside the halo, on the side of the macro's pins
+  # Buffer just outside the halo, on the side of the macro's pins
   set inst [$block findInst $macro]
   set box [$inst getBBox]
   set iterm [$inst findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
+  set gap [ord::microns_to_dbu 3.0]
   if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set spot_x [expr {[evl_um [$box xMin]] - 3.0}]
+    set buffer_x [expr {[$box xMin] - $gap - [$tap_master getWidth]}]
   } else {
-    set spot_x [expr {[evl_um [$box xMax]] + 3.0}]
+    set buffer_x [expr {[$box xMax] + $gap}]
   }
-  set spot_y [evl_um $pin_y]
-
-  set candidates {}
-  foreach net [evl_branch_nets $root_name] {
-    set best ""
-    set best_dist 1e9
-    foreach member [$net getITerms] {
-      if {[string match macro_clock_buffer* [[$member getInst] getName]]} {
-        continue
-      }
-      lassign [$member getAvgXY] found x y
-      set dist [expr {abs([evl_um $x] - $spot_x) + abs([evl_um $y] - $spot_y)}]
-      if {$dist < $best_dist} {
-        set best_dist $dist
-        set best $member
-      }
-    }
-    if {$best eq ""} {
-      continue
-    }
-    set pin_name "[[$best getInst] getName]/[[$best getMTerm] getName]"
-    set arrival [evl_late_ff $pin_name]
-    lappend candidates [list [expr {$arrival + [evl_chain_delay $best_dist]}] $best $best_dist]
-  }
-
-  dict set macros $macro [dict create index $index iterm $iterm x $spot_x y $spot_y \
-    registers [llength $clock_pins] reg_early $reg_early reg_late_ss $reg_late_ss \
-    target [expr {$reg_early - $lead_ff}] correction 0.0 \
-    candidates [lsort -real -index 0 $candidates]]
+  set buffer [odb::dbInst_create $block $tap_master "macro_clock_buffer_$index"]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "macro_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
   incr index
+
+  dict set macros $macro [dict create root $root_name registers [llength $clock_pins] reg_min $reg_min \
+    target [expr {$reg_min - $lead_ss}] x [evl_um $buffer_x] y [evl_um $pin_y] buffer [$buffer getName]]
 }
 
-# ==============================================================================
-# Tap choice
-# ==============================================================================
-
-# Each macro takes the latest candidate that is estimated to meet its target,
-# so that the lead costs the paths into the macro as little as possible. A
-# pass measures every tap and corrects each estimate by its error. After the
-# first pass, only a macro that misses its target moves, and always earlier.
-proc evl_choose {info} {
-  set chosen [lindex [dict get $info candidates] 0]
-  foreach candidate [dict get $info candidates] {
-    if {[lindex $candidate 0] + [dict get $info correction] <= [dict get $info target]} {
-      set chosen $candidate
+# Each macro is tapped from the path of the nearest register of its own
+# branch, at the lowest level that arrives early enough. Staying on that
+# path keeps the wire short, so the lead is made of tree buffers and holds
+# better at the fast corner. A measured pass moves a late tap one level up.
+dict for {macro info} $macros {
+  set best_iterm ""
+  set best_dist 1e9
+  foreach iterm [evl_branch_sinks [dict get $info root]] {
+    lassign [$iterm getAvgXY] found x y
+    set dist [expr {abs([evl_um $x] - [dict get $info x]) + abs([evl_um $y] - [dict get $info y])}]
+    if {$dist < $best_dist} {
+      set best_dist $dist
+      set best_iterm $iterm
     }
   }
-  return $chosen
+  set path [evl_path_up $best_iterm [dict get $info x] [dict get $info y]]
+  set level [expr {[llength $path] - 1}]
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    lassign [lindex $path $index] net arrival dist
+    if {$arrival + [evl_wire_delay $dist $::evl_tap_input_load] + $::evl_tap_buffer_delay <= [dict get $info target]} {
+      set level $index
+      break
+    }
+  }
+  dict set macros $macro path $path
+  dict set macros $macro level $level
 }
 
-dict for {macro info} $macros {
-  dict set macros $macro choice [evl_choose $info]
-}
-
-for {set pass 1} {$pass <= 6} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   dict for {macro info} $macros {
-    lassign [dict get $info choice] estimate tap dist
-    lassign [evl_build_tap [dict get $info index] $tap [dict get $info iterm] [dict get $info x] [dict get $info y]] dist count
-    dict set macros $macro built [list $tap $dist $count]
+    lassign [lindex [dict get $info path] [dict get $info level]] net arrival dist
+    set input [[$block findInst [dict get $info buffer]] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [$block findNet $net]
+    dict set macros $macro tap $net
+    dict set macros $macro dist $dist
   }
   estimate_parasitics -placement
   set moved 0
   dict for {macro info} $macros {
-    set late_ff [evl_late_ff "$macro/clk"]
-    dict set macros $macro late_ff $late_ff
-    dict set macros $macro late_ss [evl_late_ss "$macro/clk"]
-    lassign [dict get $info choice] estimate tap dist
-    if {$pass == 1} {
-      dict set info correction [expr {$late_ff - $estimate}]
-    } elseif {$late_ff > [dict get $info target]} {
-      dict set info correction [expr {max([dict get $info correction] + 1.0, $late_ff - $estimate)}]
-    }
-    if {$pass == 1 || $late_ff > [dict get $info target]} {
-      set choice [evl_choose $info]
-      dict set macros $macro correction [dict get $info correction]
-      if {$choice ne [dict get $info choice]} {
-        dict set macros $macro choice $choice
-        incr moved
-      }
+    set arrival [evl_arrival "$macro/clk"]
+    dict set macros $macro arrival $arrival
+    if {$arrival > [dict get $info target] + 8.0 && [dict get $info level] < [llength [dict get $info path]] - 1} {
+      dict set macros $macro level [expr {[dict get $info level] + 1}]
+      incr moved
     }
   }
-  utl::info FLW 918 "Macro clock taps, pass $pass: $moved moved."
+  utl::info FLW 918 "Macro clock taps, pass $pass: $moved moved up."
   if {$moved == 0} {
     break
   }
 }
 
-dict for {macro info} $macros {
-  if {[dict get $info late_ff] > [dict get $info target]} {
-    utl::warn FLW 919 [format "Macro %s clock arrives %.1f ps after its target." $macro \
-      [expr {[dict get $info late_ff] - [dict get $info target]}]]
-  }
-}
-
 set report [open $::env(REPORTS_DIR)/macro_clock.rpt w]
-puts $report "Macro clock taps after the tree, placement parasitics, platform clock wires (ps)"
-puts $report [format "%-58s %5s %8s %8s %7s %7s %6s %6s  %s" Macro Regs "Reg FF" "Clk FF" "FF" "SS" "Dist" Stages Tap]
+puts $report "Macro clock taps after the tree, slow corner, placement parasitics (ps)"
+puts $report [format "%-58s %5s %8s %8s %7s %6s  %s" Macro Regs "Reg min" "Macro" Lead "Dist" Tap]
 dict for {macro info} $macros {
-  lassign [dict get $info built] tap dist stages
-  puts $report [format "%-58s %5d %8.1f %8.1f %7.1f %7.1f %6.1f %6d  %s" $macro [dict get $info registers] \
-    [dict get $info reg_early] [dict get $info late_ff] [expr {[dict get $info reg_early] - [dict get $info late_ff]}] \
-    [expr {0.95 / 1.05 * [dict get $info reg_late_ss] - [dict get $info late_ss]}] $dist $stages \
-    "[[$tap getInst] getName]/[[$tap getMTerm] getName]"]
+  puts $report [format "%-58s %5d %8.1f %8.1f %7.1f %6.1f  %s" $macro [dict get $info registers] \
+    [dict get $info reg_min] [dict get $info arrival] [expr {[dict get $info reg_min] - [dict get $info arrival]}] \
+    [dict get $info dist] [dict get $info tap]]
 }
 close $report
-
-# Back to the tree's own wire values for the repair that follows
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement

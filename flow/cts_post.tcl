@@ -10,13 +10,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ==============================================================================
-# Branch balance and macro clock taps
+# Macro clock taps and branch balance
 # ==============================================================================
 
-# The taps come last, so that they are measured against the registers'
-# final arrivals. Each tap loads the tree with one buffer input only.
-source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+# The taps come first, so that their wires are part of the depth that the
+# balance measures, and each macro moves with its branch
 source $::env(PROJECT_ROOT)/flow/clock_taps.tcl
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
 
 # ==============================================================================
 # Repair

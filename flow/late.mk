@@ -30,13 +30,8 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
 export EVL_FLOW_SDC           = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # Lead of the macro clock pins over the registers that drive them at the
-# fast corner: 36 ps (plan, section 9.3) and 6 ps for the legalization and
-# repair that follow the taps
-export EVL_MACRO_LEAD_FF_PS = 42
-
-# The symbol lists lie 120 to 150 um from the verify gate, and their taps
-# arrive about 70 ps late at FF without a delay ahead of the verify tree
-export EVL_GATE_DELAY = u_verify_gate.u_icg 5
+# slow corner, for at least 36 ps at the fast one (plan, section 9.3)
+export EVL_MACRO_LEAD_SS_PS = 85
 
 # Margins that repair leaves from the tree on, over the extracted timing of
 # sign-off. They are passed on make's command line with CORNERS (Makefile),

@@ -182,3 +182,16 @@ views are typical only. The tree was not routed, and neither global route,
 detailed route nor sign-off ran on it, so the leads, the hold-buffer count
 and the setup into the macros after routing are still to be measured in
 the next full pass.
+
+6 Decision
+==========
+
+The tap chains are not taken into the flow. They meet the lead at every
+macro, but the five buffers below the verify gate put every register
+88 ps later at SS, the repair after the tree reached only +4.2 ps of its
+10 ps setup margin, setup into FSE table 0 read -4.9 ps in the report's
+session, and 360 more hold buffers were needed. The plan's review of the
+change asked for a setup budget into the FSE tables, a derivation of the
+delay chain and the insertion delay before it is used. The flow keeps the
+tree of R13, whose routed timing meets setup and hold at every macro pin
+with hold repaired at FF, and the plan states the lead on that basis.
