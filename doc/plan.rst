@@ -766,8 +766,9 @@ M6 straps.
 The FSE tables draw the densest current of the block, 2.5 mW each in a
 column 5.51 um wide, so each must lie under an M7 strap of each rail. With
 M7 at 10.8 um, their VDD current ran up to 9 um along M6 and the drop there
-reached 3.61% (R13). At 5.4 um the M7 straps take 11.7% of the M7 routing
-capacity, on the layer that signals use least (R16).
+reached 3.61% (R13). At 5.4 um the straps of both rails block about 22% of
+the M7 tracks, 11.7% more than at 10.8 um, on the layer that signals use
+least (R16).
 
 7.6 Bumps and IR drop
 ---------------------
@@ -797,16 +798,23 @@ bumps with no grid of another level between, so the whole 2.4% is its own.
 The sustained verify workload draws the most power, and its activity comes
 from the workload run. The macros add their active power as given below,
 on top of the power of their Liberty views at the workload (1.6 to 2.5 mW
-each), so an FSE table draws 2.5 mW.
+each), so an FSE table draws 2.5 mW. Adding both is a deliberate margin,
+because the Liberty views are typical only. The table is for ``LANES = 2``.
 
 =================  =====  ========  =========
 Macro              Count  Each, mW  Total, mW
 =================  =====  ========  =========
 256x256            3      2.5       7.5
-256x32             8      0.6       4.8
+256x32             4      0.6       2.4
 64x21              3      0.3       0.9
-Total              14               13.2
+Total              10               10.8
 =================  =====  ========  =========
+
+The phase holds for this outline only. The east column of VDD pads ends
+10 nm inside the die and the north row 60 nm inside, so the flow's pad
+count (15 VDD and 8 VSS) changes with any change of the outline, and
+``make power-sources`` must be run again then. The terms that the phase
+sets for the chip are given in the integration notes.
 
 8 Verification
 ==============
