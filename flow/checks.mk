@@ -2,7 +2,7 @@
 # checks.mk  Final checks and the sign-off run
 # ==============================================================================
 
-.PHONY: signoff own-checks check-cells check-scan-final check-shift check-xcheck
+.PHONY: signoff own-checks check-cells check-scan-final check-shift check-xcheck check-macro-pins
 
 CHECK_DB      = $(BUILD)/6_final.odb
 CHECK_NETLIST = $(BUILD)/6_final.v
@@ -11,7 +11,7 @@ CHECKS_DIR    = $(PROJECT_ROOT)/build/checks
 SIGNOFF_DIR   = build/signoff/full
 SIGNOFF_CORES = $(NUM_CORES)
 
-OWN_CHECKS = check-cells check-scan-final check-shift check-xcheck
+OWN_CHECKS = check-cells check-scan-final check-shift check-xcheck check-macro-pins
 
 # ==============================================================================
 # Own checks
@@ -46,6 +46,10 @@ check-shift:
 # Control outputs known after reset, from an unknown start
 check-xcheck:
 	$(call own_check,bash tests/xcheck/run.sh $(CHECKS_DIR)/xcheck,^XCHECK PASS)
+
+# Setup and hold at every macro input on sign-off's parasitics, SS and FF
+check-macro-pins:
+	$(call own_check,MACRO_PINS_DB=$(CHECK_DB) MACRO_PINS_PARASITICS=$(SIGNOFF_DIR)/parasitics PLATFORM_DIR=$(PLATFORM_DIR) MACRO_PINS_WORK=$(CHECKS_DIR)/macro_pins MACRO_PINS_THREADS=$(NUM_CORES) bash tests/final/macro_pins.sh,^MACRO_PINS PASS$$)
 
 own-checks:
 	rm -f $(CHECKS_DIR)/check-*.result
