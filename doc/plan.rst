@@ -1074,13 +1074,24 @@ time, and hold repair adds the rest.
 resets, with ``set_false_path -hold``, and every exception carries its reason
 in the SDC.
 
-9.3 SRAM clock lead
--------------------
+9.3 SRAM inputs
+---------------
 
-The macros need 50 ps of hold on every input, which the registers that drive
-them cannot meet at FF with a balanced clock. The macro clock pins are
-therefore tapped so that they arrive ahead of those registers, by the lead
-derived in the table below.
+The macros need 50 ps of hold on every input. Setup and hold must be met
+at every macro input at SS and at FF, on sign-off's extracted parasitics
+and with the functional SDC, whose uncertainties (35 ps setup, 8 ps hold)
+and derates (5% on cells and nets, 10% on the macros) are the margin. Hold
+is repaired at FF with buffers, and the hold buffers stay within the
+allowance of section 9.5. ``make check-macro-pins`` checks this on the
+final database after every full pass, one corner a session, and fails on
+any negative slack into a macro. At ``LANES = 2`` the 10 macros have 1,053
+timed inputs besides their clocks, and 1,221 at ``LANES = 4``.
+
+The macro clock pins are tapped from their branch so that they arrive ahead
+of the registers that drive them. The lead is a means to fewer hold
+buffers, not a requirement, and the check reports it without a limit. The
+lead at which the macro inputs need no hold repair is derived in the table
+below.
 
 ==============================================  ==========
 Term at FF                                      ps
@@ -1089,17 +1100,49 @@ Macro hold                                      50
 Hold uncertainty                                8
 Needed at the macro pin                         58
 Clock-to-output and wire, least (est.)          22
-Lead needed                                     36
+Lead for no repair                              36
 ==============================================  ==========
 
-The lead is at least 36 ps at FF, about 60 ps at SS, and the 14 macro clock
-pins arrive within a narrow window of each other. Setup into the macros is
-checked at SS with that lead, which takes about 60 ps from the paths into the
-macros and gives it to the read paths. The 14 macros have 1,221 inputs besides
-their clocks, so a short lead costs many hold buffers. Read data is
-registered in the cycle after the read, or ``ce_in`` and the address are held
-until its last use, because the macro model drives X on ``rd_out`` after any
-edge with ``ce_in`` low.
+Where the lead is shorter, hold repair at FF makes up the difference, and
+setup into the macros gains what the lead gives up. The figures of R13 are
+given in the table below, from the macro pin check on its final database
+with sign-off's parasitics, in ps. The lead is the earliest driving
+register's early clock arrival less the macro clock pin's late arrival.
+
+==============  ======  =========  =========  =========  =========  ========
+Macro           Inputs  Setup, SS  Hold, SS   Setup, FF  Hold, FF   Lead, FF
+==============  ======  =========  =========  =========  =========  ========
+Region 0        266     +58.2      +235.9     +477.8     +116.2     +70.3
+Region 1        266     +50.6      +190.6     +466.9     +90.5      +69.0
+Region 2        266     +145.2     +172.9     +503.2     +82.9      +75.9
+Code table 0    42      +27.1      +137.0     +493.4     +52.3      +32.6
+Code table 1    42      +71.8      +165.6     +519.1     +70.8      +33.8
+Symbol list 0   42      +18.5      +130.1     +492.9     +46.3      +24.3
+Symbol list 1   42      +221.9     +149.1     +573.7     +55.5      +25.3
+FSE table 0     29      +35.6      +132.2     +474.2     +54.4      +31.5
+FSE table 1     29      +28.0      +127.6     +506.1     +49.5      +31.4
+FSE table 2     29      +27.8      +124.0     +450.4     +47.9      +30.7
+==============  ======  =========  =========  =========  =========  ========
+
+Every macro input meets setup and hold at both corners in R13. The least
+setup slack is +18.5 ps at SS into symbol list 0, which is also the worst
+setup path of the design, and the least hold slack is +46.3 ps at FF into
+the same macro. Seven macros lead their registers by less than 36 ps at
+FF, and hold repair covered them with 1,486 hold buffers in the whole
+design, 0.87% of the cell area against 8%. The SRAM views are typical
+only, so every figure in this section is an estimate. The tree report of
+the clock-tree stage reads longer clock wires than extraction and gave
+-34.2 to +72.2 ps of lead for the same tree.
+
+Tap chains that met 36 ps at every macro were tried on R13's placement
+(R15) and not taken. Five buffers below the verify gate, which the verify
+macros needed, put every register 88 ps later at SS. Repair after the tree
+then reached only +4.2 ps of its 10 ps setup margin, setup into FSE table 0
+read -4.9 ps, and 360 more hold buffers were needed.
+
+Read data is registered in the cycle after the read, or ``ce_in`` and the
+address are held until its last use, because the macro model drives X on
+``rd_out`` after any edge with ``ce_in`` low.
 
 9.4 Critical loops
 ------------------
