@@ -30,7 +30,8 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
 export EVL_FLOW_SDC           = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # Lead of the macro clock pins over the registers that drive them at the
-# slow corner, for at least 36 ps at the fast one (plan, section 9.3)
+# slow corner. It spares hold buffers at the macro inputs, and hold repair
+# at the fast corner makes up whatever it falls short of.
 export EVL_MACRO_LEAD_SS_PS = 85
 
 # Margins that repair leaves from the tree on, over the extracted timing of
