@@ -39,6 +39,13 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc -nofsm
 export ABC_AREA       = 1
 
+# Register arrays are mapped to flip-flops before synthesis, so that each
+# keeps the RTL's name (desc[2][211]). Yosys otherwise merges a register
+# into a memory's read port and names the flip-flop itself (_178533_ in
+# R13), or widens the words and numbers them anew, and the RTL comparison
+# finds no partner for either.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_memories.tcl
+
 # ==============================================================================
 # Floorplan
 # ==============================================================================
