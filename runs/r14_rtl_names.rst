@@ -1,0 +1,132 @@
+.. ==========================================================================
+.. r14_rtl_names.rst  RTL comparison with named array flip-flops
+.. ==========================================================================
+
+=========================================
+R14 RTL comparison, named flip-flops
+=========================================
+
+1 Cause
+=======
+
+Sign-off's RTL comparison on the routed design of R13 left 10,092 of
+13,365 registers and 39 of 1,063 macro inputs unproved. Nearly all of them
+were unproved only because they read a register that had no partner:
+1,214 registers of the RTL and 108 of the netlist were left unpaired.
+
+Every unpaired register of the synthesized netlist came from the register
+arrays, which Yosys inferred as memories. Synthesis merged registers next
+to an array into its read ports (the 24 flip-flops named ``_178533_`` and
+on), widened ``u_buffer.desc`` and ``u_seq_dec.state_bits`` into a single
+word and numbered their bits anew, and mapped the ROMs of the sequence
+tables with their output registers. The 44 lockup latches of the routed
+design are added by scan stitching and are not RTL registers.
+
+The table below sorts the registers with no partner by cause, from
+``points.txt`` of each run. The routed design of R13 was judged in
+``build/signoff/full``, and its floorplan database (``2_1_floorplan.odb``
+of the same build) in ``build/signoff/rtl-0``.
+
+=======================================  ==========  ==========  ==========  ==========  ==========  ==========
+Cause                                    R13 routed              R13 floorplan           R14 floorplan
+---------------------------------------  ----------------------  ----------------------  ----------------------
+\                                        RTL         netlist     RTL         netlist     RTL         netlist
+=======================================  ==========  ==========  ==========  ==========  ==========  ==========
+Memory read port, Yosys's name           0           24          0           24          0           0
+Memory words widened and renumbered      217         6           217         6           0           0
+ROM output register (``entry``)          0           10          0           10          0           0
+Beside a memory (pointers, selects)      31          24          31          24          0           0
+Merged compare registers of the collars  957         0           957         0           0           0
+Removed, loaded only with a constant     9           0           9           0           9           0
+Scan lockup latches                      0           44          0           0           0           0
+Other (``u_parse.threshold``)            0           0           7           7           0           0
+Total                                    1,214       108         1,221       71          9           0
+=======================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The registers beside a memory (``u_buffer`` pointers, selects and region
+states, ``u_drain.state``, ``u_ingress.n_count``, the Huffman lane states)
+carried the same names in both designs and were still left unpaired. The
+collar compare registers (``expect_q``, where every even bit and every odd
+bit is the same, and ``check_q``) are merged by synthesis. Both groups pair
+once the arrays are mapped by name, so their earlier failure followed from
+the memories and not from the comparison.
+
+2 Fix
+=====
+
+``flow/synth_memories.tcl`` runs as ORFS's canonicalize hook
+(``SYNTH_CANONICALIZE_TCL`` in ``flow/config.mk``). It runs ``proc``,
+collects every array into a memory and maps it to flip-flops at once,
+word by word, before synthesis can merge registers into read ports or
+widen the words. Each flip-flop then carries the name of its word and bit,
+the same as the comparison's reading of the RTL (``u_buffer.desc[2][211]``,
+``u_buffer.state[2][0]``). Synthesis finds no memory after the hook. The
+RTL is unchanged.
+
+Two other settings were tried first. Passing ``-nordff`` alone keeps
+registers out of the read ports but leaves the widened words, and
+``--no-implicit-memories`` for the reader gives every array as one
+vector, which names ``desc`` by its flat bit (``desc[779]``) instead of
+word and bit.
+
+3 Results
+=========
+
+The RTL comparison ran with ``signoff run signoff/arbroath_evl.toml
+--only rtl -D final=2_1_floorplan`` on each floorplan database. The table
+below gives its figures against R13.
+
+===============================  =============  =============  =============
+Figure                           R13 routed     R13 floorplan  R14 floorplan
+===============================  =============  =============  =============
+Run folder                       signoff/full   signoff/rtl-0  signoff/rtl-2
+Registers unproved               10,092/13,365  10,085/13,354  22/13,347
+Macro inputs unproved            39/1,063       39/1,063       0/1,063
+RTL registers with no partner    1,214          1,221          9
+Netlist registers, no partner    108            71             0
+Undecided, left to random runs   299            299            79
+Items passed                     4 of 6         4 of 6         5 of 6
+Run time                         1,798 s        924 s, -j 2    1,043 s, -j 1
+===============================  =============  =============  =============
+
+Synthesis and the floorplan with scan swap gave the figures below (Yosys
+``stat`` of ``synth_stat.txt``, and the floorplan log).
+
+===============================  ============  ============
+Figure                           R13           R14
+===============================  ============  ============
+Cells after synthesis            96,138        95,276
+Cell area, um2                   20,983.5      20,865.9
+Sequential area, um2             3,612.6       3,577.0
+Flip-flops                       12,369        12,247
+Scan flip-flops swapped          12,301        12,179
+Kept off the chains              68            68
+Design area at floorplan, um2    20,529        20,430
+===============================  ============  ============
+
+The scan swap ran unchanged on the new names::
+
+  scan: 12179 flip-flops swapped for scan flip-flops, 68 kept off the chains
+
+4 Open
+======
+
+Nine RTL registers stay without a partner, and the 22 registers that read
+them stay unproved::
+
+  only in the RTL: u_verify_group.u_seq_dec.u_reader.base[0] ... base[7]
+  only in the RTL: u_fill_group.u_seq_enc.of_state[5]
+  unmatched registers u_verify_group.u_arbiter.ver_rd_row[0] ... [7]
+  unmatched registers u_fill_group.u_seq_enc.of_state[0] ... [4]
+  unmatched registers u_fill_group.u_seq_enc.s4_of_bits[0] ... [5]
+  unmatched registers u_fill_group.u_seq_enc.s4_of_width[0] ... [2]
+
+Neither register has a reset, and each is only ever loaded with a
+constant (``base_row`` is tied to ``ROW_SEQ_LAST`` in ``u_seq_dec``, and
+bit 5 of ``of_next`` is always set), so Yosys replaces it with that
+constant. The netlist matches the RTL once the register has been loaded,
+and differs only from its unknown value before that.
+
+The judged databases are floorplans. Scan stitching, placement, the
+clock tree and routing were not run with this synthesis, and neither were
+equiv, gatesim nor the bench on its netlist.
