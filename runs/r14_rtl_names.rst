@@ -63,18 +63,22 @@ the same as the comparison's reading of the RTL (``u_buffer.desc[2][211]``,
 ``u_buffer.state[2][0]``). Synthesis finds no memory after the hook. The
 RTL is unchanged.
 
-Two other settings were tried first. Passing ``-nordff`` alone keeps
-registers out of the read ports but leaves the widened words, and
-``--no-implicit-memories`` for the reader gives every array as one
-vector, which names ``desc`` by its flat bit (``desc[779]``) instead of
-word and bit.
+Another setting was judged first, in ``build/signoff/rtl-1``:
+``-nordff`` for synthesis, which keeps registers out of the read ports,
+with ``--no-implicit-memories`` for the reader, which reads every array as
+one vector of registers. It names ``desc`` by its flat bit (``desc[779]``)
+instead of word and bit, gave 94,593 cells, and left 167 of 13,311
+registers unproved (the ``ll_mark`` and other arrays of ``u_fse_build``),
+with the same nine RTL registers unpaired as the hook.
 
 3 Results
 =========
 
 The RTL comparison ran with ``signoff run signoff/arbroath_evl.toml
---only rtl -D final=2_1_floorplan`` on each floorplan database. The table
-below gives its figures against R13.
+--only rtl -D final=2_1_floorplan`` on each floorplan database. R14's
+database was built with the hook's settings given on make's command line,
+and a clean build of commit cdf7015 gave the same ``1_synth.v`` byte for
+byte. The table below gives the check's figures against R13.
 
 ===============================  =============  =============  =============
 Figure                           R13 routed     R13 floorplan  R14 floorplan
