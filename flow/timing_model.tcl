@@ -6,6 +6,7 @@ set design   $::env(DESIGN_NAME)
 set corner   $::env(EVL_VIEWS_CORNER)
 set database $::env(EVL_VIEWS_DB)
 set views    $::env(EVL_VIEWS_DIR)
+set work     $::env(EVL_VIEWS_WORK)
 set spef     $views/$design.spef
 set sdc      $::env(EVL_VIEWS_SDC)
 
@@ -37,4 +38,18 @@ set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $work/${design}_$corner.lib
+
+# ==============================================================================
+# Clock arrival
+# ==============================================================================
+
+# The model holds the whole tree's earliest and latest insertion only. The
+# top needs the mean arrival, from which the port budgets count.
+set stream [open $views/${design}_$corner.clocks w]
+puts $stream "# Mean clock arrival at the registers of $design, $corner corner, ps"
+puts $stream [format "%-6s %-10s %s" # clock mean]
+foreach clock {clk tck} {
+  puts $stream [format "%-6s %-10s %.1f" clock $clock [mean_clock_arrival $clock]]
+}
+close $stream

@@ -2,29 +2,33 @@
 # views.mk  Hand-off views of the final design
 # ==============================================================================
 
-.PHONY: views view-files
+.PHONY: views view-files check-views
 
-VIEWS_DIR = $(BUILD)/views
-VIEWS_DB  = $(BUILD)/6_final.odb
-VIEWS_GDS = $(BUILD)/6_final.gds
-MODES     = func mbist scan_shift scan_capture
+VIEWS_DIR  = $(BUILD)/views
+VIEWS_WORK = $(BUILD)/views_work
+VIEWS_DB   = $(BUILD)/6_final.odb
+VIEWS_GDS  = $(BUILD)/6_final.gds
+MODES      = func mbist scan_shift scan_capture
+VIEW_CORNERS = slow fast
 
 VIEW_FILES = \
   $(VIEWS_DIR)/$(DESIGN).gds \
   $(VIEWS_DIR)/$(DESIGN).lef \
   $(VIEWS_DIR)/$(DESIGN).v \
+  $(VIEWS_DIR)/$(DESIGN)_physical.v \
   $(VIEWS_DIR)/$(DESIGN).spef \
-  $(VIEWS_DIR)/$(DESIGN)_slow.lib \
-  $(VIEWS_DIR)/$(DESIGN)_fast.lib \
+  $(VIEWS_DIR)/$(DESIGN).chains \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc)
 
 VIEWS_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" EVL_VIEWS_DB=$(VIEWS_DB) \
-  EVL_VIEWS_DIR=$(VIEWS_DIR) run
+  EVL_VIEWS_DIR=$(VIEWS_DIR) EVL_VIEWS_WORK=$(VIEWS_WORK) run
 
 # The views follow the final files only, so that an up-to-date final build
 # is never run again from here
 views: final
 	$(MAKE) --no-print-directory view-files
+	$(MAKE) --no-print-directory check-views
 
 view-files: $(VIEW_FILES)
 
@@ -39,14 +43,16 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS)
 	test -s $@
 
 # ==============================================================================
-# Abstract and netlist
+# Abstract and netlists
 # ==============================================================================
 
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEWS_DB) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v &: \
+  $(VIEWS_DB) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views
 	test -s $(VIEWS_DIR)/$(DESIGN).lef
 	test -s $(VIEWS_DIR)/$(DESIGN).v
+	test -s $(VIEWS_DIR)/$(DESIGN)_physical.v
 
 # ==============================================================================
 # Parasitics
@@ -58,17 +64,33 @@ $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DB) flow/extract.tcl
 	test -s $@
 
 # ==============================================================================
+# Scan chains
+# ==============================================================================
+
+$(VIEWS_DIR)/$(DESIGN).chains: $(VIEWS_DB) flow/chains.tcl flow/scan.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/chains.tcl RUN_LOG_NAME_STEM=7_chains
+	test -s $@
+
+# ==============================================================================
 # Timing models
 # ==============================================================================
 
 # One corner a session. With both corners loaded, OpenROAD writes the slow
-# corner's clock-to-output into the fast model.
+# corner's clock-to-output into the fast model. write_timing_model lists the
+# supplies as plain inputs, so liberty_pg.py makes them pg_pins and relates
+# every signal pin to them.
 TIMING_MODEL_INPUTS = $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN).spef flow/timing_model.tcl \
   constraints/views.sdc constraints/func.sdc
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(TIMING_MODEL_INPUTS)
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(TIMING_MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN).lef flow/liberty_pg.py
+	@mkdir -p $(VIEWS_WORK)
 	$(VIEWS_RUN) EVL_VIEWS_CORNER=$* EVL_VIEWS_SDC=$(PROJECT_ROOT)/constraints/views.sdc \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/timing_model.tcl RUN_LOG_NAME_STEM=7_timing_model_$*
+	test -s $(VIEWS_WORK)/$(DESIGN)_$*.lib
+	test -s $(VIEWS_DIR)/$(DESIGN)_$*.clocks
+	python3 flow/liberty_pg.py $(VIEWS_WORK)/$(DESIGN)_$*.lib \
+	  --lef $(VIEWS_DIR)/$(DESIGN).lef --out $@
 	test -s $@
 
 # ==============================================================================

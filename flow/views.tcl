@@ -1,5 +1,5 @@
 # ==============================================================================
-# views.tcl  Abstract and netlist of the final design
+# views.tcl  Abstract and netlists of the final design
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -26,8 +26,29 @@ read_db $database
 
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
+# The bloated obstructions end at the last shape of each layer, which leaves
+# a strip along the north edge open to the top's router. Every obstruction
+# is widened to the whole outline.
+set die [[ord::get_db_block] getDieArea]
+set outline [format "RECT  0 0 %s %s ;" \
+  [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+set stream [open $views/$design.lef]
+set text [read $stream]
+close $stream
+set start [string first "\n  OBS\n" $text]
+if {$start < 0} {
+  utl::error FLW 936 "The abstract has no obstructions."
+}
+set obstructions [regsub -all -line {^(\s*)RECT\s.*;$} [string range $text $start end] "\\1$outline"]
+set stream [open $views/$design.lef w]
+puts -nonewline $stream [string range $text 0 $start-1]$obstructions
+close $stream
+
 # ==============================================================================
-# Netlist
+# Netlists
 # ==============================================================================
 
+# The logical netlist leaves out taps, fill and decap, and the physical one
+# keeps every cell with its supply pins for the top's LVS
 write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
+write_verilog -include_pwr_gnd $views/${design}_physical.v
