@@ -1,0 +1,261 @@
+.. ==========================================================================
+.. integration.rst  Arbroath-EVL integration notes for the accelerator
+.. ==========================================================================
+
+=========================================
+Arbroath-EVL integration notes
+=========================================
+
+1 Design
+========
+
+Arbroath-EVL is the entropy-coder verify loop of one Zstandard compression
+engine. It is a flat hard block, ``arbroath_evl``, on ASAP7 at 850 MHz, and
+the accelerator holds four instances of it, one for each engine. The block
+has one supply pair, two clocks (``clk`` and ``jtag_tck``), two resets, four
+AXI4-Stream interfaces, 24 scan chains and a TAP. Its ports, packets and
+registers are specified in *Arbroath-EVL interface*, and its test access in
+*Arbroath-EVL test description*.
+
+The block is built with ``LANES = 2``, which the specification allows when
+the per-lane macros follow the lane count. It therefore holds 10 SRAM
+macros where the specification counts 14: three ``fakeram7_256x256`` buffer
+regions, two ``fakeram7_256x32`` code tables, two ``fakeram7_256x32``
+symbol lists and three ``fakeram7_64x21`` FSE tables.
+
+Figures that come from a run name it. They are those of run R13 until the
+closing run replaces them, and most of them stand in the tables of section
+11, which a script writes from the views.
+
+2 Outline
+=========
+
+The outline is a rectangle of 143.91 by 228.96 um with its origin at the
+lower-left corner. The core inside it is 141.75 by 226.80 um (1.6:1) with a
+margin of 1.08 um on every side. The block is delivered in R0, with the
+input streams on the west edge, the output and status streams on the east
+edge, and scan, TAP, clock and reset pins on the south edge. The north edge
+has no pins.
+
+The block may be placed R0 or MX at the top, and MX puts the south pins on
+the north edge. Its M9 straps run the full height, so a flip about the x
+axis keeps them under the bump lattice, while MY and R180 move them 3.91 um
+off it (section 4).
+
+3 Pins
+======
+
+Every signal pin is a rectangle on the outline, on the edge and layer given
+in the table below. The pins were placed by the flow next to the logic that
+they serve, so their exact positions are those of the abstract, and section
+11 gives their spans in run R13.
+
+=====  ======================================================  =====  =====
+Edge   Ports                                                   Pins   Layer
+=====  ======================================================  =====  =====
+West   ``s_axis_lit_*`` (39), ``s_axis_seq_*`` (67)            106    M4
+East   ``m_axis_out_*`` (291), ``m_axis_sts_*`` (35)           326    M4
+South  ``scan_*`` (50), ``jtag_*`` (5), ``clk``, ``rst_n``     57     M5
+=====  ======================================================  =====  =====
+
+The plan allows M6 on the west and east edges and M7 on the south edge as
+well, and the flow used neither. ``clk`` stands at the centre of the south
+edge (x = 71.96 um). The ports ``m_axis_sts_tdata[31:30]`` and
+``m_axis_sts_tlast`` are constant, as the status format fixes them, and have
+no timing arcs.
+
+4 Power
+=======
+
+The block has one supply, VDD, and one ground, VSS, with no other rail and
+no power switch. Both are pins on M9 only, as straps 1.6 um wide that run
+the full height of the outline, 14 of each rail. Their centres are given in
+the table below, in um from the lower-left corner.
+
+=====  ================================================  ======
+Rail   Strap centres, x                                  Pitch
+=====  ================================================  ======
+VDD    5, 15, 25 ... 135                                 10 um
+VSS    10, 20, 30 ... 140                                10 um
+=====  ================================================  ======
+
+The straps are the block's connection to the bumps. Each rail has 20 um
+pads on a 50 um lattice, VDD centred at (20 + 50i, 20 + 50j) um from the
+block's origin and VSS offset from it by 25 um in x and in y, so that each
+pad lies over two straps of its rail. The top places the block with its
+origin at a VDD pad centre less (20, 20) um, and places no other power
+shape over it.
+
+The whole IR limit of 2.4% at the workload's power is the block's own,
+because the bumps feed it directly (*Arbroath-EVL IR drop report*). A top
+that adds drop between the bumps and the M9 straps must share the limit
+with the block.
+
+5 Keep-outs and halos
+=====================
+
+The abstract obstructs M1 to M9 over the whole outline, so the top routes
+no wire across the block and reaches the pins from outside it. The top
+keeps its standard cells 2 um from the outline, the halo that the block
+gives its own macros, and keeps its M1 and M2 rails, and any power straps
+of its own, off the outline. The east edge carries 326 pins, so the top
+should leave a channel along it for their fan-out.
+
+6 Clocks
+========
+
+The block has the two clocks given in the table below. ``clk`` is one
+port for every mode, and ``jtag_tck`` is asynchronous to it.
+
+============  =======================  =====================================
+Port          Period                   Modes
+============  =======================  =====================================
+``clk``       1.176 ns (850 MHz)       func, mbist
+``clk``       10 ns (100 MHz)          scan_shift, scan_capture
+``jtag_tck``  40 ns (25 MHz)           all four
+============  =======================  =====================================
+
+Each clock has its own tree inside the block. The insertion delay from the
+pin to the registers, and the mean arrival at the registers, are given for
+both corners in section 11. The stream port registers sit within 30 ps of
+the mean arrival (17.6 ps at SS and 13.3 ps at FF after the clock tree of
+run R13). A top that clocks its own registers on these interfaces at the
+block's clock pin arrival plus that mean sees the block's port registers as
+part of a balanced tree. The Liberty models carry the block's tree, so the
+top times them with propagated clocks and adds no latency for the block.
+
+7 Resets
+========
+
+``rst_n`` and ``jtag_trst_n`` are asynchronous and active low, and each
+acts alone as the table below gives. The full rules are in *Arbroath-EVL
+interface*, section 7.
+
+===============================  ======================================  ==================================
+Affected                         ``rst_n``                               ``jtag_trst_n``
+===============================  ======================================  ==================================
+Input streams                    ``tready`` low, open packets end        Unaffected
+Output and status streams        ``tvalid`` low, open packets end        Unaffected
+Blocks in flight                 Dropped, with no report                 Unaffected
+Configuration and counters       Reset values                            Unaffected
+Memory BIST                      Run aborted, ABORTED set                Run stopped, macros returned
+TAP registers                    Kept                                    Reset, IDCODE selected
+===============================  ======================================  ==================================
+
+``rst_n`` is released inside the block through a two-stage synchronizer,
+so it may rise at any time. It is also the AXI4-Stream reset of the
+upstream and of the consumer, and the first status word after it is the
+reset report. ``jtag_trst_n`` is released while ``jtag_tck`` is idle.
+
+8 Port budgets
+==============
+
+The budgets of the specification are given in the table below. Each counts
+outside the block from the mean clock arrival at the block's registers, late
+for setup and early for hold, as sign-off takes it.
+
+====================================================  ============  ===========  ==========
+Ports                                                 Modes         Input, max   Output, max
+====================================================  ============  ===========  ==========
+``s_axis_*`` and ``m_axis_*``                         func, mbist   530 ps       470 ps
+``scan_in``, ``scan_out``                             scan modes    4 ns         4 ns
+``jtag_tdi``, ``jtag_tms`` (from the falling edge),   all           16 ns        16 ns
+``jtag_tdo``
+====================================================  ============  ===========  ==========
+
+Every minimum delay is 0. At a top with ideal clock sources and propagated
+clocks, these become input delays of the budget plus the register arrival
+and output delays of the budget less it, as the views check applies them.
+In func and mbist the scan ports get the stream budgets, and in the scan
+modes the streams keep theirs. ``scan_en`` and ``scan_mode`` are static in
+each mode. ``rst_n`` must settle within one period of ``clk`` and
+``jtag_trst_n`` within half a period of ``jtag_tck``.
+
+9 Test access
+=============
+
+The block's TAP is compatible with IEEE 1149.1, with a 4-bit instruction
+register that captures ``0101``, a 1-bit BYPASS register and IDCODE
+``32'h1EB7_1001``. The chip's TAP daisy-chains the four instances: it
+drives ``jtag_tck``, ``jtag_tms`` and ``jtag_trst_n`` of each in parallel,
+and connects each ``jtag_tdo`` to the next ``jtag_tdi``. The chain then has
+an instruction register of 16 bits, and a data path of 4 bits with all four
+in BYPASS. Every instance has the same IDCODE, so the position in the chain
+tells them apart. ``jtag_tdo`` is driven low outside the shift states and
+has no enable, so the chip's TAP selects it only while shifting. TDI and TMS
+are sampled on the rising edge and TDO changes on the falling edge.
+
+Memory BIST is started and read through MBIST_CTRL and MBIST_STATUS in
+the mbist mode. The procedure and the status words for pass, fail and
+abort are in *Arbroath-EVL test description*, section 3. The four
+instances can run BIST together, since each keeps its own controller and
+status.
+
+Scan uses 24 chains an instance, 96 for four, with ``scan_en`` and
+``scan_mode`` that the instances may share. The chain description is a view
+(section 10) and the shift protocol is in *Arbroath-EVL test description*,
+section 4.
+
+10 Views
+========
+
+``make views`` builds the views from the final database into
+``build/arbroath_evl/views/``, and then checks them. The views and their
+checks are given in the table below.
+
+==============================  ================================================  ==========================================
+View                            Content                                           Check
+==============================  ================================================  ==========================================
+``arbroath_evl.gds``            Final layout, streamed by the flow. Each SRAM     Read by KLayout: one top cell, the
+                                is an empty cell of the macro's name at its       outline of the abstract, 10 SRAM cells
+                                place, because the kit has no SRAM layout
+``arbroath_evl.lef``            Abstract: outline, signal pins, VDD and VSS on    Read by OpenROAD at a small top: pins
+                                the M9 straps, M1 to M9 obstructed over the       against the netlist, edges and layers,
+                                outline                                           straps under every pad, obstructions,
+                                                                                  block placed and supplies joined
+``arbroath_evl_slow.lib``,      Timing models at SS and FF, one OpenROAD          Read at the same top, supplies as
+``arbroath_evl_fast.lib``       session a corner, from func.sdc without its       ``pg_pin``, every pin related to them;
+                                driving cell, with VDD and VSS as ``pg_pin``      OpenSTA times every port against the
+                                                                                  budgets, beside sign-off's flat slacks
+``arbroath_evl_slow.clocks``,   Mean, early and late clock arrival at the         Used by the timing check
+``arbroath_evl_fast.clocks``    registers, for the budgets
+``arbroath_evl.v``              Final netlist without taps, fill and decap        Ports against the abstract and models
+``arbroath_evl_physical.v``     Final netlist with every cell and supply pin      Present
+``arbroath_evl.spef``           Parasitics of the final layout (OpenRCX)          Names the design
+``arbroath_evl.chains``         Chain description, traced on the final database   The chain rules on the final database
+``func.sdc``, ``mbist.sdc``,    Sign-off constraints of each mode                 Equal to the committed files
+``scan_shift.sdc``,
+``scan_capture.sdc``
+==============================  ================================================  ==========================================
+
+The mode SDCs count the port budgets from the mean clock arrival with the
+procedures of the sign-off tool (``at_mean_arrival``), which they source, so
+they serve to time the block itself on its netlist and parasitics. A top
+that times the block through its models uses the arrival in the
+``.clocks`` views instead (section 8).
+
+The timing models are written by ``write_timing_model`` and hold one delay
+table for each arc, from the latest path. Hold at an output port therefore
+reads better on a model than in flat timing, by the margin that section 11
+gives, and the top must keep that margin at the block's outputs or time
+those paths flat. The views check fails on a missing or unrelated pin, on a
+port whose model slack misses its budget, and on a port whose model slack
+reads more than 10 ps better than sign-off's flat slack, except hold at the
+outputs, for which it reports the margin.
+
+11 Figures of the views
+=======================
+
+.. include:: views_figures.rst
+
+12 Estimates
+============
+
+The SRAM views of the kit are typical only. Every timing figure that
+involves a macro carries a 10% derate and is an estimate, and so are the
+macro power and the drop at the macro pins. The GDS holds no SRAM layout,
+so the macros must be merged in by name at the top. The power of one block
+at the workload's activity was 53.9 mW in run R13 (sign-off's figure, an
+estimate for the same reason), 215 mW for four instances. The cell counts of
+the specification are estimates, and the block holds 95,215 placed cells in
+run R13.
