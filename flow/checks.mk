@@ -11,7 +11,9 @@ CHECKS_DIR    = $(PROJECT_ROOT)/build/checks
 SIGNOFF_DIR   = build/signoff/full
 SIGNOFF_CORES = $(NUM_CORES)
 
-OWN_CHECKS = check-cells check-scan-final check-shift check-xcheck
+# check-views (flow/views.mk) writes the hand-off views first, and compares
+# their models with the timing of the sign-off run, so it follows that run
+OWN_CHECKS = check-cells check-scan-final check-shift check-xcheck check-views
 
 # ==============================================================================
 # Own checks

@@ -45,11 +45,17 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $work/${de
 # ==============================================================================
 
 # The model holds the whole tree's earliest and latest insertion only. The
-# top needs the mean arrival, from which the port budgets count.
+# top needs the registers' mean arrival, from which the port budgets count,
+# and the derated early and late arrival of the register that stands for it,
+# which the budgets take for hold and for setup.
 set stream [open $views/${design}_$corner.clocks w]
-puts $stream "# Mean clock arrival at the registers of $design, $corner corner, ps"
-puts $stream [format "%-6s %-10s %s" # clock mean]
+puts $stream "# Clock arrival at the registers of $design, $corner corner, ps"
+puts $stream [format "%-6s %-6s %8s %8s %8s  %s" # clock mean early late reference]
 foreach clock {clk tck} {
-  puts $stream [format "%-6s %-10s %.1f" clock $clock [mean_clock_arrival $clock]]
+  set mean [mean_clock_arrival $clock]
+  set reference [lindex [at_mean_arrival $clock] end]
+  set early [get_property $reference arrival_min_rise]
+  set late  [get_property $reference arrival_max_rise]
+  puts $stream [format "%-6s %-6s %8.1f %8.1f %8.1f  %s" clock $clock $mean $early $late [get_full_name $reference]]
 }
 close $stream

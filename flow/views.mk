@@ -2,7 +2,7 @@
 # views.mk  Hand-off views of the final design
 # ==============================================================================
 
-.PHONY: views view-files check-views
+.PHONY: views view-files check-views ir-figures
 
 VIEWS_DIR  = $(BUILD)/views
 VIEWS_WORK = $(BUILD)/views_work
@@ -101,3 +101,26 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 	test -s $@
+
+# ==============================================================================
+# Read-back check
+# ==============================================================================
+
+# The views at a small top, the models' port slacks beside sign-off's flat
+# ones, the chain description on the final database and the stream. Sign-off's
+# timing reports come from the sign-off run of make signoff.
+VIEWS_SIGNOFF = $(PROJECT_ROOT)/$(SIGNOFF_DIR)
+
+check-views: view-files
+	$(call own_check,PLATFORM_DIR=$(PLATFORM_DIR) bash tests/views/run.sh $(VIEWS_DIR) $(VIEWS_SIGNOFF) $(VIEWS_DB) $(CHECKS_DIR)/views,^VIEWS PASS$$)
+
+# ==============================================================================
+# Drop figures
+# ==============================================================================
+
+# The figures table of doc/ir.rst, from a sign-off folder: make ir-figures RUN=R14
+RUN ?= $(error name the run, such as RUN=R14)
+
+ir-figures:
+	python3 flow/ir_figures.py $(VIEWS_SIGNOFF) --run $(RUN) > doc/ir_figures.rst.new
+	mv doc/ir_figures.rst.new doc/ir_figures.rst
