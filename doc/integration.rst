@@ -234,14 +234,24 @@ they serve to time the block itself on its netlist and parasitics. A top
 that times the block through its models uses the arrival in the
 ``.clocks`` views instead (section 8).
 
-The timing models are written by ``write_timing_model`` and hold one delay
-table for each arc, from the latest path. Hold at an output port therefore
-reads better on a model than in flat timing, by the margin that section 11
-gives, and the top must keep that margin at the block's outputs or time
-those paths flat. The views check fails on a missing or unrelated pin, on a
-port whose model slack misses its budget, and on a port whose model slack
-reads more than 10 ps better than sign-off's flat slack, except hold at the
-outputs, for which it reports the margin.
+The timing models are written by ``write_timing_model``, which folds none of
+the 5% derates of the SDC into the arcs and keeps one delay table for each
+arc, from the latest path. The views check therefore finds them better than
+sign-off's flat timing on every hold check and on the inputs' setup, by the
+figures that section 11 gives. In run R13 the inputs read up to 50.2 ps
+better for setup and 29.3 ps for hold at SS, and the outputs up to 295.7 ps
+better for hold, most of it on the ``tready`` and ``tvalid`` outputs, whose
+earliest paths are far shorter than their latest. Setup at the outputs
+agrees within 20.1 ps. The two scan inputs that miss hold in flat timing
+(section 11, sign-off column) meet it on the models. Until the models carry
+the derates, the top must keep these margins at the block's ports or time
+the block's port paths flat with the netlist and SPEF.
+
+The views check fails on a missing or unrelated pin, on a port with no
+arc, on a port whose model slack misses its budget, and on a port whose
+model slack reads more than 10 ps better than sign-off's flat slack, except
+hold at the outputs, for which it reports the largest difference. On run R13
+it fails on the last rule alone, at 161 port checks at SS and 159 at FF.
 
 11 Figures of the views
 =======================

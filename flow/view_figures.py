@@ -87,14 +87,19 @@ for corner, name in (("slow", "SS"), ("fast", "FF")):
 # ==============================================================================
 
 slack_rows = []
+kind_rows = []
 notes = []
 for corner, name in (("slow", "SS"), ("fast", "FF")):
     log = read(os.path.join(args.checks, f"time_top_{corner}.log"))
     for match in re.finditer(r"^time_top: (\S+)\s+(setup|hold)\s+(\S+)\s+(\S+)\s+(\S+)$", log, re.M):
         group, check, model, flat, difference = match.groups()
-        if group == "group":
+        if group == "ports":
             continue
-        slack_rows.append((name, f"``{group}``", check, model, flat, difference))
+        ports, direction = group.split(",")
+        slack_rows.append((name, f"``{ports}``", direction, check, model, flat, difference))
+    for match in re.finditer(r"^time_top: model minus sign-off, (\w+) (\w+): (\d+) ports, (\S+) to (\S+) ps, median (\S+) ps", log, re.M):
+        direction, check, count, low, high, median = match.groups()
+        kind_rows.append((name, direction, check, count, low, median, high))
     note = re.search(r"^time_top: note, hold at the outputs reads up to ([\d.]+) ps better on the model than flat \((\S+)\)", log, re.M)
     if note:
         notes.append((name, note.group(1), note.group(2)))
@@ -137,11 +142,13 @@ print("specification's budgets are given in the table below in ps, beside the wo
 print("sign-off's flat run for the ports that sign-off lists, and the largest difference")
 print("of one port between the two.")
 print()
-print(table(("Corner", "Ports", "Check", "Model", "Sign-off", "Difference"), slack_rows))
+print(table(("Corner", "Ports", "Direction", "Check", "Model", "Sign-off", "Difference"), slack_rows))
 print()
-for name, gap, port in notes:
-    print(f"At {name}, hold at the outputs reads up to {gap} ps better on the model than flat")
-    print(f"(``{port}``).")
+print(f"The differences of each port's slack on the model of run {args.run} from sign-off's")
+print("flat slack are summarized in the table below in ps, where a positive difference")
+print("means that the model reads better than flat timing.")
+print()
+print(table(("Corner", "Direction", "Check", "Ports", "Least", "Median", "Largest"), kind_rows))
 print()
 print(f"The chain description of run {args.run} lists {len(lengths)} chains of {min(lengths)} to")
 print(f"{max(lengths)} elements, {sum(lengths):,} in all, with {lockups} lockup latches. The views folder")

@@ -150,12 +150,14 @@ close $stream
 # Port slacks
 # ==============================================================================
 
+# Ports are grouped by interface and direction
 proc group_of {name} {
   regsub {\[\d+\]$} $name {} base
+  set direction [expr {[get_property [get_ports $name] direction] eq "input" ? "in" : "out"}]
   if {[regexp {^(s_axis_lit|s_axis_seq|m_axis_out|m_axis_sts)_} $base -> prefix]} {
-    return ${prefix}_*
+    return "${prefix}_*,$direction"
   }
-  return $base
+  return $base,$direction
 }
 
 set ports [lmap port [concat $stream_inputs $stream_outputs $tap_inputs [get_ports jtag_tdo]] {
@@ -166,6 +168,7 @@ set table [open $work/ports_$corner_name.rpt w]
 puts $table [format "%-24s %-5s %10s %10s %10s" port check model flat difference]
 
 set groups {}
+set by_kind {}
 set compared 0
 set output_hold_gap 0.0
 set output_hold_port -
@@ -192,6 +195,7 @@ foreach port $ports {
       set flat_text [format %.1f $flat_slack]
       set difference_text [format %+.1f $difference]
       incr compared
+      dict lappend by_kind "$direction [expr {$side eq "max" ? "setup" : "hold"}]" $difference
 
       # The model has one clock-to-output table an arc, from the latest
       # path, so hold at an output reads better than flat timing. The
@@ -224,7 +228,7 @@ close $table
 # Summary by port group
 # ==============================================================================
 
-puts [format "time_top: %-14s %-5s %12s %12s %12s" group check "model, ps" "sign-off" "largest diff"]
+puts [format "time_top: %-18s %-5s %12s %12s %12s" ports check "model, ps" "sign-off" "largest diff"]
 foreach group [lsort -unique [lmap port $ports {group_of $port}]] {
   foreach side {max min} {
     set values {}
@@ -235,10 +239,18 @@ foreach group [lsort -unique [lmap port $ports {group_of $port}]] {
         lappend values [format %12s -]
       }
     }
-    puts [format "time_top: %-14s %-5s %s %s %s" $group [expr {$side eq "max" ? "setup" : "hold"}] {*}$values]
+    puts [format "time_top: %-18s %-5s %s %s %s" $group [expr {$side eq "max" ? "setup" : "hold"}] {*}$values]
   }
 }
 puts "time_top: $compared port slacks compared with sign-off's, full table in ports_$corner_name.rpt"
+foreach kind {{input setup} {input hold} {output setup} {output hold}} {
+  if {![dict exists $by_kind $kind]} {
+    continue
+  }
+  set values [lsort -real [dict get $by_kind $kind]]
+  puts [format "time_top: model minus sign-off, %s %s: %d ports, %+.1f to %+.1f ps, median %+.1f ps" \
+    {*}$kind [llength $values] [lindex $values 0] [lindex $values end] [lindex $values [expr {[llength $values] / 2}]]]
+}
 puts [format "time_top: note, hold at the outputs reads up to %.1f ps better on the model than flat (%s)" \
   $output_hold_gap $output_hold_port]
 

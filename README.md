@@ -99,8 +99,10 @@ missing.
 | `python3 model/check_frames.py tests/cases/vectors` | Every passing block through the zstd tool |
 | `bash tests/xcheck/run.sh` | The four-state check |
 | `make own-checks`, or `make check-cells`, `make check-scan-final`, `make check-shift`, `make check-xcheck` | The own checks on the final database and netlist, with a summary. `CHECK_DB`, `CHECK_NETLIST` and `CHECK_CHAINS` point them at other inputs |
-| `make views` | The hand-off views of the final design in `build/arbroath_evl/views/`, which are the GDS, the LEF abstract, the netlist without physical cells, the SPEF, a Liberty model at SS and one at FF, and the SDC of each mode. `make view-files` writes them without running the flow, and `VIEWS_DB` and `VIEWS_GDS` point it at other inputs |
-| `make signoff` | The design to GDS, the sign-off run with `--record` into `build/signoff/full`, every own check and a summary |
+| `make views` | The hand-off views of the final design in `build/arbroath_evl/views/`, then their check. The views are the GDS, the LEF abstract, the netlist with and without physical cells, the SPEF, a Liberty model at SS and one at FF with their clock arrival, the chain description and the SDC of each mode. `make view-files` writes them without running the flow, and `VIEWS_DB` and `VIEWS_GDS` point it at other inputs |
+| `make check-views` | The views read back at a small top, with the models' port slacks beside those of the sign-off run in `build/signoff/full` (`VIEWS_SIGNOFF` points it at another) |
+| `make ir-figures RUN=R14` | The figures table of `doc/ir.rst` from the sign-off folder |
+| `make signoff` | The design to GDS, the sign-off run with `--record` into `build/signoff/full`, every own check with the views and their check, and a summary |
 | `signoff run signoff/arbroath_evl.toml --only lock,design,bench` | The testbench on the RTL |
 
 `build/` may be a link to a cache folder. Everything in it is rebuilt by
@@ -110,7 +112,7 @@ make from committed files.
 
 | Folder | Content |
 |---|---|
-| `doc/` | The plan (`plan.rst`), the interface (`interface.rst`) and the design review (`design_review.rst`) |
+| `doc/` | The plan (`plan.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), and for the integrator the integration notes (`integration.rst`), the test description (`test.rst`) and the IR drop report (`ir.rst`) |
 | `rtl/` | SystemVerilog, one module a file; `arbroath_evl` is the top, `LANES = 2` |
 | `tb/` | The self-checking testbench and the SRAM models |
 | `model/` | The Python reference model and its zstd cross-check |
