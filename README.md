@@ -158,6 +158,9 @@ make from committed files.
   one cannot fire, one changes only power, and the in-flight count shows
   only in the read-port fault that commit 876fd19 corrected.
 - The hub middle zone is at 66.1%, over the plan's 65% (R05).
-- The hand-off views were written from R10's final database (R11), not
-  from R13's. No top has read them yet, and the Liberty models list the
-  supplies as plain inputs.
+- The hand-off views of R13's database pass their check at a small top
+  for the abstract, netlists, chain description and GDS, but the timing
+  models read the inputs up to 50.2 ps better for setup and 29.3 ps for
+  hold than sign-off's flat timing at SS, because `write_timing_model`
+  folds no derate into the arcs (R13v). The integration notes give the
+  margins that a top must keep until the models carry the derates.
