@@ -25,7 +25,7 @@ symbol lists and three ``fakeram7_64x21`` FSE tables.
 
 Figures that come from a run name it. They are those of run R13 until the
 closing run replaces them, and most of them stand in the tables of section
-11, which a script writes from the views.
+12, which a script writes from the views.
 
 2 Outline
 =========
@@ -48,7 +48,7 @@ off it (section 4).
 Every signal pin is a rectangle on the outline, on the edge and layer given
 in the table below. The pins were placed by the flow next to the logic that
 they serve, so their exact positions are those of the abstract, and section
-11 gives their spans in run R13.
+12 gives their spans in run R13.
 
 =====  ======================================================  =====  =====
 Edge   Ports                                                   Pins   Layer
@@ -117,7 +117,7 @@ Port          Period                   Modes
 
 Each clock has its own tree inside the block. The insertion delay from the
 pin to the registers, and the mean arrival at the registers, are given for
-both corners in section 11. The stream port registers sit within 30 ps of
+both corners in section 12. The stream port registers sit within 30 ps of
 the mean arrival (17.6 ps at SS and 13.3 ps at FF after the clock tree of
 run R13). A top that clocks its own registers on these interfaces at the
 block's clock pin arrival plus that mean sees the block's port registers as
@@ -193,10 +193,27 @@ status.
 
 Scan uses 24 chains an instance, 96 for four, with ``scan_en`` and
 ``scan_mode`` that the instances may share. The chain description is a view
-(section 10) and the shift protocol is in *Arbroath-EVL test description*,
+(section 11) and the shift protocol is in *Arbroath-EVL test description*,
 section 4.
 
-10 Views
+10 Four instances
+=================
+
+The accelerator holds four instances of the block, one for each engine.
+They are identical and share the views. Each sits on its own bumps, so the
+drop of one does not add to another's, and each keeps the whole IR limit.
+
+Every instance is placed R0 or MX with its origin at a VDD pad centre less
+(20, 20) um, so instances stand a multiple of 50 um apart in x and in y.
+Side by side at a pitch of 200 um they leave a channel of 56.09 um between
+the east pins of one and the west pins of the next, which the stream
+routing of the engines needs. At 150 um the channel would be 6.09 um. One
+above another at a pitch of 250 um they leave 21.04 um.
+
+The chip's TAP chains the four TAPs as section 9 gives. The four draw about
+215 mW at the workload's activity (section 13).
+
+11 Views
 ========
 
 ``make views`` builds the views from the final database into
@@ -238,12 +255,12 @@ The timing models are written by ``write_timing_model``, which folds none of
 the 5% derates of the SDC into the arcs and keeps one delay table for each
 arc, from the latest path. The views check therefore finds them better than
 sign-off's flat timing on every hold check and on the inputs' setup, by the
-figures that section 11 gives. In run R13 the inputs read up to 50.2 ps
+figures that section 12 gives. In run R13 the inputs read up to 50.2 ps
 better for setup and 29.3 ps for hold at SS, and the outputs up to 295.7 ps
 better for hold, most of it on the ``tready`` and ``tvalid`` outputs, whose
 earliest paths are far shorter than their latest. Setup at the outputs
 agrees within 20.1 ps. The two scan inputs that miss hold in flat timing
-(section 11, sign-off column) meet it on the models. Until the models carry
+(section 12, sign-off column) meet it on the models. Until the models carry
 the derates, the top must keep these margins at the block's ports or time
 the block's port paths flat with the netlist and SPEF.
 
@@ -253,12 +270,12 @@ model slack reads more than 10 ps better than sign-off's flat slack, except
 hold at the outputs, for which it reports the largest difference. On run R13
 it fails on the last rule alone, at 161 port checks at SS and 159 at FF.
 
-11 Figures of the views
+12 Figures of the views
 =======================
 
 .. include:: views_figures.rst
 
-12 Estimates
+13 Estimates
 ============
 
 The SRAM views of the kit are typical only. Every timing figure that
