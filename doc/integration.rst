@@ -82,9 +82,9 @@ VSS    10, 20, 30 ... 140                                10 um
 The straps are the block's connection to the bumps. Each rail has 20 um
 pads on a 50 um lattice, VDD centred at (20 + 50i, 20 + 50j) um from the
 block's origin and VSS offset from it by 25 um in x and in y, so that each
-pad lies over two straps of its rail. The top places the block with its
-origin at a VDD pad centre less (20, 20) um, and places no other power
-shape over it.
+pad lies over two straps of its rail. The top places the block so that
+this lattice falls on the chip's bumps (section 10), and places no other
+power shape over it.
 
 The whole IR limit of 2.4% at the workload's power is the block's own,
 because the bumps feed it directly (*Arbroath-EVL IR drop report*). A top
@@ -182,8 +182,9 @@ and connects each ``jtag_tdo`` to the next ``jtag_tdi``. The chain then has
 an instruction register of 16 bits, and a data path of 4 bits with all four
 in BYPASS. Every instance has the same IDCODE, so the position in the chain
 tells them apart. ``jtag_tdo`` is driven low outside the shift states and
-has no enable, so the chip's TAP selects it only while shifting. TDI and TMS
-are sampled on the rising edge and TDO changes on the falling edge.
+has no enable, so the chip enables its own TDO pad only while shifting.
+TDI and TMS are sampled on the rising edge and TDO changes on the falling
+edge.
 
 Memory BIST is started and read through MBIST_CTRL and MBIST_STATUS in
 the mbist mode. The procedure and the status words for pass, fail and
@@ -251,24 +252,22 @@ they serve to time the block itself on its netlist and parasitics. A top
 that times the block through its models uses the arrival in the
 ``.clocks`` views instead (section 8).
 
-The timing models are written by ``write_timing_model``, which folds none of
-the 5% derates of the SDC into the arcs and keeps one delay table for each
-arc, from the latest path. The views check therefore finds them better than
-sign-off's flat timing on every hold check and on the inputs' setup, by the
-figures that section 12 gives. In run R13 the inputs read up to 50.2 ps
-better for setup and 29.3 ps for hold at SS, and the outputs up to 295.7 ps
-better for hold, most of it on the ``tready`` and ``tvalid`` outputs, whose
+The timing models are written by ``write_timing_model``, which sets the
+5% derates of the SDC aside while it computes the arcs, and keeps one delay
+table for each arc, from the latest path. The models therefore read better
+than sign-off's flat timing on every hold check and on the inputs' setup,
+most of all for hold on the ``tready`` and ``tvalid`` outputs, whose
 earliest paths are far shorter than their latest. Setup at the outputs
-agrees within 20.1 ps. The two scan inputs that miss hold in flat timing
-(section 12, sign-off column) meet it on the models. Until the models carry
-the derates, the top must keep these margins at the block's ports or time
-the block's port paths flat with the netlist and SPEF.
+agrees with flat timing. Section 12 gives the differences of each run, and
+the scan inputs that miss hold in flat timing in run R13 meet it on the
+models. Until the models carry the derates, the top must keep those
+margins at the block's ports, or time the block's port paths flat with the
+netlist and SPEF.
 
 The views check fails on a missing or unrelated pin, on a port with no
 arc, on a port whose model slack misses its budget, and on a port whose
 model slack reads more than 10 ps better than sign-off's flat slack, except
-hold at the outputs, for which it reports the largest difference. On run R13
-it fails on the last rule alone, at 161 port checks at SS and 159 at FF.
+hold at the outputs, for which it reports the largest difference.
 
 12 Figures of the views
 =======================

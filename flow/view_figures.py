@@ -105,6 +105,22 @@ for corner, name in (("slow", "SS"), ("fast", "FF")):
         notes.append((name, note.group(1), note.group(2)))
 
 # ==============================================================================
+# Check steps
+# ==============================================================================
+
+step_rows = []
+for step, label in (("place_top", "Abstract and models at a small top"),
+                    ("time_top_slow", "Port budgets on the SS model"),
+                    ("time_top_fast", "Port budgets on the FF model"),
+                    ("check_chains", "Chain description on the final database"),
+                    ("check_gds", "Stream view")):
+    verdicts = re.findall(r"^\w+: (PASS|FAIL)(?:, (\d+) faults?)?$", read(os.path.join(args.checks, f"{step}.log")), re.M)
+    if not verdicts:
+        fail(f"no verdict in {step}.log")
+    verdict, count = verdicts[-1]
+    step_rows.append((label, verdict if not count else f"{verdict}, {count} faults"))
+
+# ==============================================================================
 # Chains and files
 # ==============================================================================
 
@@ -149,6 +165,10 @@ print("flat slack are summarized in the table below in ps, where a positive diff
 print("means that the model reads better than flat timing.")
 print()
 print(table(("Corner", "Direction", "Check", "Ports", "Least", "Median", "Largest"), kind_rows))
+print()
+print(f"The steps of the views check of run {args.run} ended as the table below gives.")
+print()
+print(table(("Step", "Result"), step_rows))
 print()
 print(f"The chain description of run {args.run} lists {len(lengths)} chains of {min(lengths)} to")
 print(f"{max(lengths)} elements, {sum(lengths):,} in all, with {lockups} lockup latches. The views folder")
