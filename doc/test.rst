@@ -12,13 +12,13 @@ Arbroath-EVL test description
 Arbroath-EVL is tested through three means. A TAP compatible with IEEE
 1149.1 gives access to an identification register and to the memory BIST
 controller, which runs March C- at speed on every SRAM macro of the block.
-Every other flip-flop of the core clock is a scan flip-flop on one of 24
-chains. The block has no boundary scan.
+Every flip-flop on the core clock except the two of the reset synchronizer
+is a scan flip-flop on one of 24 chains. The block has no boundary scan.
 
 The TAP runs on ``jtag_tck`` at 25 MHz and the BIST on ``clk`` at 850 MHz.
 Scan shift and capture run ``clk`` at 100 MHz. The block is built with
-``LANES = 2``, so it holds 10 macros where *Arbroath-EVL requirements*
-counts 14 at four lanes (three buffer regions, two code tables, two symbol
+``LANES = 2``, so it holds 10 macros where the specification counts 14 at
+four lanes (three buffer regions, two code tables, two symbol
 lists and three FSE tables). The fail bits of the four absent macros read 0.
 
 2 Test access port
@@ -67,7 +67,7 @@ TDO                         0                       0
 ==========================  ======================  ============================
 
 Both resets count as a write of 0 to MBIST_CTRL. A running BIST therefore
-stops, the macros return to the function and the input streams reopen.
+stops, the macros return to functional use and the input streams reopen.
 Functional traffic is otherwise unaffected. While the controller stays in
 Test-Logic-Reset, MBIST_CTRL is held at 0. The core reset ``rst_n`` leaves
 the TAP as it is.
