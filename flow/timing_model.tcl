@@ -59,3 +59,11 @@ foreach clock {clk tck} {
   puts $stream [format "%-6s %-6s %8.1f %8.1f %8.1f  %s" clock $clock $mean $early $late [get_full_name $reference]]
 }
 close $stream
+
+# ==============================================================================
+# Derated input constraints
+# ==============================================================================
+
+# Changes the session's constraints, so it comes last
+source [file join [file dirname [info script]] model_arcs.tcl]
+model_arcs::write $design $work/${design}_$corner.arcs

@@ -78,10 +78,11 @@ $(VIEWS_DIR)/$(DESIGN).chains: $(VIEWS_DB) flow/chains.tcl flow/scan.tcl
 
 # One corner a session. With both corners loaded, OpenROAD writes the slow
 # corner's clock-to-output into the fast model. write_timing_model lists the
-# supplies as plain inputs, so liberty_pg.py makes them pg_pins and relates
-# every signal pin to them.
+# supplies as plain inputs and leaves the derates out of the inputs'
+# constraints, so liberty_pg.py makes the supplies pg_pins, relates every
+# signal pin to them and puts in the constraints of model_arcs.tcl.
 TIMING_MODEL_INPUTS = $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN).spef flow/timing_model.tcl \
-  constraints/views.sdc constraints/func.sdc
+  flow/model_arcs.tcl constraints/views.sdc constraints/func.sdc
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(TIMING_MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN).lef flow/liberty_pg.py
 	@mkdir -p $(VIEWS_WORK)
@@ -89,7 +90,8 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(TIMING_MODEL_INPUTS) $(VIEWS_DIR)/$(DESIGN).lef 
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/timing_model.tcl RUN_LOG_NAME_STEM=7_timing_model_$*
 	test -s $(VIEWS_WORK)/$(DESIGN)_$*.lib
 	test -s $(VIEWS_DIR)/$(DESIGN)_$*.clocks
-	python3 flow/liberty_pg.py $(VIEWS_WORK)/$(DESIGN)_$*.lib \
+	test -s $(VIEWS_WORK)/$(DESIGN)_$*.arcs
+	python3 flow/liberty_pg.py $(VIEWS_WORK)/$(DESIGN)_$*.lib --arcs $(VIEWS_WORK)/$(DESIGN)_$*.arcs \
 	  --lef $(VIEWS_DIR)/$(DESIGN).lef --out $@
 	test -s $@
 
