@@ -6,8 +6,11 @@
 # arcs, so its setup and hold constraints on the inputs miss the 5% OCV
 # that sign-off applies. They are computed again here from the derated
 # paths, in the same terms: setup is the data delay from the pin less the
-# capture clock's delay plus the library setup time, hold the reverse.
-# liberty_pg.py puts them into the model.
+# capture clock's delay plus the library setup time, hold the reverse. With
+# the input launched at 0 and no uncertainty, setup is the period less the
+# setup slack and hold is the hold slack negated. Only captures on a rising
+# edge are taken, which are all the inputs' arcs but those of the resets.
+# liberty_pg.py puts the constraints into the model.
 
 namespace eval model_arcs {}
 
@@ -47,20 +50,19 @@ proc model_arcs::write {design path} {
         set margins {}
         foreach end [find_timing_paths -${input_rf}_from $port -path_delay $side \
                        -group_path_count 50 -endpoint_path_count 1] {
-          if {![$end is_check]} {
+          set edge [$end target_clk_edge]
+          if {![$end is_check] || [$edge transition] ne "^"} {
             continue
           }
-          set edge [$end target_clk_edge]
-          set clock_pin [get_full_name [lindex [get_property [$edge clock] sources] 0]]
-          set key [list $clock_pin [dict get {^ rise v fall} [$edge transition]]]
-          set data [sta::time_sta_ui [$end data_arrival_time]]
-          set clock_delay [sta::time_sta_ui [$end target_clk_delay]]
-          set check [sta::time_sta_ui [$end margin]]
+          set clock [$edge clock]
+          set clock_pin [get_full_name [lindex [get_property $clock sources] 0]]
+          set slack [sta::time_sta_ui [$end slack]]
           if {$side eq "max"} {
-            set margin [expr {$data - $clock_delay + $check}]
+            set margin [expr {[get_property $clock period] - $slack}]
           } else {
-            set margin [expr {$clock_delay - $data + $check}]
+            set margin [expr {-$slack}]
           }
+          set key [list $clock_pin rise]
           if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
             dict set margins $key $margin
           }
