@@ -252,17 +252,21 @@ they serve to time the block itself on its netlist and parasitics. A top
 that times the block through its models uses the arrival in the
 ``.clocks`` views instead (section 8).
 
-The timing models are written by ``write_timing_model``, which sets the
-5% derates of the SDC aside while it computes the arcs, and keeps one delay
-table for each arc, from the latest path. The models therefore read better
-than sign-off's flat timing on every hold check and on the inputs' setup,
-most of all for hold on the ``tready`` and ``tvalid`` outputs, whose
-earliest paths are far shorter than their latest. Setup at the outputs
-agrees with flat timing. Section 12 gives the differences of each run, and
-the scan inputs that miss hold in flat timing in run R13 meet it on the
-models. Until the models carry the derates, the top must keep those
-margins at the block's ports, or time the block's port paths flat with the
-netlist and SPEF.
+The timing models are written by ``write_timing_model``, which sets the 5%
+derates of the SDC aside while it computes the arcs and keeps one delay
+table for each arc, from the latest path. ``flow/model_arcs.tcl`` therefore
+computes the inputs' setup and hold constraints again from the derated
+paths of the same session, and ``liberty_pg.py`` puts them into the models.
+The inputs are characterized with ideal transitions, so that no driver is
+counted into the arcs. Against sign-off's flat timing, which drives every
+port with a ``BUFx2``, an input therefore reads slightly better on a model
+the larger its net inside the block is. The clock-to-output arcs stay as
+written. Setup at the outputs agrees with flat timing, while hold at the
+outputs reads better on a model, most of all on the ``tready`` and
+``tvalid`` outputs, whose earliest paths are far shorter than their
+latest. Section 12 gives the differences of each run. The top must keep
+the output hold margin at the block's outputs, or time those paths flat
+with the netlist and SPEF.
 
 The views check fails on a missing or unrelated pin, on a port with no
 arc, on a port whose model slack misses its budget, and on a port whose

@@ -118,7 +118,7 @@ for step, label in (("place_top", "Abstract and models at a small top"),
     if not verdicts:
         fail(f"no verdict in {step}.log")
     verdict, count = verdicts[-1]
-    step_rows.append((label, verdict if not count else f"{verdict}, {count} faults"))
+    step_rows.append((label, verdict if not count else f"{verdict}, {count} fault{'' if count == '1' else 's'}"))
 
 # ==============================================================================
 # Chains and files

@@ -20,7 +20,7 @@ ones below, on two cores.
   make -k view-files NUM_CORES=2 VIEWS_DB=.../6_final.odb VIEWS_GDS=.../6_final.gds
   make check-views NUM_CORES=2 VIEWS_DB=... VIEWS_GDS=... VIEWS_SIGNOFF=.../signoff/full
 
-Writing every view took about 8 minutes, most of it in the extraction and
+Writing every view took about 10 minutes, most of it in the extraction and
 in reading the SPEF once for each model. The check took 21 s.
 
 2 Changes from R11
@@ -49,7 +49,7 @@ Read-back check                    None                              ``tests/vie
 
 The check placed the block once at a 183.91 by 268.96 um top, in R0 at
 (20.016, 20.016) um, with its supplies joined by ``global_connect``. The
-lines below are from its log.
+lines below are from its log on the final models.
 
 ::
 
@@ -61,32 +61,67 @@ lines below are from its log.
   place_top: VSS has 14 M9 straps, 8 pads of the lattice checked
   check_chains: 24 chains of 512 to 513, 12301 core flip-flops, 44 lockups, longest link 24.7 um
   check_gds: top arbroath_evl, 143.910 x 228.960 um, 146 cells
-  time_top: model minus sign-off, input setup: 30 ports, -67.8 to +50.2 ps, median +35.1 ps
-  time_top: model minus sign-off, input hold: 130 ports, +17.8 to +29.3 ps, median +27.1 ps
-  time_top: model minus sign-off, output setup: 348 ports, -20.1 to +12.1 ps, median -1.4 ps
-  time_top: model minus sign-off, output hold: 348 ports, +41.9 to +295.7 ps, median +65.3 ps
-  time_top: FAIL, 161 faults
+  time_top: model minus sign-off, input setup: 30 ports, -103.9 to +17.9 ps, median +11.8 ps
+  time_top: model minus sign-off, input hold: 130 ports, -2.9 to +10.4 ps, median +3.0 ps
+  time_top: SS worst setup 46.5 ps, worst hold 3.3 ps at the ports
+  time_top: FAIL, 23 faults
+  time_top: model minus sign-off, input setup: 30 ports, +1.4 to +5.9 ps, median +4.2 ps
+  time_top: model minus sign-off, input hold: 130 ports, -0.4 to +6.0 ps, median +0.9 ps
+  time_top: FF worst setup 298.8 ps, worst hold -1.0 ps at the ports
+  time_top: the budgets miss hold by 1.0 ps
   VIEWS FAIL, 2 faults
 
-The two faults are the timing steps at SS and at FF. The abstract, the
-netlists, the chain description and the GDS pass. Every port meets its
-budget on the models, with 89.3 ps of setup and 23.5 ps of hold left at SS
-and 323.6 ps and 12.6 ps at FF. The models read better than sign-off's
-flat timing, however, at 159 port checks of the inputs at each corner and
-2 of the outputs at SS. The figures by port group are in the integration
-notes, section 11, which ``flow/view_figures.py`` writes from this check.
+The abstract, the netlists, the chain description and the GDS pass. At FF
+the model misses hold by 1.0 ps at the scan input that misses it by 0.9 ps
+in sign-off's flat run, which is a miss of the block and not of the view.
+At SS 22 checks of the scan inputs and the setup of ``s_axis_lit_tready``
+read 10.3 to 17.9 ps better on the model than flat. The figures by port
+group are in the integration notes, section 12, which
+``flow/view_figures.py`` writes from this check.
 
-4 Cause
-=======
+4 Cause and fix
+===============
 
-A model written once with the SDC's derates and once with them set to 1.0
-in the same session was the same file, so ``write_timing_model`` takes no
-derate into the arcs. For hold at the outputs the single table of each
-arc adds the difference between the latest and the earliest path, up to
-295.7 ps on ``s_axis_lit_tready``. The derates do not explain the whole of
-the inputs' setup difference: on ``s_axis_lit_tvalid`` the flat paths with
-no derate give a setup constraint of -19.3 ps at the clock pin, and the
-model holds -54.2 ps.
+The first models read the inputs up to 50.2 ps better for setup and
+29.3 ps for hold at SS than flat timing. A model written once with the
+SDC's derates and once with them set to 1.0 in the same session was the
+same file, and ``write_timing_model`` moves the derates aside while it
+computes the arcs. On ``s_axis_lit_tvalid`` its falling setup constraint
+was -19.3 ps, the figure of the flat path with no derate, against 13.9 ps
+with the derates.
+
+``flow/model_arcs.tcl`` now computes every setup and hold constraint of a
+clocked input again in the model's session, from the derated paths with
+the input launched at 0 and no uncertainty: setup is the period less the
+setup slack, hold the hold slack negated. ``liberty_pg.py`` writes the 528
+constraints of each corner into the model. A first version took the
+capture clock's delay from the path end, which matched at SS but left hold
+at FF 15.1 ps better than flat on ``s_axis_lit_tdata[31]``. The
+differences of the inputs before and after are given in the table below,
+in ps, model less sign-off.
+
+======  ======  =================  =================
+Corner  Check   Written, largest   Derated, largest
+======  ======  =================  =================
+SS      setup   +50.2              +17.9
+SS      hold    +29.3              +10.4
+FF      setup   +27.7              +5.9
+FF      hold    +18.1              +6.0
+======  ======  =================  =================
+
+The remaining differences at SS grow with the port's capacitance, from
+about +8 ps on the stream inputs of 1 fF to +18 ps on scan inputs of 8 to
+11 fF. The models take ideal transitions at the inputs, so that no driver
+is counted into the arcs, while sign-off drives each port with a
+``BUFx2``. The scan inputs of R13 reach their chains with no buffer, which
+commit c6500fa adds. The one input that reads 103.9 ps worse,
+``m_axis_out_tready``, stands in sign-off's list only at endpoints where it
+is the worst start, and its own worst endpoint is not among them, so the
+flat figure comes from a lesser path.
+
+Hold at the outputs reads 41.9 to 295.7 ps better on the model at SS,
+because each clock-to-output arc has one table from the latest path. It
+is reported and left to the top.
 
 The budgets at the top take sign-off's reference for the mean arrival late
 for setup and early for hold, on inputs and outputs alike, as the flat
@@ -103,10 +138,10 @@ pin ``s_axis_lit_tdata[5]``. It failed with the lines below.
 ::
 
   place_top: the slow model has no pin s_axis_lit_tdata[5]
-  place_top: FAIL, 1 faults
+  place_top: FAIL, 1 fault
   time_top: s_axis_lit_tdata[5] has no setup arc in the SS model
   time_top: s_axis_lit_tdata[5] has no hold arc in the SS model
-  time_top: FAIL, 162 faults
+  time_top: FAIL, 25 faults
   VIEWS FAIL, 3 faults
 
 The raw models of ``write_timing_model``, before ``liberty_pg.py``, failed

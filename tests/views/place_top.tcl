@@ -349,7 +349,7 @@ write_def $work/evl_top.def
 # ==============================================================================
 
 if {[llength $failures] > 0} {
-  puts "place_top: FAIL, [llength $failures] faults"
+  puts "place_top: FAIL, [llength $failures] [expr {[llength $failures] == 1 ? "fault" : "faults"}]"
   exit 1
 }
 puts "place_top: PASS"

@@ -269,7 +269,7 @@ if {$worst_hold < 0} {
 }
 
 if {[llength $failures] > 0} {
-  puts "time_top: FAIL, [llength $failures] faults"
+  puts "time_top: FAIL, [llength $failures] [expr {[llength $failures] == 1 ? "fault" : "faults"}]"
   exit 1
 }
 puts "time_top: PASS"

@@ -159,8 +159,11 @@ make from committed files.
   only in the read-port fault that commit 876fd19 corrected.
 - The hub middle zone is at 66.1%, over the plan's 65% (R05).
 - The hand-off views of R13's database pass their check at a small top
-  for the abstract, netlists, chain description and GDS, but the timing
-  models read the inputs up to 50.2 ps better for setup and 29.3 ps for
-  hold than sign-off's flat timing at SS, because `write_timing_model`
-  folds no derate into the arcs (R13v). The integration notes give the
-  margins that a top must keep until the models carry the derates.
+  for the abstract, netlists, chain description and GDS (R13v). The
+  timing models carry the derates that `write_timing_model` leaves out
+  through constraints computed again by `flow/model_arcs.tcl`, and agree
+  with sign-off's flat timing within 6 ps at FF. At SS the unbuffered scan
+  inputs read up to 17.9 ps better than flat, and hold at the outputs reads
+  better on the models by the margin that the integration notes give, so
+  the check fails; its FF step also shows the 1.0 ps hold miss at a scan
+  input.
