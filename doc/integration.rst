@@ -58,11 +58,11 @@ East   ``m_axis_out_*`` (291), ``m_axis_sts_*`` (35)           326    M4
 South  ``scan_*`` (50), ``jtag_*`` (5), ``clk``, ``rst_n``     57     M5
 =====  ======================================================  =====  =====
 
-The plan allows M6 on the west and east edges and M7 on the south edge as
-well, and the flow used neither. ``clk`` stands at the centre of the south
-edge (x = 71.96 um). The ports ``m_axis_sts_tdata[31:30]`` and
-``m_axis_sts_tlast`` are constant, as the status format fixes them, and have
-no timing arcs.
+*Arbroath-EVL plan*, section 7.4, allows M6 on the west and east edges and
+M7 on the south edge as well, and the flow used neither. ``clk`` stands at
+the centre of the south edge (x = 71.96 um). The ports
+``m_axis_sts_tdata[31:30]`` and ``m_axis_sts_tlast`` are constant, as the
+status format fixes them, and have no timing arcs.
 
 4 Power
 =======
