@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# liberty_pg.py  Supply pins for the written timing model
+# liberty_pg.py  Supply pins and derated constraints for timing models
 # ==============================================================================
 
 import argparse
