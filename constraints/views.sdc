@@ -10,7 +10,8 @@
 #
 # write_timing_model sets the port delays aside in any case. model_arcs.tcl
 # gives the inputs plain delays from the clock edge instead, which the
-# helper of func.sdc refuses over a delay with a reference pin.
+# sign-off procedures that func.sdc sources refuse over a delay with a
+# reference pin.
 
 set func_sdc [file join [file dirname [file normalize [info script]]] func.sdc]
 set stream [open $func_sdc]
