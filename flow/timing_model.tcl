@@ -6,6 +6,7 @@ set design   $::env(DESIGN_NAME)
 set corner   $::env(EVL_VIEWS_CORNER)
 set database $::env(EVL_VIEWS_DB)
 set views    $::env(EVL_VIEWS_DIR)
+set work     $::env(EVL_VIEWS_WORK)
 set spef     $views/$design.spef
 set sdc      $::env(EVL_VIEWS_SDC)
 
@@ -37,4 +38,32 @@ set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $work/${design}_$corner.lib
+
+# ==============================================================================
+# Clock arrival
+# ==============================================================================
+
+# The model holds the whole tree's earliest and latest insertion only. The
+# top needs the registers' mean arrival, from which the port budgets count,
+# and the derated early and late arrival of the register that stands for it,
+# which the budgets take for hold and for setup.
+set stream [open $views/${design}_$corner.clocks w]
+puts $stream "# Clock arrival at the registers of $design, $corner corner, ps"
+puts $stream [format "%-6s %-6s %8s %8s %8s  %s" # clock mean early late reference]
+foreach clock {clk tck} {
+  set mean [mean_clock_arrival $clock]
+  set reference [lindex [at_mean_arrival $clock] end]
+  set early [get_property $reference arrival_min_rise]
+  set late  [get_property $reference arrival_max_rise]
+  puts $stream [format "%-6s %-6s %8.1f %8.1f %8.1f  %s" clock $clock $mean $early $late [get_full_name $reference]]
+}
+close $stream
+
+# ==============================================================================
+# Derated input constraints
+# ==============================================================================
+
+# Changes the session's constraints, so it comes last
+source [file join [file dirname [info script]] model_arcs.tcl]
+model_arcs::write $design $work/${design}_$corner.arcs

@@ -41,6 +41,7 @@ R14   Mutants, report timing bounds       RTL        \-       \-       \-       
 R15   Macro clock lead, R13 placement     CTS        +4.2     0        +5.4      \-        \-   \-
 R16   Power grid for the FSE tables       global     \-       \-       \-        0         \-   \-
 R17   RTL comparison, named arrays        floorplan  \-       \-       \-        \-        \-   \-
+R13v  Hand-off views of R13, checked      GDS        \-       \-       \-        \-        \-   \-
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 Each run that decided something has a record in this folder
