@@ -222,12 +222,12 @@ for net in arguments.nets.split(","):
     targets = []
     drop, instance, x, y = cells[0]
     targets.append((f"worst cell {instance} ({x:.1f}, {y:.1f})", drop, nearest_m1(x, y), False))
-    drop, instance, x, y = macros[0]
     # Every supply pin of a macro joins its one terminal, which the current
     # file leaves out, so the pin fed best gives the macro's drop
-    pins = [node for px, py, node in by_layer["M4"] if abs(px - x) < 0.01 and abs(py - y) < 5.0]
-    pin = min(pins, key=lambda node: distance[node]) if pins else None
-    targets.append((f"worst macro {instance} ({x:.1f}, {y:.1f})", drop, pin, True))
+    for drop, instance, x, y in macros[:1]:
+        pins = [node for px, py, node in by_layer["M4"] if abs(px - x) < 0.01 and abs(py - y) < 5.0]
+        pin = min(pins, key=lambda node: distance[node]) if pins else None
+        targets.append((f"worst macro {instance} ({x:.1f}, {y:.1f})", drop, pin, True))
 
     for title, drop, node, macro_path in targets:
         print()
