@@ -112,7 +112,43 @@ The scan swap ran unchanged on the new names::
 
   scan: 12179 flip-flops swapped for scan flip-flops, 68 kept off the chains
 
-4 Open
+4 Placement and scan
+====================
+
+The committed flow was run on to placement with ``make place
+NUM_CORES=1`` in ``build/arbroath_evl``, and the chains were checked with
+``make check-scan``. The table below compares the placement report with
+R13's.
+
+===============================  ============  ============
+Figure                           R13           R17
+===============================  ============  ============
+Standard cells, no taps          91,418        90,931
+Standard cell area, um2          11,822.2      11,717.3
+Utilization, core less macros    53.8%         53.3%
+Worst setup slack, SS            +2.3 ps       +12.1 ps
+Worst hold slack, SS             -5.9 ps       +12.2 ps
+Scan flip-flops on chains        12,301        12,179
+Lockup latches                   44            46
+Longest link                     24.8 um       30.3 um
+===============================  ============  ============
+
+Stitching found every flip-flop by its new name. One link is too long,
+and the chain check fails on it::
+
+  scan: warning, 1 links on one branch are longer than 25.0 um
+  check_chains: 24 chains of 507 to 508, 12179 core flip-flops, 46 lockups, longest link 30.3 um
+  check_chains: chain 5: u_verify_group.u_dec_hdr.copy_symbol\[1\]$_DFFE_PP_ is 30.3 um from the element before it
+  check_chains: FAIL, 1 faults
+
+Chain 5 lies on the branch of ``u_verify_gate.u_icg`` alone, and its
+group, cut by the bisection, holds two clusters of that branch about
+30 um apart, so its order has to cross the gap once. This follows from
+the new placement rather than from the names, and it stays open. The
+figure for R13 is its global placement database, checked against its
+chain file.
+
+5 Open
 ======
 
 Nine RTL registers stay without a partner, and the 22 registers that read
@@ -129,8 +165,26 @@ Neither register has a reset, and each is only ever loaded with a
 constant (``base_row`` is tied to ``ROW_SEQ_LAST`` in ``u_seq_dec``, and
 bit 5 of ``of_next`` is always set), so Yosys replaces it with that
 constant. The netlist matches the RTL once the register has been loaded,
-and differs only from its unknown value before that.
+and differs only from its unknown value before that. A keep attribute
+set on such a register in the hook did not hold its flip-flop through
+synthesis in a small Yosys case, so synthesis was left as it is.
 
-The judged databases are floorplans. Scan stitching, placement, the
-clock tree and routing were not run with this synthesis, and neither were
-equiv, gatesim nor the bench on its netlist.
+Both registers are listed under ``[[retimed]]`` in the sign-off
+configuration, as sign-off's own note advises, so that what they feed
+rests on the random runs. With that entry the check passed every item on
+the same database (``build/signoff/rtl-3``), and failed only on the
+pending row, which has nothing left to cover::
+
+  FAIL  rtl          7 of 8 items passed, 1737 s
+          fail pending/*: nothing fails under the pending row arbroath_evl:rtl: remove the row
+          note: behind [[retimed]], and never changed in the random cycles:
+            u_verify_group.u_arbiter.ver_rd_row[0] ... and 3 more
+          note: not a full proof: 101 of 41173 compare points rest on 20000 random cycles
+
+The eight bits of ``ver_rd_row`` never changed in the random cycles, so
+they are not tested by that run. The pending row was left, because the
+routed design has not been judged with this synthesis.
+
+The judged databases are floorplans. The clock tree and routing were not
+run with this synthesis, and neither were equiv, gatesim nor the bench on
+its netlist.

@@ -126,3 +126,8 @@ reason = "the TAP reset clears the status toggle synchronizer with the rest of t
 scheme = "other"
 from   = ["jtag_trst_n"]
 reason = "TRST resets the TAP registers asynchronously, as IEEE 1149.1 defines it, and is released while tck is idle"
+
+# Registers that synthesis removes
+[[retimed]]
+registers = ["u_verify_group.u_seq_dec.u_reader.base", "u_fill_group.u_seq_enc.of_state[5]"]
+reason    = "no reset, and loaded only with a constant (the tied base_row, bit 5 of of_next), so synthesis puts the constant in their place"
