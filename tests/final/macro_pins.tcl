@@ -114,6 +114,45 @@ if {[catch {
   verdict $corner
 }
 
+# Parasitics of this design
+# The clock tree's dummy loads (clkload) leave their outputs unconnected,
+# and the timer lists such outputs as unannotated drivers, so a driver
+# without a net is counted apart and does not fail the check.
+if {[catch {with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }} message]} {
+  fail "cannot report the parasitic annotation: $message"
+  verdict $corner
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_drivers]} {
+  fail "no driver counts in the annotation report"
+  verdict $corner
+}
+set unannotated_drivers 0
+set open_outputs 0
+set section {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {[string match Found* $name]} {
+    set section [expr {[string match "*partially*" $name] ? "partial" : "whole"}]
+    continue
+  }
+  if {$name eq {} || $section ne "whole"} {
+    continue
+  }
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm ne "NULL" && $iterm ne {} && [$iterm getNet] eq "NULL"} {
+    incr open_outputs
+  } else {
+    incr unannotated_drivers
+  }
+}
+if {$unannotated_drivers + $open_outputs != $listed} {
+  fail "$listed unannotated drivers reported, [expr {$unannotated_drivers + $open_outputs}] listed"
+}
+if {$unannotated_drivers + $partial_drivers > 0} {
+  fail "$unannotated_drivers unannotated and $partial_drivers partially unannotated drivers in [file tail $spef_file]"
+}
+
 # ==============================================================================
 # Macros
 # ==============================================================================
@@ -131,6 +170,21 @@ if {[llength $macros] == 0} {
 }
 
 set macro_names [string map {\\ {}} $macros]
+
+# Macro input pins of the design, clocks included, from the database
+set design_inputs 0
+foreach instance [[ord::get_db_block] getInsts] {
+  if {![[$instance getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$instance getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      incr design_inputs
+    }
+  }
+}
+set design_inputs [expr {$design_inputs - [llength $macros]}]
 set clock_pin_of {}
 foreach pin [all_registers -clock_pins] {
   dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
@@ -161,20 +215,31 @@ proc clock_arrival {pin side} {
 # Report
 # ==============================================================================
 
+# The macro derate scales the SRAM's own delays, not its flat 50 ps setup
+# and hold checks, so every macro input must keep 10% of them as slack.
+set margin 5.0
+
 # The lead is the earliest driving register's early clock arrival less the
 # macro clock pin's late arrival, so it is positive when the macro is clocked
 # first. It omits the pessimism removal that the slacks include.
-puts [format "Macro input timing at %s, %s" $corner [file tail $sdc_file]]
+puts [format "Macro input timing at %s, %s, %s" $corner [file tail $sdc_file] [file tail $spef_file]]
 puts ""
 puts [format "%-56s %6s %9s %9s %9s %9s %9s" Macro Inputs Setup Hold "Clock" "Register" Lead]
 set rows {}
+set timed_inputs 0
+set held_inputs 0
 foreach macro $macros {
   set cell [get_cells $macro]
   set macro [get_full_name $cell]
   set clock_pin [expr {[dict exists $clock_pin_of [get_full_name $cell]] ? [dict get $clock_pin_of [get_full_name $cell]] : {}}]
   set inputs {}
   foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin direction] eq "input" && $pin ne $clock_pin && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+    if {[get_property $pin direction] ne "input" || $pin eq $clock_pin} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr held_inputs
+    } else {
       lappend inputs $pin
     }
   }
@@ -185,11 +250,14 @@ foreach macro $macros {
 
   set untimed 0
   foreach pin $inputs {
+    set timed 1
     foreach side {max min} {
       if {![string is double -strict [get_property $pin slack_$side]] || abs([get_property $pin slack_$side]) > 1e6} {
         incr untimed
+        set timed 0
       }
     }
+    incr timed_inputs $timed
   }
   set setup [worst_path $inputs max]
   set hold  [worst_path $inputs min]
@@ -225,12 +293,23 @@ foreach macro $macros {
   puts [format "%-56s %6d %9s %9s %9s %9s %9s" $macro [llength $inputs] \
     [ps $setup_slack] [ps $hold_slack] [ps $macro_clock] [ps $earliest] [ps [expr {$earliest - $macro_clock}]]]
   lappend rows [list $macro $setup $hold $first_register]
-  if {$setup_slack < 0} {
-    fail "setup [ps $setup_slack] ps into $macro"
+  if {$setup_slack < $margin} {
+    fail "setup [format %+.1f $setup_slack] ps into $macro, under +$margin"
   }
-  if {$hold_slack < 0} {
-    fail "hold [ps $hold_slack] ps into $macro"
+  if {$hold_slack < $margin} {
+    fail "hold [format %+.1f $hold_slack] ps into $macro, under +$margin"
   }
+}
+
+puts ""
+puts [format "Macro inputs in the design   %6d" $design_inputs]
+puts [format "Timed at setup and hold      %6d" $timed_inputs]
+puts [format "Held by case analysis        %6d" $held_inputs]
+puts [format "Unannotated drivers          %6d" $unannotated_drivers]
+puts [format "Partially unannotated        %6d" $partial_drivers]
+puts [format "Outputs without a net        %6d" $open_outputs]
+if {$timed_inputs != $design_inputs} {
+  fail "$timed_inputs of $design_inputs macro inputs timed, $held_inputs held by case analysis"
 }
 
 puts ""
