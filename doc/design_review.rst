@@ -77,10 +77,11 @@ R14   The outline was sized on the bare logic,    Serious   The outline is sized
 R15   The plan's 56% and sign-off's               Minor     56% is standard cells over the core less    utilization check, and the
       ``utilisation_pct``, which counts the                 the macros, and the documents give both     run records
       macros and reads about 74%, disagree                  figures
-R16   A 50 ps SRAM clock lead at SS shrinks to    Minor     Setup and hold are met at every macro       macro pin check on every
-      about 30 ps at FF, a few ps short of the              input at SS and FF, with hold repaired at   full pass, and the
-      macro hold plus uncertainty on 1,221                  FF by buffers within the allowance. The     hold-buffer count
-      macro inputs                                          tapped lead is a means, not a limit
+R16   A 50 ps SRAM clock lead at SS shrinks to    Minor     Setup and hold are met with at least +5 ps  macro pin check (func and
+      about 30 ps at FF, a few ps short of the              at every macro input at SS and FF, with     mbist) on every full pass,
+      macro hold plus uncertainty on 1,221                  hold repaired at FF by buffers within the   the hold-buffer count, and
+      macro inputs                                          allowance. The tapped lead is a means, not  sign-off's hold check for
+                                                            a limit                                     the scan modes
 S1    Scan-mode sign-off with ``scan_mode``       Serious   The scan-mode sign-off SDCs hold only       first full pass (sign-off),
       held at 1 stops the clock at every ICG,               ``scan_en`` and leave ``scan_mode`` free    whose scan_shift and
       so the gated branches go untimed in                                                               scan_capture timing must

@@ -1040,17 +1040,22 @@ and its OVM Compliant Verification IP*, section 3.2.
 Every mode is timed at the two corners given in the table below, with
 extracted parasitics.
 
-======  =======  ===========  ======  =====================
-Corner  Supply   Temperature  RC      Binding check
-======  =======  ===========  ======  =====================
-SS      0.63 V   100 C        Max     Setup
-FF      0.77 V   0 C          Min     Hold
-======  =======  ===========  ======  =====================
+======  =======  ===========  =========  =====================
+Corner  Supply   Temperature  RC         Binding check
+======  =======  ===========  =========  =====================
+SS      0.63 V   100 C        Nominal    Setup
+FF      0.77 V   0 C          Nominal    Hold
+======  =======  ===========  =========  =====================
+
+Sign-off extracts the routed design once, at nominal RC, and the same
+parasitics serve both corners. The corners therefore differ in their cell
+views only, and the 5% derate on nets is the only allowance for RC spread.
 
 Cells and nets carry 5% OCV, early and late. Both clocks carry 35 ps of setup
 uncertainty and 8 ps of hold uncertainty. The SRAM views are typical only, so
-the macros carry a 10% derate and every figure that involves a macro is an
-estimate.
+the macros carry a 10% derate on their own delays and every figure that
+involves a macro is an estimate. The derate does not reach the macros' setup
+and hold checks, which section 9.3 covers.
 
 9.2 Port budgets
 ----------------
@@ -1085,15 +1090,32 @@ in the SDC.
 9.3 SRAM inputs
 ---------------
 
-The macros need 50 ps of hold on every input. Setup and hold must be met
-at every macro input at SS and at FF, on sign-off's extracted parasitics
-and with the functional SDC, whose uncertainties (35 ps setup, 8 ps hold)
-and derates (5% on cells and nets, 10% on the macros) are the margin. Hold
-is repaired at FF with buffers, and the hold buffers stay within the
-allowance of section 9.5. ``make check-macro-pins`` checks this on the
-final database after every full pass, one corner a session, and fails on
-any negative slack into a macro. At ``LANES = 2`` the 10 macros have 1,053
-timed inputs besides their clocks, and 1,221 at ``LANES = 4``.
+The macro views give a flat 50 ps of setup and of hold on every input.
+Setup and hold must be met with at least +5 ps of slack at every macro
+input at SS and at FF, on sign-off's extracted parasitics and with the
+functional SDC. The 10% macro derate scales only the macros' own delays,
+so the 5 ps floor, 10% of their 50 ps checks, is the margin at the macro
+inputs. The clock uncertainties (35 ps setup, 8 ps hold) and the 5% derate
+on cells and nets apply as on every other path. Hold is repaired at FF
+with buffers, and the hold buffers stay within the allowance of section
+9.5.
+
+``make check-macro-pins`` checks this on the final database after every
+full pass, one corner a session. It fails in each of the following cases:
+
+- A setup or hold slack under +5 ps into any macro input.
+- A net driver without parasitics in the extraction. Outputs with no net,
+  such as those of the clock tree's dummy loads, are counted and reported
+  apart.
+- A number of timed macro inputs that differs from the macro input pins of
+  the database, clocks excepted. Inputs held constant by case analysis are
+  reported and count as untimed.
+
+At ``LANES = 2`` the 10 macros have 1,053 inputs besides their clocks, and
+1,221 at ``LANES = 4``. The check reads the func SDC, which holds the same
+values as mbist's (section 5.4), so it covers mbist as well. It does not
+time the scan modes, whose hold at the macro inputs rests on sign-off's
+hold check.
 
 The macro clock pins are tapped from their branch so that they arrive ahead
 of the registers that drive them. The lead is a means to fewer hold
@@ -1106,16 +1128,18 @@ Term at FF                                      ps
 ==============================================  ==========
 Macro hold                                      50
 Hold uncertainty                                8
-Needed at the macro pin                         58
+Slack floor at the macro input                  5
+Needed at the macro pin                         63
 Clock-to-output and wire, least (est.)          22
-Lead for no repair                              36
+Lead for no repair                              41
 ==============================================  ==========
 
 Where the lead is shorter, hold repair at FF makes up the difference, and
-setup into the macros gains what the lead gives up. The figures of R13 are
-given in the table below, from the macro pin check on its final database
-with sign-off's parasitics, in ps. The lead is the earliest driving
-register's early clock arrival less the macro clock pin's late arrival.
+setup into the macros gains what the lead gives up. The figures of R13's
+final database are given in the table below, in ps, as the macro pin
+check read them in R13m on sign-off's nominal extraction, which serves
+both corners. The lead is the earliest driving register's early clock
+arrival less the macro clock pin's late arrival.
 
 ==============  ======  =========  =========  =========  =========  ========
 Macro           Inputs  Setup, SS  Hold, SS   Setup, FF  Hold, FF   Lead, FF
@@ -1132,21 +1156,25 @@ FSE table 1     29      +28.0      +127.6     +506.1     +49.5      +31.4
 FSE table 2     29      +27.8      +124.0     +450.4     +47.9      +30.7
 ==============  ======  =========  =========  =========  =========  ========
 
-Every macro input meets setup and hold at both corners in R13. The least
-setup slack is +18.5 ps at SS into symbol list 0, which is also the worst
-setup path of the design, and the least hold slack is +46.3 ps at FF into
-the same macro. Seven macros lead their registers by less than 36 ps at
-FF, and hold repair covered them with 1,486 hold buffers in the whole
-design, 0.87% of the cell area against 8%. The SRAM views are typical
-only, so every figure in this section is an estimate. The tree report of
-the clock-tree stage reads longer clock wires than extraction and gave
--34.2 to +72.2 ps of lead for the same tree.
+Every macro input meets setup and hold with more than +5 ps at both
+corners in R13 (R13m). The least setup slack is +18.5 ps at SS into symbol
+list 0, which is also the worst setup path of the design, and the least
+hold slack is +46.3 ps at FF into the same macro. All 1,053 inputs are
+timed, none is held by case analysis, and every driven net is annotated.
+Seven macros lead their registers by less than 41 ps at FF, and hold
+repair covered them with 1,486 hold buffers in the whole design, 0.87% of
+the cell area against 8%. The SRAM views are typical only, so every figure
+in this section is an estimate. The tree report of the clock-tree stage,
+an estimate before routing, reads longer clock wires than extraction and
+gave -34.2 to +72.2 ps of lead for the same tree.
 
-Tap chains that met 36 ps at every macro were tried on R13's placement
-(R15) and not taken. Five buffers below the verify gate, which the verify
-macros needed, put every register 88 ps later at SS. Repair after the tree
-then reached only +4.2 ps of its 10 ps setup margin, setup into FSE table 0
-read -4.9 ps, and 360 more hold buffers were needed.
+Tap chains that met a 36 ps lead at every macro, the figure before the
+slack floor, were tried on R13's placement (R15) and not taken. R15's
+figures are clock-tree-stage estimates before routing. Five buffers below
+the verify gate, which the verify macros needed, put every register 88 ps
+later at SS. Repair after the tree then reached only +4.2 ps of its 10 ps
+setup margin, setup into FSE table 0 read -4.9 ps, and 360 more hold
+buffers were needed.
 
 Read data is registered in the cycle after the read, or ``ce_in`` and the
 address are held until its last use, because the macro model drives X on
