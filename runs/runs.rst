@@ -12,9 +12,10 @@ slow corner with placement parasitics and ideal clocks. From the clock
 tree on, slack and hold are the flow's own with both corners loaded and
 propagated clocks (placement or global-route parasitics), except the
 routed rows of R10 and R13, which give sign-off's worst over all modes and
-corners on extracted parasitics. Area is standard-cell area, without taps
-up to R07 and with them from R08 on. DRC counts the router's
-violations. A dash marks a figure that the stage does not give.
+corners on extracted parasitics, and R13m, which gives the worst slack
+into the macros in func on the same parasitics. Area is standard-cell
+area, without taps up to R07 and with them from R08 on. DRC counts the
+router's violations. A dash marks a figure that the stage does not give.
 
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 Run   What                                Stage      WNS, ps  TNS, ns  Hold, ps  Overflow  DRC  Area, um2
@@ -37,6 +38,7 @@ R11   Hand-off views, final database      GDS        \-       \-       \-       
 R12   Mutants, halt phase, correction     RTL        \-       \-       \-        \-        \-   \-
 R13   Second full pass, global route      global     +10.1    0        +10.0     0         \-   \-
 R13   Second full pass, routed            GDS        +18.5    0        -3.8      0         0    12,418.5
+R13m  Macro pin check, R13 final          GDS        +18.5    \-       +46.3     \-        \-   \-
 R14   Mutants, report timing bounds       RTL        \-       \-       \-        \-        \-   \-
 R15   Macro clock lead, R13 placement     CTS        +4.2     0        +5.4      \-        \-   \-
 R16   Power grid for the FSE tables       global     \-       \-       \-        0         \-   \-

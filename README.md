@@ -43,7 +43,7 @@ in `runs/`.
 | Hold slack, four modes, SS and FF, routed | 0 or better | -3.8 ps at SS and -0.9 ps at FF, one scan input each, every mode | R13 | open |
 | Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over in any mode or corner | R13 | met |
 | Port registers within 30 ps of the mean clock arrival | 30 ps | 17.6 ps at SS, 13.3 ps at FF (tree report at the clock tree) | R13 | met |
-| Setup and hold at every SRAM input, SS and FF, routed | 0 or better, hold repaired at FF | setup +18.5 ps at SS, hold +46.3 ps at FF, all 10 macros (estimate, typical SRAM views; `make check-macro-pins`) | R13 | met |
+| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | setup +18.5 ps at SS, hold +46.3 ps at FF, all 1,053 inputs of the 10 macros timed on one nominal extraction (estimate, typical SRAM views; `make check-macro-pins`, func and mbist) | R13, R13m | met |
 | Utilization, cells over core less macros, final | 56% | 55.99% (sign-off's figure 69.64%) | R13 | met |
 | Placed cells | about 52,000 | 95,215 final (LANES = 2, 10 macros) | R13 | over |
 | SLVT share of cells | at most 35% | 0.54% | R13 | met |
