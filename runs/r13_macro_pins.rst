@@ -111,7 +111,7 @@ c131d6e in ``/var/cache/arbroath-evl/macro2-dev/bad``.
 ==========================  =======================================  =========
 Condition                   Bad input                                Result
 ==========================  =======================================  =========
-Negative slack              Uncertainty 55 ps setup, 60 ps hold      FAIL (FF)
+Negative slack              Uncertainty 55 ps setup, 60 ps hold      FAIL
 Missing parasitics          Parasitics folder without SPEF           FAIL
 Slack under +5 ps           Hold uncertainty 50 ps                   FAIL (FF)
 Unannotated driver          SPEF without the net ``_000004_``        FAIL
@@ -122,6 +122,7 @@ The failing lines were the following.
 
 .. code-block:: text
 
+   MACRO_PINS FAIL SS: setup -1.5 ps into u_verify_group.u_dec_hdr.g_list[0].u_sram.u_macro
    MACRO_PINS FAIL FF: hold -5.7 ps into u_verify_group.u_dec_hdr.g_list[0].u_sram.u_macro; hold -2.5 ps into u_verify_group.u_seq_dec.g_table[1].u_sram.u_macro; hold -4.1 ps into u_verify_group.u_seq_dec.g_table[2].u_sram.u_macro
    MACRO_PINS FAIL SS: cannot read /var/cache/arbroath-evl/macro-dev/empty/SS.spef
    MACRO_PINS FAIL FF: cannot read /var/cache/arbroath-evl/macro-dev/empty/FF.spef
