@@ -37,10 +37,9 @@ input streams on the west edge, the output and status streams on the east
 edge, and scan, TAP, clock and reset pins on the south edge. The north edge
 has no pins.
 
-The block may be placed R0 or MX at the top, and MX puts the south pins on
-the north edge. Its M9 straps run the full height, so a flip about the x
-axis keeps them under the bump lattice, while MY and R180 move them 3.91 um
-off it (section 4).
+The block may be placed in R0, MX, MY or R180 at the top, each with its
+own origin on the chip's bump lattice (section 10). MX puts the south pins
+on the north edge, and MY exchanges the west and east edges.
 
 3 Pins
 ======
@@ -69,27 +68,61 @@ status format fixes them, and have no timing arcs.
 
 The block has one supply, VDD, and one ground, VSS, with no other rail and
 no power switch. Both are pins on M9 only, as straps 1.6 um wide that run
-the full height of the outline, 14 of each rail. Their centres are given in
-the table below, in um from the lower-left corner.
+the height of the core (y = 1.07 to 227.89 um). Their centres are given in
+the table below, in um from the lower-left corner of the outline.
 
-=====  ================================================  ======
-Rail   Strap centres, x                                  Pitch
-=====  ================================================  ======
-VDD    5, 15, 25 ... 135                                 10 um
-VSS    10, 20, 30 ... 140                                10 um
-=====  ================================================  ======
+=====  ================================================  ======  ======
+Rail   Strap centres, x                                  Straps  Pitch
+=====  ================================================  ======  ======
+VDD    8.9, 18.9, 28.9 ... 138.9                         14      10 um
+VSS    13.9, 23.9, 33.9 ... 133.9                        13      10 um
+=====  ================================================  ======  ======
 
 The straps are the block's connection to the bumps. Each rail has 20 um
-pads on a 50 um lattice, VDD centred at (20 + 50i, 20 + 50j) um from the
-block's origin and VSS offset from it by 25 um in x and in y, so that each
-pad lies over two straps of its rail. The top places the block so that
-this lattice falls on the chip's bumps (section 10), and places no other
-power shape over it.
+pads on a 50 um square lattice, with VSS offset from VDD by 25 um in x and
+in y. The pads that lie wholly over the outline belong to the block, and
+their centres are given in the table below, in um from the lower-left
+corner of the outline.
 
-The whole IR limit of 2.4% at the workload's power is the block's own,
-because the bumps feed it directly (*Arbroath-EVL IR drop report*). A top
-that adds drop between the bumps and the M9 straps must share the limit
-with the block.
+=====  =================  =================================  ====
+Rail   Centres, x         Centres, y                         Pads
+=====  =================  =================================  ====
+VDD    33.9, 83.9, 133.9  18.9, 68.9, 118.9, 168.9, 218.9    15
+VSS    58.9, 108.9        43.9, 93.9, 143.9, 193.9           8
+=====  =================  =================================  ====
+
+The straps follow from this phase. The M9 mesh alternates VDD and VSS
+every 5 um, and each rail's straps stand 5 um either side of its pad
+centres, so the VDD straps lie at 33.9 - 5 = 28.9 um and every 10 um from
+there, and the VSS straps at 58.9 - 5 = 53.9 um and every 10 um. Within
+the core (x = 1.08 to 142.83 um) VDD's first strap is at 8.9 um and
+VSS's at 13.9 um. Every pad therefore lies over two straps of its own rail,
+and a strap of the other rail runs under its centre. The M8 mesh follows
+the y phase in the same way, with VDD at 3.9 um and VSS at 8.9 um and each
+every 10 um.
+
+A VDD pad and its nearest VSS pad stand 35.4 um apart on the diagonal,
+with 5 um between their corners in x and in y, so the chip's bump rules
+must allow that spacing between pads of different rails. The east column
+of VDD pads ends at x = 143.90 um, 10 nm inside the outline, and the north
+row at y = 228.90 um, 60 nm inside. The phase therefore holds for this
+outline only, and a changed outline changes the pad counts.
+
+The top places the block so that these pads fall on the chip's bumps
+(section 10), connects every one of the 23 pads to the straps under it,
+and places no other power shape over the outline. The drop figures assume
+all 23 pads.
+
+The limit of 3% per rail at 1.25 times the workload's power is 2.4% at
+the workload's power, and the whole of it is the block's own. Sign-off
+feeds each rail at points on the M9 straps under its pads (*Arbroath-EVL
+IR drop report*), so the pad, its cuts down to M9 and everything above
+them lie outside the block's figure. This is an integration term. The top
+must add no drop between the bumps and the block's M9 straps, or else
+share the limit with the block, which must then meet its smaller share.
+With this grid the block read 1.55% on VDD and 2.11% on VSS on R13's
+routed database (run R16, an estimate), which leaves 0.85 and 0.29 points
+of the limit. The closing full pass (R20) replaces these figures.
 
 5 Keep-outs and halos
 =====================
@@ -201,18 +234,94 @@ section 4.
 =================
 
 The accelerator holds four instances of the block, one for each engine.
-They are identical and share the views. Each sits on its own bumps, so the
-drop of one does not add to another's, and each keeps the whole IR limit.
+They are identical and share the views. Each sits on its own 23 pads, so
+the drop of one does not add to another's, and each keeps the whole limit
+of section 4. The chip's TAP chains the four TAPs as section 9 gives. The
+four draw about 215 mW at the workload's activity (section 13).
 
-Every instance is placed R0 or MX with its origin at a VDD pad centre less
-(20, 20) um, so instances stand a multiple of 50 um apart in x and in y.
-Side by side at a pitch of 200 um they leave a channel of 56.09 um between
-the east pins of one and the west pins of the next, which the stream
-routing of the engines needs. At 150 um the channel would be 6.09 um. One
-above another at a pitch of 250 um they leave 21.04 um.
+10.1 Orientation
+----------------
 
-The chip's TAP chains the four TAPs as section 9 gives. The four draw about
-215 mW at the workload's activity (section 13).
+VSS stands half a pitch from VDD in both directions, so the pad lattice of
+section 4 is unchanged by a flip about either axis. Each orientation in
+the table below keeps the pads on a 50 um chip lattice, with VSS at
+(+25, +25) um from VDD, when the block's origin is placed as given there.
+The origin is the lower-left corner of the placed outline (the DEF
+placement point), and (a, b) is the centre of any VDD bump of the chip.
+
+===========  =====  =========================  =================================
+Orientation  DEF    Origin, um                 Pins moved
+===========  =====  =========================  =================================
+R0           N      (a - 33.9, b - 18.9)       None
+MX           FS     (a - 33.9, b - 10.06)      South pins to the north edge
+MY           FN     (a - 10.01, b - 18.9)      West and east pins exchanged
+R180         S      (a - 10.01, b - 10.06)     Both
+===========  =====  =========================  =================================
+
+The flipped offsets are the outline less the outermost pad centres
+(143.91 - 133.9 = 10.01 um and 228.96 - 218.9 = 10.06 um). The block is
+not rotated by 90 degrees, because that would turn the M9 straps and the
+M4 and M5 pins across the preferred directions of their layers.
+
+10.2 Placement step
+-------------------
+
+Instances of one orientation stand a multiple of 50 um apart in x and in
+y, and mixed orientations shift the step by the difference of their
+offsets. The smallest steps are given in the table below, with the gap
+between the outlines.
+
+==================================  ==========  =========  ==============================
+Neighbours                          Direction   Step, um   Gap, um
+==================================  ==========  =========  ==============================
+Same orientation                    Across      150        6.09 (56.09 at 200)
+R0 west of MY, MX west of R180      Across      173.89     29.98
+MY west of R0, R180 west of MX      Across      176.11     32.20
+Same orientation                    Up          250        21.04
+MX below R0, R180 below MY          Up          241.16     12.20
+R0 below MX, MY below R180          Up          258.84     29.88
+==================================  ==========  =========  ==============================
+
+Side by side in one orientation, the 326 east pins of one instance face
+the 106 west pins of the next, and at 150 um the gap of 6.09 um must carry
+the fan-out of both. With MX below R0 the two south pin edges face each
+other, and with R0 below MX the two north edges, which have no pins. The
+area that four instances take is given in the table below, against
+131,799 um2 for four outlines.
+
+=======================  ================  ================  ==========  ==========
+Arrangement              Steps, um         Extent, um        Area, um2   Added
+=======================  ================  ================  ==========  ==========
+Row, one orientation     150               593.91 x 228.96   135,982     3.2%
+Row, one orientation     200               743.91 x 228.96   170,326     29.2%
+2 x 2, one orientation   150 and 250       293.91 x 478.96   140,771     6.8%
+2 x 2, MX below R0       150 and 241.16    293.91 x 470.12   138,173     4.8%
+2 x 2, one orientation   200 and 250       343.91 x 478.96   164,719     25.0%
+=======================  ================  ================  ==========  ==========
+
+10.3 Edge bumps
+---------------
+
+A chip lattice that continues across the block puts VSS pads across two
+of its edges, which are given in the table below for R0. Every other pad
+of the chip lattice stays at least 4.9 um clear of the outline.
+
+=====  =============================================  ==============  ================================
+Edge   Pad centres, um                                Span, um        Block's M9 under the pad
+=====  =============================================  ==============  ================================
+West   x = 8.9, y = -6.1, 43.9, 93.9, 143.9, 193.9    x -1.1 to 18.9  VDD straps at 8.9 and 18.9, VSS
+                                                                      strap at 13.9
+South  y = -6.1, x = 8.9, 58.9, 108.9                 y -16.1 to 3.9  South ends of the straps, y 1.07
+                                                                      to 3.9
+=====  =============================================  ==============  ================================
+
+These are seven pads, since the one at (8.9, -6.1) lies on both edges.
+A west pad lies over VDD straps, and the abstract obstructs M9 over the
+whole outline, so the top must leave the seven sites without pads or give
+those pads no cut to M9 inside the outline. The block's figures count none
+of them. In the other orientations they move with the flip, to the west
+and north edges in MX, the east and south edges in MY, and the east and
+north edges in R180.
 
 11 Views
 ========
