@@ -630,8 +630,10 @@ this plan utilization is the standard-cell area (logic, flip-flops, clock and
 repair buffers, hold buffers, taps and tie cells, but not fill or decap) over
 the core area less the macro outlines, taken on the final database.
 
-The final cell area is estimated in the table below. The hold-buffer figure
-is the limit, and the logic figure is what remains for the synthesized cells.
+The first estimate was made before synthesis, for ``LANES = 4`` and 14
+macros, from the final cell area estimated in the table below. The
+hold-buffer figure is the limit, and the logic figure is what remains for
+the synthesized cells.
 
 ====================================================  ================
 Part                                                  Area, um2 (est.)
@@ -643,10 +645,10 @@ Final cell area                                                9,000
 ====================================================  ================
 
 The logic figure allows 0.157 um2 on average for each of 52,000 cells. The
-outline follows from it as given below.
+first outline followed from it as given below.
 
 =========================  ==================================================
-Quantity                   Derivation
+Quantity                   Derivation, first estimate
 =========================  ==================================================
 Macro area                 3 x 2,793.0 + 8 x 351.1 + 3 x 61.7 = 11,373 um2
 Room for cells at 56%      9,000 / 0.56 = 16,071 um2
@@ -654,42 +656,88 @@ Core area                  11,373 + 16,071 = 27,444 um2
 Core width                 (27,444 / 1.6)^0.5 = 131.0 um
 Core height                1.6 x 131 = 209.6 um, taken as 210 um
 Core                       131 x 210 um = 27,510 um2
-Utilization, this plan     9,000 / (27,510 - 11,373) = 55.8%
-``utilisation_pct``        (9,000 + 11,373) / 27,510 = 74.1%
+=========================  ==================================================
+
+The design came out larger than estimated, and is built with ``LANES = 2``
+and 10 macros. The built outline is drawn by ``flow/outline.tcl`` (``make
+outline``) for 56% on the final database. It takes the synthesized cell
+area times the growth from synthesis to the final database that the first
+full pass measured (1.114 in R10, whose final cell area was 12,430 um2),
+and fits whole sites (0.054 um) and rows (0.27 um) at 1.6:1. The outline
+was drawn after R10 and first built in R13, as given below.
+
+=========================  ==================================================
+Quantity                   Derivation, built outline
+=========================  ==================================================
+Macro area                 3 x 2,793.0 + 4 x 351.1 + 3 x 61.7 = 9,969 um2
+Final cell area            Synthesized area x 1.114, about 12,430 um2
+Room for cells at 56%      12,430 / 0.56 = 22,197 um2
+Core area                  22,197 + 9,969 = 32,166 um2
+Core width                 (32,166 / 1.6)^0.5 = 141.79 um, taken as 2,625
+                           sites = 141.75 um
+Core height                1.6 x 141.75 = 226.80 um, 840 rows
+Core                       141.75 x 226.80 um = 32,149 um2
+Margin                     1.08 um (four rows) on every side
+Die                        143.91 x 228.96 um = 32,950 um2
+Utilization, R13           12,418.5 / (32,149 - 9,969) = 55.99%
+``utilisation_pct``, R13   (12,418.5 + 9,969) / 32,149 = 69.64%
 =========================  ==================================================
 
 Sign-off's ``utilisation_pct`` counts cells, taps and macros over the whole
-core, so it reads about 74% on the same database. The run records give both
-figures. The trial placement recomputes the outline from the synthesized cell
-area, and the outline is fixed at RTL freeze.
+core, so it reads about 70% on the same database. The run records give both
+figures. The die stays within the goal of 33,000 um2 that sign-off's limits
+set for it. The bump lattice of section 7.6 is fitted to this die, so a
+new outline needs a new lattice phase.
 
 7.2 Macro placement
 -------------------
 
-The 256x256 macros obstruct M1 to M4 only, so M5 to M7 route over them. Their
-pins are on the west edge in R0 and on the east edge in MY, and they are
-placed in those two orientations only. They form a C around a central hub
-column 131 - 2 x (33.25 + 2) = 60.5 um wide, which runs the full height of the
-core. Each macro keeps a 2 um halo, and the channel at its pin edge carries a
-soft blockage, so that the placer leaves it to the routes. The placement is
-given in the table below, in um from the core's lower-left corner.
+The 256x256 macros obstruct M1 to M4 only, so M5 to M7 route over them. Every
+SRAM has its pins on its west edge in R0 and on its east edge in MY, and
+the macros are placed in those two orientations only. The buffer regions
+form a C around a central hub column 141.75 - 2 x (33.25 + 2) = 71.25 um
+wide, which runs the full height of the core. Each macro keeps a 2 um halo,
+and the channel at its pin edge carries a soft blockage (6 um deep at the
+buffer regions, 3 um at the others), so that the placer leaves it to the
+routes.
 
-====================  ===========  ==============  ============  =============
-Macro                 Orientation  x               y             Pins face
-====================  ===========  ==============  ============  =============
-Region 0              MY           0 to 33.25      126 to 210    East
-Region 2              MY           0 to 33.25      40 to 124     East
-Region 1              R0           97.75 to 131    126 to 210    West
-Code tables 0 to 3    MY, R0,      Hub south                     Each other,
-                      MY, R0                                     in pairs
-Symbol lists 0 to 3   MY, R0,      Hub north                     Each other,
-                      MY, R0                                     in pairs
-FSE tables 0 to 2     R0           East strip                    West
-====================  ===========  ==============  ============  =============
+``flow/floorplan.tcl`` places the macros by rule from the core's size, as
+follows:
 
-The small macros are placed within the zones of section 7.3. The code tables
-and the symbol lists each stand in a row, in the orientations listed from west
-to east, so that each pair shares one pin channel.
+- regions 0 and 2 stack on the west edge from the north edge down, with
+  two halos between them, and region 1 takes the north-east corner;
+- the symbol lists stand back to back in pairs at the centre line of the
+  core, from the north edge down;
+- the code tables stand back to back in pairs in a row across the hub
+  south, at y = 16 um, the first one channel of 19 um (15 um of rows and
+  two halos) east of region 2;
+- the FSE tables stack flush on the east edge from y = 70 um up, a halo
+  apart.
+
+Each y is rounded down to the M4 pitch (0.048 um, in die coordinates), so
+that the pins lie on tracks. The placement that the rule makes on the
+built outline is given in the table below, in um from the core's
+lower-left corner, as it stands in R13's final database.
+
+================  ===========  ================  ==================  =========
+Macro             Orientation  x                 y                   Pins face
+================  ===========  ================  ==================  =========
+Region 0          MY           0 to 33.25        142.776 to 226.776  East
+Region 2          MY           0 to 33.25        54.792 to 138.792   East
+Region 1          R0           108.50 to 141.75  142.776 to 226.776  West
+Code table 0      R0           52.25 to 60.61    15.96 to 57.96      West
+Code table 1      MY           60.61 to 68.97    15.96 to 57.96      East
+Symbol list 0     R0           62.515 to 70.875  184.776 to 226.776  West
+Symbol list 1     MY           70.875 to 79.235  184.776 to 226.776  East
+FSE table 0       R0           136.24 to 141.75  69.96 to 81.16      West
+FSE table 1       R0           136.24 to 141.75  83.16 to 94.36      West
+FSE table 2       R0           136.24 to 141.75  96.36 to 107.56     West
+================  ===========  ================  ==================  =========
+
+The code tables and the symbol lists each stand back to back, so that each
+pair faces the channels on either side of it. At ``LANES = 4`` the rule
+adds a second pair of each, below the first symbol lists and east of the
+first code tables.
 
 7.3 Zones
 ---------
