@@ -743,7 +743,9 @@ first code tables.
 ---------
 
 The first assignment of units to zones is given in the table below. Density
-is the zone's cell area over its area less the macro outlines in it.
+is the zone's cell area over its area less the macro outlines in it. The
+extents are those of the first outline (131 x 210 um, ``LANES = 4``), and
+the placement of section 7.2 keeps the same arrangement on the built one.
 
 ============  ========================  ===============  ==========================  ==========  =======
 Zone          Extent, um                Macros           Units                       Cells, um2  Density
@@ -771,20 +773,23 @@ above the 9,000 um2 of the outline, and the trial placement settles both.
 The pins are placed by edge as the table below gives. Pins on the west and
 east edges use M4 and M6, and pins on the south edge use M5 and M7.
 
-=====  ============================================  =====  ==============================
-Edge   Ports                                         Pins   Span
-=====  ============================================  =====  ==============================
-West   ``s_axis_lit_`` (39), ``s_axis_seq_`` (67)    106    y 0 to 38, below region 2
-East   ``m_axis_out_`` (291), ``m_axis_sts_`` (35)   326    y 0 to 124, below region 1
-South  ``scan_`` (50), ``jtag_`` (5), ``clk``,       57     Full width, ``clk`` at x 65.5
-       ``rst_n``
+=====  ============================================  =====  ==================================
+Edge   Ports                                         Pins   Region, um from the die's corner
+=====  ============================================  =====  ==================================
+West   ``s_axis_lit_`` (39), ``s_axis_seq_`` (67)    106    y 2 to 53.88, below region 2
+East   ``m_axis_out_`` (291), ``m_axis_sts_`` (35)   326    y 2 to 69.08, below the FSE tables
+South  ``scan_`` (50), ``jtag_`` (5), ``clk``,       57     ``clk`` at x 71.96, ``scan_`` west
+       ``rst_n``                                            of it and the rest east, each 4 um
+                                                            clear of ``clk`` and of the corners
 North  None                                          0
-=====  ============================================  =====  ==============================
+=====  ============================================  =====  ==================================
 
-The east pins average 0.38 um apart and the west pins 0.36 um, against an M4
-pitch of 0.048 um. The output and status pins sit next to the drain's output
-register in the east strip, and the input pins next to ingress in the
-south-west zone.
+``flow/floorplan.tcl`` derives the regions from the macro placement of
+section 7.2, and the pin placer puts the pins within them. The east region
+leaves 0.21 um for each pin and the west region 0.49 um, against an M4
+pitch of 0.048 um. The output and status pins sit next to the drain's
+output register in the east strip, and the input pins next to ingress in
+the south-west zone.
 
 7.5 Power grid
 --------------
@@ -858,11 +863,17 @@ Macro              Count  Each, mW  Total, mW
 Total              10               10.8
 =================  =====  ========  =========
 
-The phase holds for this outline only. The east column of VDD pads ends
-10 nm inside the die and the north row 60 nm inside, so the flow's pad
-count (15 VDD and 8 VSS) changes with any change of the outline, and
-``make power-sources`` must be run again then. The terms that the phase
-sets for the chip are given in the integration notes.
+The phase holds for the outline of section 7.1 only. The east column of
+VDD pads ends 10 nm inside the die and the north row 60 nm inside, so the
+flow's pad count (15 VDD and 8 VSS) changes with any change of the
+outline, and ``make power-sources`` must be run again then.
+
+The phase also sets terms that the chip's integrator must accept, which
+*Arbroath-EVL integration notes* give in sections 4 and 10: the pads and
+straps, the orientations and the origin of each, the placement step of
+four instances, the VSS pads of a continuous chip lattice that cross the
+block's west and south edges, and the drop that the top may add between
+the bumps and the block's M9 straps.
 
 8 Verification
 ==============
