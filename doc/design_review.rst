@@ -113,3 +113,48 @@ S3 is the fault class of the dropped zero-length transaction in *Formal
 Verification of a Compression Controller*, section IV. Its test follows the
 rejected block with two blocks of equal literal counts, because a lost literal
 packet then breaks no count and only the byte-exact compare shows it.
+
+2 Reviews of plan changes
+=========================
+
+Where the plan changed after the full passes, the changed section was
+reviewed against the requirements in the same way as the plan. The table
+below gives one row for each such review, with its findings by severity,
+how they were answered, and the check or run that covers them.
+
+====  ==================  ==========================================  ==========================================  ========================
+ID    Changed section     Findings                                    Answers                                     Covered by
+====  ==================  ==========================================  ==========================================  ========================
+C1    7.5 and 7.6, power  Serious: the chip integrator's terms        The integration notes give the terms in     R16, and sign-off's ir
+      grid and bump       (orientation, placement step of four        sections 4 and 10, and 7.6 refers to them.  check in the closing
+      lattice of R16      instances, VSS pads of a continuous         7.1 and 7.2 give the built outline and the  full pass (R20)
+                          lattice across the block's edges, 35.4 um   floorplan script's placement, and 7.6 ties
+                          between pads of different rails, the whole  the phase to that outline. 7.5 gives about
+                          2.4% drop as the block's own) were not      22% of the M7 tracks and 7.6 the table at
+                          stated. Serious: 7.1 derived a              ``LANES = 2``. The drop stays an estimate
+                          131 x 210 um core and 7.2 placed the        until the closing full pass judges it
+                          macros on it, while the phase of 7.6 fits
+                          the built 143.91 x 228.96 um die within
+                          10 nm in x and 60 nm in y. Minor: the
+                          share of the M7 tracks, the macro power
+                          table at ``LANES = 2``, and the drop
+                          caveat until a flow-built database passes
+C2    9.3, SRAM inputs    Serious: the 10% macro derate scales the    A +5 ps floor at every macro input is the   Macro pin check on R13's
+                          macros' own delays and not their flat       margin. 9.3 states that the scan modes      final database (R13m),
+                          50 ps setup and hold checks, so it gives    rest on sign-off's hold check, and 9.1 one  each failure condition
+                          no margin at the macro inputs. Minor: the   nominal extraction with the 5% net derate   seen to fail once
+                          scan modes are not timed by the macro pin   as the only RC allowance. The check fails
+                          check, SS and FF read one nominal           on an unannotated driver and on a timed
+                          extraction against Max and Min RC in 9.1,   input count that differs from the
+                          nothing ties the parasitics and the pin     database's (1,053 at ``LANES = 2``). Run
+                          count to the timed design, the check's      R13m records the check, and 9.3 marks
+                          first run had no record, and R15's figures  R15's figures as estimates before routing
+                          are clock-tree estimates
+C3    5.2 and 9.3, macro  Serious: setup into the FSE tables had no   The tap chains were not taken. The flow     R15, and R13's routed
+      clock taps of R15   budget (-4.9 ps into FSE table 0 at the     keeps R13's tree, 5.2 drops the delay       timing at every macro
+                          clock tree stage, repair reaching +4.2 ps   chain, and 9.3 makes setup and hold at      input (R13m)
+                          of its 10 ps margin), the delay chain of    every macro input the requirement and the
+                          five buffers below the verify gate was not  clock lead a means to fewer hold buffers
+                          derived, and every register arrived 88 ps
+                          later at SS
+====  ==================  ==========================================  ==========================================  ========================
