@@ -17,10 +17,13 @@ supply on M4 bars, which the M5 straps above them reach. The grid is built
 by ``flow/pdn.tcl``.
 
 Each rail is fed from bumps on a 50 um square lattice, with VDD pads
-centred at (20 + 50i, 20 + 50j) um from the block's lower-left corner and
-VSS pads offset by 25 um in x and in y. A pad is 20 um square and lies over
-two M9 straps of its rail. Over the 143.91 by 228.96 um outline, VDD has 12
-whole pads and VSS has 8.
+centred at (33.9 + 50i, 18.9 + 50j) um from the block's lower-left corner
+and VSS pads offset by 25 um in x and in y. A pad is 20 um square and lies
+over two M9 straps of its rail. Over the 143.91 by 228.96 um outline, VDD
+has 15 whole pads and VSS has 8, and a pad column of each rail lies within
+35 um of the FSE tables on the east edge. *Arbroath-EVL integration
+notes*, section 4, gives the pads and straps. Runs up to R13 used an
+earlier phase, with VDD at (20 + 50i, 20 + 50j) um and 12 VDD pads.
 
 2 Analysis
 ==========
@@ -49,9 +52,11 @@ of a sign-off run, and the text of this section names the run it describes.
 
 In run R13 both rails miss the limit, and the worst drop on each stands at
 the supply pins of the FSE table macros on the east edge. Only those macro
-terminals exceed 2.4%, and the worst standard cell stays within it. The lattice's
-origin leaves no VSS pad column within 48 um of the east edge, and the M8
-and M9 mesh there is the next change to the grid.
+terminals exceed 2.4%, and the worst standard cell stays within it. The
+earlier phase left no VSS pad column within 48 um of the east edge. With M7
+straps of each rail every 5.4 um and the phase of section 1, the grid
+rebuilt on R13's routed database read 1.55% on VDD and 2.11% on VSS (run
+R16, an estimate), and the closing full pass judges it.
 
 4 Estimates
 ===========
