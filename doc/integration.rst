@@ -113,6 +113,11 @@ The top places the block so that these pads fall on the chip's bumps
 and places no other power shape over the outline. The drop figures assume
 all 23 pads.
 
+The abstract of run R13 (section 11) was written with an earlier phase,
+which put VDD pads at (20 + 50i, 20 + 50j) um and the straps of VDD at
+5 + 10k um and of VSS at 10 + 10k um. The abstract of the closing full
+pass carries the straps given above.
+
 The limit of 3% per rail at 1.25 times the workload's power is 2.4% at
 the workload's power, and the whole of it is the block's own. Sign-off
 feeds each rail at points on the M9 straps under its pads (*Arbroath-EVL
