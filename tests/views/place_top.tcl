@@ -18,10 +18,20 @@ set sides {
 }
 set side_layers {west {M4 M6} east {M4 M6} south {M5 M7}}
 
-# Bump lattice of each rail, die coordinates in um
-set bump_pitch 50.0
-set pad_size   20.0
-set pad_origin {VDD {20.0 20.0} VSS {45.0 45.0}}
+# Bump lattice of each rail, die coordinates in um, as the power grid
+# script draws it
+set grid_file [file join [file dirname [file normalize [info script]]] .. .. flow pdn.tcl]
+set grid_stream [open $grid_file]
+set grid_text [read $grid_stream]
+close $grid_stream
+foreach name {bump_pitch pad_size vdd_origin vss_origin} {
+  if {![regexp -line "^set $name +(.+)$" $grid_text -> value]} {
+    puts "place_top: FAIL, no $name in $grid_file"
+    exit 1
+  }
+  set $name [string map {"\{" "" "\}" ""} [string trim $value]]
+}
+set pad_origin [list VDD $vdd_origin VSS $vss_origin]
 
 set margin 20.0
 
@@ -233,8 +243,8 @@ foreach net {VDD VSS} type {POWER GROUND} {
           incr under
         }
       }
-      if {$under == 0} {
-        fail [format "no %s strap under the %s pad at %.1f, %.1f um" $net $net $x $y]
+      if {$under < 2} {
+        fail [format "%d %s straps under the %s pad at %.1f, %.1f um, 2 expected" $under $net $net $x $y]
       }
     }
   }
