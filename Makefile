@@ -12,7 +12,7 @@ BUILD        ?= $(PROJECT_ROOT)/build/$(DESIGN)
 include flow/config.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts cts-report grt route final power-sources image image-final check-floorplan check-scan check-vectors outline clean
+.PHONY: all synth floorplan place cts cts-report grt route eco final power-sources image image-final check-floorplan check-scan check-vectors outline clean
 all: place image
 
 # ==============================================================================
@@ -104,8 +104,29 @@ route: grt
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) route
 	EVL_ROUTE_DB=$(BUILD)/5_route.odb $(OPENROAD) flow/rename_nets.tcl
 
-final: route
+# Last repair on the extracted routed design, rerouting only the nets that
+# it changes
+eco: route
+	$(MAKE) --no-print-directory $(BUILD)/5_4_eco.odb
+
+# Repair and detailed route run in sessions of their own
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_route.tcl \
+  flow/eco_timing.tcl constraints/flow.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	grep -q "^eco: PASS$$" $(BUILD)/logs/5_4_eco_route.log
+
+# The engine's finish reads 6_1_fill.odb, which is the ECO database here.
+# The copies are newer than 5_route.odb, so the engine keeps them.
+final: eco
+	$(MAKE) --no-print-directory $(BUILD)/6_1_fill.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) finish
+
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_4_eco.odb
+	cp $(BUILD)/5_route.sdc $(BUILD)/6_1_fill.sdc
+	cp $< $@
 
 # ==============================================================================
 # Pictures and checks

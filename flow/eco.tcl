@@ -1,0 +1,148 @@
+# ==============================================================================
+# eco.tcl  Last timing and electrical repair on the routed design
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/eco_timing.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# ==============================================================================
+# Design, both corners, extracted timing
+# ==============================================================================
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $results/5_route.odb
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+
+read_extracted $results/5_4_eco_before.spef
+set before [measure]
+puts [figure_header]
+foreach corner $::env(CORNERS) {
+  puts [figure_line before $corner $before]
+}
+
+# ==============================================================================
+# State before repair
+# ==============================================================================
+
+set masters   {}
+set locations {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set masters   [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew and capacitance with no margin: the margin of the earlier stages
+# covers estimated wires, and these are extracted
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# ==============================================================================
+# Legalisation of new and resized cells
+# ==============================================================================
+
+set added   0
+set resized 0
+set locked  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ==============================================================================
+# Wires of changed nets
+# ==============================================================================
+
+# A net loses its wire when its pins changed or one of its cells moved or
+# changed master. New nets have none.
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [net_pins $net] ne [dict get $pins_before $name]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
+    }
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    set changed [expr {![dict exists $locations $inst_name]
+      || [list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $locations $inst_name]
+      || [[$inst getMaster] getName] ne [dict get $masters $inst_name]}]
+  }
+  if {$changed} {
+    lappend rerouted $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# ==============================================================================
+# Hand-over to the route step
+# ==============================================================================
+
+# Figures before repair and the changes go to the route step, which runs in
+# a session of its own so that the router has the memory without the timer's
+# parasitics
+set out [open $reports/5_4_eco_changes.tcl w]
+puts $out [list set before $before]
+puts $out [list set added $added]
+puts $out [list set resized $resized]
+puts $out [list set rerouted $rerouted]
+close $out
+
+utl::info FLW 941 "ECO repair: $added cells added, $resized resized, [llength $rerouted] nets to reroute."
+write_db $results/5_4_eco_grt.odb

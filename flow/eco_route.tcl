@@ -1,0 +1,118 @@
+# ==============================================================================
+# eco_route.tcl  Detailed route, fill and record of the ECO stage
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/eco_timing.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $results/5_4_eco_grt.odb
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+source $reports/5_4_eco_changes.tcl
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+
+# Nets that kept their wires are read as routed, and the router's first
+# passes route only the others
+set drc_report $reports/5_4_eco_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+
+# DRT-1231 can stop the router on a pin without an access point, on a net
+# that was not touched. Such nets lose their wires too and the router runs
+# again.
+set attempts 0
+while {[catch {detailed_route {*}$route_args} message]} {
+  incr attempts
+  if {$attempts > 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set stuck {}
+  foreach word [regexp -all -inline {[^\s(){},]+} $message] {
+    foreach term [list [$block findITerm $word] [$block findBTerm $word]] {
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        dict set stuck [[$term getNet] getName] [$term getNet]
+      }
+    }
+  }
+  if {[dict size $stuck] == 0} {
+    error "No net found in the router's error: $message"
+  }
+  utl::warn FLW 943 "[dict size $stuck] untouched nets lose their wires after DRT-1231."
+  dict for {name net} $stuck {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+}
+
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+if {$violations > 0} {
+  utl::error FLW 944 "$violations routing violations remain after the ECO, see $drc_report."
+}
+if {![design_is_routed]} {
+  utl::error FLW 945 "The ECO leaves unrouted nets."
+}
+
+# ==============================================================================
+# Fill and supplies
+# ==============================================================================
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $results/5_4_eco.odb
+
+# ==============================================================================
+# Record
+# ==============================================================================
+
+read_extracted $results/5_4_eco.spef
+set after [measure]
+
+set rerouted [lsort -unique $rerouted]
+set record [list \
+  "Cells added          $added" \
+  "Cells resized        $resized" \
+  "Nets rerouted        [llength $rerouted]" \
+  "Routing violations   $violations" \
+  "" [figure_header]]
+foreach {label figures} [list before $before after $after] {
+  foreach corner $::env(CORNERS) {
+    lappend record [figure_line $label $corner $figures]
+  }
+}
+set out [open $reports/5_4_eco.rpt w]
+puts $out [join $record \n]
+close $out
+puts [join $record \n]
+
+# Setup may not fall below the margin, nor below its value before the stage
+# where that was already less. What is left of hold, slew and capacitance
+# is for sign-off to judge.
+foreach corner $::env(CORNERS) {
+  set floor [expr {min([dict get $before $corner setup_wns], $::env(SETUP_SLACK_MARGIN))}]
+  set slack [dict get $after $corner setup_wns]
+  if {$slack < $floor} {
+    utl::error FLW 947 "Setup at $corner fell to $slack ps in the ECO, under $floor ps."
+  }
+  if {[dict get $after $corner hold_wns] < 0} {
+    utl::warn FLW 948 "Hold at $corner still misses by [dict get $after $corner hold_wns] ps."
+  }
+  if {[dict get $after $corner slew] + [dict get $after $corner cap] > 0} {
+    utl::warn FLW 949 "Slew or capacitance limits are still broken at $corner."
+  }
+}
+puts "eco: PASS"

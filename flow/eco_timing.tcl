@@ -1,0 +1,51 @@
+# ==============================================================================
+# eco_timing.tcl  Extracted timing at both corners for the ECO stage
+# ==============================================================================
+
+# The rules hold one process corner, so both corners read the same SPEF. The
+# flow's SDC leaves scan_en free, so that shift paths are timed. Its port
+# budgets need the built tree and the extracted clock wires, and its set_load
+# is timed right only once the SPEF is read again.
+proc read_extracted {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(EVL_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Slack in ps, and pins over their slew or capacitance limit, at each corner
+proc measure {} {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    foreach {name side} {setup max hold min} {
+      dict set figures $corner ${name}_wns [sta::worst_slack -corner $corner -$side]
+      dict set figures $corner ${name}_tns [sta::total_negative_slack -corner $corner -$side]
+    }
+    foreach {name check} {slew -max_slew cap -max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types $check -violators -scenes $corner
+      dict set figures $corner $name [regexp -all {VIOLATED} [sta::redirect_string_end]]
+    }
+  }
+  return $figures
+}
+
+proc figure_line {label corner figures} {
+  set f [dict get $figures $corner]
+  return [format "%-7s %-5s %9.1f %9.1f %9.1f %9.1f %6d %6d" $label $corner \
+    [dict get $f setup_wns] [dict get $f setup_tns] [dict get $f hold_wns] \
+    [dict get $f hold_tns] [dict get $f slew] [dict get $f cap]]
+}
+
+proc figure_header {} {
+  return [format "%-7s %-5s %9s %9s %9s %9s %6s %6s" stage corner \
+    "setup WNS" "setup TNS" "hold WNS" "hold TNS" slew cap]
+}
