@@ -65,9 +65,12 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Slew and capacitance with no margin: the margin of the earlier stages
-# covers estimated wires, and these are extracted
-repair_design -verbose
+# Slew and capacitance are repaired only where the extracted timing misses,
+# and with no margin. On extracted wires the resizer still judges new nets by
+# wire-load models (EST-0027), and on R13 it buffered seven nets that passed.
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design -verbose
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
