@@ -12,7 +12,9 @@ slow corner with placement parasitics and ideal clocks. From the clock
 tree on, slack and hold are the flow's own with both corners loaded and
 propagated clocks (placement or global-route parasitics), except the
 routed rows of R10 and R13, which give sign-off's worst over all modes and
-corners on extracted parasitics. Area is standard-cell area, without taps
+corners on extracted parasitics. R14 gives the ECO stage's own worst on
+extracted parasitics with the flow's SDC, before its repair, since its
+route did not finish. Area is standard-cell area, without taps
 up to R07 and with them from R08 on. DRC counts the router's
 violations. A dash marks a figure that the stage does not give.
 
@@ -37,6 +39,7 @@ R11   Hand-off views, final database      GDS        \-       \-       \-       
 R12   Mutants, halt phase, correction     RTL        \-       \-       \-        \-        \-   \-
 R13   Second full pass, global route      global     +10.1    0        +10.0     0         \-   \-
 R13   Second full pass, routed            GDS        +18.5    0        -3.8      0         0    12,418.5
+R14   ECO trial on R13's routed database  ECO        -1.0     -0.001   -3.4      \-        \-   \-
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 Each run that decided something has a record in this folder

@@ -90,7 +90,7 @@ missing.
 |---|---|
 | `bash .ci/run` | The continuous-integration checks, ending in `CI: N passed, N failed` |
 | `make place` | Synthesis, floorplan, scan swap and stitch, placement and the placed report in `build/arbroath_evl/` |
-| `make cts`, `make grt`, `make route`, `make final` | The clock tree with its taps, balance and repair, global routing, detailed routing with fill, and the final database, netlist, SPEF and GDS (`6_final.*`) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | The clock tree with its taps, balance and repair, global routing, detailed routing with fill, the last repair of setup, hold, slew and capacitance on the extracted routed design at SS and FF with only the changed nets rerouted (`5_4_eco.odb`, record in `reports/5_4_eco.rpt`), and the final database, netlist, SPEF and GDS (`6_final.*`) from it |
 | `make cts-report` | The tree's latency, branch arrivals, port-register offset, macro leads and hold buffers at SS and at FF, in `build/arbroath_evl/reports/cts_WC.rpt` and `cts_BC.rpt` |
 | `make image`, `make image-final` | `build/arbroath_evl/placed.png` and the routed `final.png` |
 | `make power-sources` | `signoff/arbroath_evl.power.toml`, the bump feed points for the drop analysis, from those that the power grid writes |
@@ -142,10 +142,11 @@ make from committed files.
   buffer stands at its macro, so the root's own buffer drives a wire of up
   to 190 um to it. A strong buffer at the tap end of that wire is next.
   Hold is repaired at FF instead.
-- The flow has no ECO stage for last violations on the routed database
-  yet. In a fresh session, detailed routing after `repair_design` routed
-  every net again (33 GB, stopped), so the stage is to run in the router's
-  own session. R13 needed none for slew.
+- The ECO stage (`make eco`) saw both hold misses of R13 on R13's routed
+  database and repaired them with 131 hold buffers (R14), but its detailed
+  route was stopped: the router's first pass took the memory of a full
+  route (23 GB and rising at a fifth of the pass), so the stage needs the
+  memory of the route stage. The routed result of the stage is unmeasured.
 - The design is 1.8 times the planned cell count even after the area cuts
   of R03. The remaining levers are local clock gating of the FSE table
   flip-flops of the fill group, a first pass that sizes the tree
