@@ -74,7 +74,9 @@ for them), so they are estimates until the route session extracts again.
 
 The seven slew buffers answer the resizer's wire-load view of seven nets
 that the extracted timing passes (0 slew misses before), so they are
-not needed. Legalization moved 139 cells by at most 5.0 um (80.1 um in
+not needed. Since commit d0350e7 the stage runs ``repair_design`` only
+when the extracted timing shows a slew or capacitance miss, which was not
+rerun here. Legalization moved 139 cells by at most 5.0 um (80.1 um in
 all), and ``check_placement`` passed. After incremental global routing,
 all 272 nets without wires had guides, and every other net kept its wire.
 
@@ -90,6 +92,8 @@ Repair (extract, repair,    7.6 min      4.6 GB        ``5_4_eco_grt.odb``
 legalize, global route)
 Route, pin access           22.8 min     1.4 GB        every instance, 54,693 groups
 Route, first pass           9.5 min      23.3 GB       stopped at about 20%
+Route again, pin access     39.0 min     1.4 GB        glibc arenas limited to two
+Route again, first pass     5.2 min      13.0 GB       10% at 9.9 GB, stopped
 ==========================  ===========  ============  ===================================
 
 Track assignment handled 428,483 vertical and 293,080 horizontal wires,
@@ -101,7 +105,11 @@ route. The session grew by about 2.5 GB a minute. It was stopped at
 the 28 GB limit before the end of the pass. R13's full route peaked at
 27.4 GB in this pass. A first try that ran the router in the repair
 session stopped at 13.6 GB in the same way, with 5.2 GB of that held by
-the timer.
+the timer. A third try of the route session, with glibc's malloc limited
+to two arenas (``MALLOC_ARENA_MAX=2``), reached 10% after 3 min 20 s at
+9.9 GB as well, so the growth is not allocator fragmentation. Its pin
+access took 39.0 min on the busier machine, and it was stopped at
+13.0 GB, because no route could end before the time set for the trial.
 
 The router reads the kept wires as routed and, in its first three
 passes, routes only the nets without them, but each worker of the first
@@ -121,8 +129,5 @@ reached.
 - The route session must be run with the memory of a full route, or the
   changed nets routed in a scratch session with every other net held as
   a special net, to finish. Neither was tried.
-- The slew buffers of ``repair_design`` answer wire-load estimates of new
-  nets, not the extracted ones. Running it only where the extracted
-  timing shows slew or capacitance misses would avoid them.
 - The hold margin of 10 ps added 131 buffers for 121 endpoints, of which
   two missed. A margin nearer sign-off's would touch fewer nets.
