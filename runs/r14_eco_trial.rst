@@ -111,12 +111,18 @@ to two arenas (``MALLOC_ARENA_MAX=2``), reached 10% after 3 min 20 s at
 access took 39.0 min on the busier machine, and it was stopped at
 13.0 GB, because no route could end before the time set for the trial.
 
-The router reads the kept wires as routed and, in its first three
-passes, routes only the nets without them, but each worker of the first
-pass still loads and checks every wire in its area. On this design that
-pass needs the memory of a full route whatever the size of the ECO, and
-pin access is done again for every instance. The stage therefore fits
-the main run's memory (R13's route used 31.8 GB) and not a 28 GB limit.
+By the router's source, it reads the kept wires as routed and, in its
+first three passes, routes only the nets without them, but each worker of
+the first pass still loads and checks every wire in its area. On this
+design that pass grew like a full route's for 272 nets, and pin access
+was done again for every instance. The stage therefore needs about the
+memory of the route stage (31.8 GB in R13), which the 28 GB limit of the
+trial did not allow. That it finishes there has not been shown.
+
+The record's counters were seen to fail once on a bad input: limits of
+40 ps and 3 fF in a scratch session gave 171,904 slew and 14,874
+capacitance misses at SS and FF, and a session that ended in a Tcl error
+made ``make`` fail.
 
 No router violations, antenna figures, fill, or slack after the route
 were measured, and the fail paths of the route session (router
