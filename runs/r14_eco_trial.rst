@@ -120,8 +120,8 @@ memory of the route stage (31.8 GB in R13), which the 28 GB limit of the
 trial did not allow. That it finishes there has not been shown.
 
 The record's counters were seen to fail once on a bad input: limits of
-40 ps and 3 fF in a scratch session gave 171,904 slew and 14,874
-capacitance misses at SS and FF, and a session that ended in a Tcl error
+40 ps and 3 fF in a scratch session gave 171,904 slew misses at SS and
+14,874 capacitance misses at FF, and a session that ended in a Tcl error
 made ``make`` fail.
 
 No router violations, antenna figures, fill, or slack after the route
