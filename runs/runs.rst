@@ -16,6 +16,11 @@ corners on extracted parasitics, and R13m, which gives the worst slack
 into the macros in func on the same parasitics. Area is standard-cell
 area, without taps up to R07 and with them from R08 on. DRC counts the
 router's violations. A dash marks a figure that the stage does not give.
+corners on extracted parasitics. R18 gives the ECO stage's own worst on
+extracted parasitics with the flow's SDC, before its repair, since its
+route did not finish. Area is standard-cell area, without taps
+up to R07 and with them from R08 on. DRC counts the router's
+violations. A dash marks a figure that the stage does not give.
 
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 Run   What                                Stage      WNS, ps  TNS, ns  Hold, ps  Overflow  DRC  Area, um2
@@ -44,6 +49,7 @@ R15   Macro clock lead, R13 placement     CTS        +4.2     0        +5.4     
 R16   Power grid for the FSE tables       global     \-       \-       \-        0         \-   \-
 R17   RTL comparison, named arrays        floorplan  \-       \-       \-        \-        \-   \-
 R13v  Hand-off views of R13, checked      GDS        \-       \-       \-        \-        \-   \-
+R18   ECO trial on R13's routed database  ECO        -1.0     -0.001   -3.4      \-        \-   \-
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 Each run that decided something has a record in this folder
