@@ -109,12 +109,19 @@ route: grt
 eco: route
 	$(MAKE) --no-print-directory $(BUILD)/5_4_eco.odb
 
+# The stage times sign-off's functional mode, in which the scan enables are
+# held at 0. The scan-in paths keep their hold checks there, while setup into
+# the scan enables, which the flow's SDC times at the functional period, is
+# left to the shift period of the scan modes. Its margins are small, so that
+# only what sign-off would miss is changed and rerouted.
+ECO = EVL_ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc EVL_ECO_SETUP_MARGIN=0 EVL_ECO_HOLD_MARGIN=1
+
 # Repair and detailed route run in sessions of their own
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_route.tcl \
-  flow/eco_timing.tcl constraints/flow.sdc
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
+  flow/eco_timing.tcl constraints/func.sdc
+	$(ECO) $(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
+	$(ECO) $(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	grep -q "^eco: PASS$$" $(BUILD)/logs/5_4_eco_route.log
 

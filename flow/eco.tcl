@@ -71,9 +71,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
   repair_design -verbose
 }
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(EVL_ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(EVL_ECO_SETUP_MARGIN) \
+  -hold_margin $::env(EVL_ECO_HOLD_MARGIN) -verbose
 
 # ==============================================================================
 # Legalisation of new and resized cells

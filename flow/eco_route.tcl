@@ -24,11 +24,19 @@ source $reports/5_4_eco_changes.tcl
 set drc_report $reports/5_4_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 
+# With nothing changed the routed wires stand. The router is not run then,
+# because it would check every wire again at the memory of a full route.
+file delete $drc_report
+set attempts 0
+if {$added == 0 && $resized == 0 && [llength $rerouted] == 0} {
+  utl::info FLW 946 "ECO: nothing to repair, the routed wires are kept."
+  set attempts -1
+}
+
 # DRT-1231 can stop the router on a pin without an access point, on a net
 # that was not touched. Such nets lose their wires too and the router runs
 # again.
-set attempts 0
-while {[catch {detailed_route {*}$route_args} message]} {
+while {$attempts >= 0 && [catch {detailed_route {*}$route_args} message]} {
   incr attempts
   if {$attempts > 3 || ![string match *DRT-1231* $message]} {
     error $message
@@ -103,7 +111,7 @@ puts [join $record \n]
 # where that was already less. What is left of hold, slew and capacitance
 # is for sign-off to judge.
 foreach corner $::env(CORNERS) {
-  set floor [expr {min([dict get $before $corner setup_wns], $::env(SETUP_SLACK_MARGIN))}]
+  set floor [expr {min([dict get $before $corner setup_wns], $::env(EVL_ECO_SETUP_MARGIN))}]
   set slack [dict get $after $corner setup_wns]
   if {$slack < $floor} {
     utl::error FLW 947 "Setup at $corner fell to $slack ps in the ECO, under $floor ps."

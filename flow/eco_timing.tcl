@@ -2,8 +2,7 @@
 # eco_timing.tcl  Extracted timing at both corners for the ECO stage
 # ==============================================================================
 
-# The rules hold one process corner, so both corners read the same SPEF. The
-# flow's SDC leaves scan_en free, so that shift paths are timed. Its port
+# The rules hold one process corner, so both corners read the same SPEF. Its port
 # budgets need the built tree and the extracted clock wires, and its set_load
 # is timed right only once the SPEF is read again.
 proc read_extracted {spef} {
@@ -14,7 +13,7 @@ proc read_extracted {spef} {
     read_spef -corner $corner $spef
   }
   set ::clock_tree_built 1
-  read_sdc $::env(EVL_FLOW_SDC)
+  read_sdc $::env(EVL_ECO_SDC)
   set_propagated_clock [all_clocks]
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
