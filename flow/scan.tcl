@@ -13,6 +13,7 @@ namespace eval scan {
   # Links are ordered to 25 um, inside the 30 um rule, because legalization
   # and repair still move cells after stitching
   variable spacing_limit   25.0
+  variable spacing_rule    30.0
 
   variable excluded        {u_reset_sync.* *reset_sync*}
   variable sync_first      {*_sync.stage1$* *_sync.stage1}
@@ -395,15 +396,19 @@ proc scan::distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# Cost of one link as {long lockup length}: a link on one branch longer
-# than the limit, a branch change, and the wire on one branch
+# Cost of one link as {over long lockup length}: a link over the rule, a
+# link on one branch longer than the limit, a branch change, and the wire
+# on one branch. A group of one branch can fall apart into clusters more
+# than the limit apart, so that every order holds a long link, and the
+# first figure keeps that link inside the rule where the cells allow it.
 proc scan::link_cost {from to} {
   variable spacing_limit
+  variable spacing_rule
   if {[lindex $from 3] ne [lindex $to 3]} {
-    return {0 1 0.0}
+    return {0 0 1 0.0}
   }
   set step [distance $from $to]
-  return [list [expr {$step > $spacing_limit}] 0 $step]
+  return [list [expr {$step > $spacing_rule}] [expr {$step > $spacing_limit}] 0 $step]
 }
 
 proc scan::add_costs {a b} {
@@ -411,7 +416,7 @@ proc scan::add_costs {a b} {
 }
 
 proc scan::score {order} {
-  set total {0 0 0.0}
+  set total {0 0 0 0.0}
   for {set i 1} {$i < [llength $order]} {incr i} {
     set total [add_costs $total [link_cost [lindex $order $i-1] [lindex $order $i]]]
   }
@@ -439,7 +444,7 @@ proc scan::untangle {order} {
     for {set i 0} {$i < $count - 1} {incr i} {
       set first [lindex $order $i]
       set second [lindex $order $i+1]
-      if {[lindex [link_cost $first $second] 0] == 0} {
+      if {[lindex [link_cost $first $second] 1] == 0} {
         continue
       }
       set best ""
@@ -468,7 +473,7 @@ proc scan::untangle {order} {
           continue
         }
         set gain [lmap x $new y $old {expr {$x - $y}}]
-        if {[better $gain {0 0 0.0}] && [better $gain $best]} {
+        if {[better $gain {0 0 0 0.0}] && [better $gain $best]} {
           set best $gain
           set best_j [expr {$j > $i ? $j : $i}]
           set best_k $from
@@ -506,7 +511,7 @@ proc scan::order_group {units} {
       }
       foreach order [list $mixed $split] {
         set score [score $order]
-        if {[lindex $score 0] > 0} {
+        if {[lindex $score 1] > 0} {
           set order [untangle $order]
           set score [score $order]
         }
@@ -682,7 +687,7 @@ proc scan::stitch {} {
   global_connect
 
   set lengths [lmap {k group} $chains {weight $group}]
-  set long_links [tcl::mathop::+ {*}[lmap {k group} $chains {lindex [score $group] 0}]]
+  set long_links [tcl::mathop::+ {*}[lmap {k group} $chains {lindex [score $group] 1}]]
   puts "scan: $total scan flip-flops on $chain_count chains of\
     [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockup_count lockup latches"
   if {$long_links > 0} {

@@ -14,10 +14,9 @@ Sign-off's RTL comparison on the routed design of R13 left 10,092 of
 were unproved only because they read a register that had no partner:
 1,214 registers of the RTL and 108 of the netlist were left unpaired.
 
-Every unpaired register of the synthesized netlist came from the register
-arrays, which Yosys inferred as memories. Synthesis merged registers next
-to an array into its read ports (the 24 flip-flops named ``_178533_`` and
-on), widened ``u_buffer.desc`` and ``u_seq_dec.state_bits`` into a single
+Nearly every unpaired register traces back to the register arrays, which
+Yosys inferred as memories. Synthesis merged registers next to an array
+into its read ports (the 24 flip-flops named ``_178533_`` and on), widened ``u_buffer.desc`` and ``u_seq_dec.state_bits`` into a single
 word and numbered their bits anew, and mapped the ROMs of the sequence
 tables with their output registers. The 44 lockup latches of the routed
 design are added by scan stitching and are not RTL registers.
@@ -35,7 +34,7 @@ Cause                                    R13 routed              R13 floorplan  
 Memory read port, Yosys's name           0           24          0           24          0           0
 Memory words widened and renumbered      217         6           217         6           0           0
 ROM output register (``entry``)          0           10          0           10          0           0
-Beside a memory (pointers, selects)      31          24          31          24          0           0
+Beside a memory, or in its read port     31          24          31          24          0           0
 Merged compare registers of the collars  957         0           957         0           0           0
 Removed, loaded only with a constant     9           0           9           0           9           0
 Scan lockup latches                      0           44          0           0           0           0
@@ -45,7 +44,9 @@ Total                                    1,214       108         1,221       71 
 
 The registers beside a memory (``u_buffer`` pointers, selects and region
 states, ``u_drain.state``, ``u_ingress.n_count``, the Huffman lane states)
-carried the same names in both designs and were still left unpaired. The
+mostly carried the same names in both designs and were still left
+unpaired, and the rest of that row (``last_beat``, ``hdr_row_index``) are
+the RTL's side of the read-port merges. The
 collar compare registers (``expect_q``, where every even bit and every odd
 bit is the same, and ``check_q``) are merged by synthesis. Both groups pair
 once the arrays are mapped by name, so their earlier failure followed from
@@ -117,36 +118,40 @@ The scan swap ran unchanged on the new names::
 
 The committed flow was run on to placement with ``make place
 NUM_CORES=1`` in ``build/arbroath_evl``, and the chains were checked with
-``make check-scan``. The table below compares the placement report with
-R13's.
-
-===============================  ============  ============
-Figure                           R13           R17
-===============================  ============  ============
-Standard cells, no taps          91,418        90,931
-Standard cell area, um2          11,822.2      11,717.3
-Utilization, core less macros    53.8%         53.3%
-Worst setup slack, SS            +2.3 ps       +12.1 ps
-Worst hold slack, SS             -5.9 ps       +12.2 ps
-Scan flip-flops on chains        12,301        12,179
-Lockup latches                   44            46
-Longest link                     24.8 um       30.3 um
-===============================  ============  ============
-
-Stitching found every flip-flop by its new name. One link is too long,
-and the chain check fails on it::
+``make check-scan``. The stitch found every flip-flop by its new name, but
+the chain check failed on one link::
 
   scan: warning, 1 links on one branch are longer than 25.0 um
   check_chains: 24 chains of 507 to 508, 12179 core flip-flops, 46 lockups, longest link 30.3 um
   check_chains: chain 5: u_verify_group.u_dec_hdr.copy_symbol\[1\]$_DFFE_PP_ is 30.3 um from the element before it
   check_chains: FAIL, 1 faults
 
-Chain 5 lies on the branch of ``u_verify_gate.u_icg`` alone, and its
-group, cut by the bisection, holds two clusters of that branch about
-30 um apart, so its order has to cross the gap once. This follows from
-the new placement rather than from the names, and it stays open. The
-figure for R13 is its global placement database, checked against its
-chain file.
+Chain 5 lies on the branch of ``u_verify_gate.u_icg`` alone. Its 507
+cells form two clusters (227 and 280 cells) that no pair of cells joins
+within the stitch's 25 um, but one cluster at 30 um, so every order holds
+one long link, and the stitch placed it by wire length alone. The cost of
+a link in ``flow/scan.tcl`` now counts a link over the 30 um rule ahead
+of the rest, which moves that crossing to a nearer pair. The new netlist
+moved the clusters, and the names took no part in it.
+
+Global placement and the stitch were run again with the new cost, and the
+rest of the placement stage after them on three threads. The table below
+compares the placement reports and chain checks with R13's, whose longest
+link comes from its global placement database and its chain file.
+
+===============================  ============  ============  ============
+Figure                           R13           R17           R17, cost
+===============================  ============  ============  ============
+Standard cells, no taps          91,418        90,931        90,931
+Standard cell area, um2          11,822.2      11,717.3      11,717.3
+Utilization, core less macros    53.8%         53.3%         53.3%
+Worst setup slack, SS            +2.3 ps       +12.1 ps      +11.2 ps
+Worst hold slack, SS             -5.9 ps       +12.2 ps      +11.9 ps
+Scan flip-flops on chains        12,301        12,179        12,179
+Lockup latches                   44            46            46
+Longest link                     24.8 um       30.3 um       27.1 um
+Chain check                      PASS          FAIL          PASS
+===============================  ============  ============  ============
 
 5 Open
 ======
