@@ -12,7 +12,7 @@ BUILD        ?= $(PROJECT_ROOT)/build/$(DESIGN)
 include flow/config.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts cts-report grt route final power-sources image image-final check-floorplan check-scan check-vectors outline clean
+.PHONY: all synth floorplan place cts cts-report grt route final power-sources image image-final check-floorplan check-scan check-vectors outline units clean
 all: place image
 
 # ==============================================================================
@@ -150,6 +150,30 @@ check-scan: $(BUILD)/placed.odb
 outline: synth
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/outline.tcl RUN_LOG_NAME_STEM=1_outline
+
+# ==============================================================================
+# Cells by unit
+# ==============================================================================
+
+# The final database and the flow's netlist by the registers' names, and the
+# design mapped module by module for exact unit boundaries
+UNITS_DB      ?= $(BUILD)/6_final.odb
+UNITS_NETLIST ?= $(BUILD)/1_synth.v
+UNITS_RTLIL   ?= $(BUILD)/1_1_yosys_canonicalize.rtlil
+UNITS_REPORTS ?= $(BUILD)/reports
+UNITS_LIBS     = $(foreach kind,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_LVT_SS_nldm_*.lib.gz))
+UNITS_SEQ_LIB  = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)
+
+units:
+	mkdir -p $(UNITS_REPORTS)
+	UNITS_DB=$(UNITS_DB) $(OPENROAD) flow/report_units.tcl > $(UNITS_REPORTS)/units_db.rpt 2>&1; \
+	  cat $(UNITS_REPORTS)/units_db.rpt; grep -q "^report_units: done" $(UNITS_REPORTS)/units_db.rpt
+	UNITS_NETLIST=$(UNITS_NETLIST) UNITS_LEFS="$(IMAGE_LEFS)" $(OPENROAD) flow/report_units.tcl \
+	  > $(UNITS_REPORTS)/units_netlist.rpt 2>&1; \
+	  grep -v "^\[INFO" $(UNITS_REPORTS)/units_netlist.rpt; grep -q "^report_units: done" $(UNITS_REPORTS)/units_netlist.rpt
+	UNITS_RTLIL=$(UNITS_RTLIL) UNITS_LIBS="$(UNITS_LIBS)" UNITS_SEQ_LIB="$(UNITS_SEQ_LIB)" \
+	  UNITS_WORK=$(UNITS_REPORTS) yosys -q -c flow/synth_units.tcl > $(UNITS_REPORTS)/units_synth.rpt 2>&1; \
+	  cat $(UNITS_REPORTS)/units_synth.rpt; grep -q "^synth_units: done" $(UNITS_REPORTS)/units_synth.rpt
 
 # Sign-off's feed points, from those that the power grid writes
 power-sources: floorplan
