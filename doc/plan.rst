@@ -19,15 +19,17 @@ overflows its buffer region or breaks an input rule is reported on the status
 stream, and the upstream stores it raw. The compression accelerator has four
 engines, each with one instance of the block.
 
-The block is one flat level, ``arbroath_evl``, in ASAP7 at 850 MHz, with
-about 52,000 placed cells (est.) and no hardened partitions. Production test
-uses full scan, a memory BIST controller written in RTL and a TAP compatible
-with IEEE 1149.1. The parameter ``LANES`` (2 to 4) sets the number of Huffman
-encoder lanes, Huffman decoder lanes, code tables and symbol lists. The trial
-synthesis gave 95,222 cells at ``LANES = 2`` and 102,016 at ``LANES = 4``
-(run R03), so the block is built with two lanes, the count nearest the
-planned size. It then holds 10 macros, and every figure below that counts
-macros is given for both lane counts where they differ.
+The block is one flat level, ``arbroath_evl``, in ASAP7 at 850 MHz, with no
+hardened partitions. It was planned at about 52,000 placed cells (est.), and
+its planned size is now about 91,400 placed cells and 95,200 in the final
+database (section 4.10). Production test uses full scan, a memory BIST
+controller written in RTL and a TAP compatible with IEEE 1149.1. The
+parameter ``LANES`` (2 to 4) sets the number of Huffman encoder lanes,
+Huffman decoder lanes, code tables and symbol lists. The trial synthesis gave
+95,222 cells at ``LANES = 2`` and 102,016 at ``LANES = 4`` (run R03), so the
+block is built with two lanes, the count nearest the planned size. It then
+holds 10 macros, and every figure below that counts macros is given for both
+lane counts where they differ.
 
 The bit buffer has three regions, and each region passes through fill, verify
 and drain in turn, so three blocks are in flight in steady state. The units
@@ -402,6 +404,98 @@ output bytes, so that the testbench can compare them with the model's.
 - FSE table descriptions take the short form of a value wherever it
   applies, code runs of zero counts with the repeat flags, and end at the
   count that completes the table.
+
+4.10 Size by unit
+-----------------
+
+The plan was sized on unit estimates that add to 53,600 cells at
+``LANES = 4``, or 48,200 with two lanes, and took the block as about 52,000
+placed cells. The table below sets each estimate against the cells of the
+unit when the RTL of run R13 is mapped one module instance at a time with the
+flow's cells (``make units``), which keeps the unit boundaries exact. The
+flow maps the flattened design at 850 MHz instead, which gives 87,597 cells
+without the 8,531 buffers that its floorplan removes, 4% more than the
+modules mapped alone.
+
+===========  ======================================  ==========  ===========  =====
+Unit         Instances                               Plan, est.  Synthesized  Ratio
+===========  ======================================  ==========  ===========  =====
+ingress      ``u_ingress``                                2,500        3,979   1.6
+config       ``u_config``                                 1,500          554   0.4
+huf_build    ``u_huf_build``                              2,500        5,272   2.1
+huf_enc      ``u_huf_enc``, ``u_lit_packer``              6,000        5,182   0.9
+fse_build    ``u_fse_build``                              4,500       12,196   2.7
+seq_enc      ``u_seq_enc``                                4,000        9,573   2.4
+hdr_write    ``u_hdr_write``                              1,000          616   0.6
+Fill group   ``u_fill_group`` itself                          0        1,297
+buffer       ``u_buffer``                                 3,500        5,589   1.6
+dec_hdr      ``u_dec_hdr``                                3,500        9,081   2.6
+huf_dec      ``u_huf_dec``                                7,000        6,733   1.0
+seq_dec      ``u_seq_dec``                                6,000       12,254   2.0
+verify       ``u_verify``, ``u_arbiter``                  2,000          745   0.4
+drain        ``u_drain``                                  4,500        8,103   1.8
+mbist        ``u_mbist``, the SRAM wrappers               4,500        2,625   0.6
+tap          ``u_tap``                                      600          324   0.5
+Others       Clock gates, ``u_reset_sync``                    0           10
+Two lanes    huf_enc and huf_dec at ``LANES = 2``        -5,400
+Total                                                    48,200       84,133   1.7
+===========  ======================================  ==========  ===========  =====
+
+The flip-flop counts below come from the same run. The estimate was wrong
+in the following ways, the largest first.
+
+- FSE tables in flip-flops. fse_build holds 2,275 flip-flops. The running
+  sums and marks of the LL, ML, OF and weight tables (133 symbols of 7 bits)
+  take 931 and the three state tables (64, 64 and 32 entries of 6 bits)
+  take 928. Every entry has its own write select, and the lookups read the
+  entries through wide multiplexers. Each running sum is read at two symbols
+  by four lookup ports, and seq_enc reads each state table over all its
+  entries. seq_dec builds its three decode tables from counts held in
+  flip-flops (121 symbols of 8 bits), and its three table builders take
+  6,408 cells with 1,312 flip-flops.
+- Bit windows and row readers. Every decoder that reads a piece (dec_hdr,
+  seq_dec and each Huffman decoder lane) has its own row reader of 600 to
+  1,000 cells. dec_hdr and seq_dec also hold bit windows of 64 and 96 bits
+  that shift by a variable count in both directions. The estimate counted
+  the parse logic alone. dec_hdr's own logic (window, header fields, weight
+  decode, histogram and symbol-list build) takes 6,393 cells, and its
+  weight-table builder 1,094 more.
+- 256-bit data paths. The drain's realignment holds a 256-bit row and
+  rotates it by bytes in five stages (4,600 cells), and its output stage
+  keeps a port register and a skid register of 288 bits each (580
+  flip-flops). The buffer registers the fill write row and both read ports'
+  data (768 flip-flops) and keeps three descriptors of 213 bits in
+  flip-flops. The sequence packer takes chunks of up to 78 bits into a
+  128-bit word and fills 256-bit rows (3,480 cells).
+- Controllers were estimated high. The BIST compare sits in the SRAM
+  wrappers (2,299 cells for ten macros) and the March C- controller takes
+  326. The CRC combine counts with huf_dec (773 cells), which leaves verify
+  and the arbiter at 745. config, hdr_write and the TAP came in at 37% to
+  62% of their estimates.
+- Cells that the flow adds. The estimate was of placed cells, but it left
+  out the flow's own cells, which the table below gives for R13.
+
+The table below gives the cells of R13's placed and final databases by
+kind. Design logic is every cell that synthesis wrote, as resized by repair.
+
+==================================  ==========  ==========
+Part                                Placed      Final
+==================================  ==========  ==========
+Design logic                            87,595      87,595
+Timing repair buffers                    3,249       3,266
+Port buffers                               436         436
+Scan lockup latches, scan buffers           68          68
+Tie cells                                   70          70
+Clock tree                                   0       2,294
+Hold buffers                                 0       1,486
+Total                                   91,418      95,215
+==================================  ==========  ==========
+
+Taps (3,649) and fill are not counted. The corrected planned size of the
+block at ``LANES = 2`` is therefore about 87,600 synthesized cells, 91,400
+placed cells and 95,200 cells in the final database. No logic was added
+and no function removed to reach it. Each lane pair adds about 3,400 cells
+(R03).
 
 5 Clocks, resets and modes
 ==========================
@@ -1092,8 +1186,9 @@ full pass.
 --------------------------------------
 
 Flip-flops and clock buffers use LVT. SLVT is used where timing needs it, on
-at most 35% of cells (about 18,200 of 52,000, est.), and LVT is otherwise
-unrestricted. Hold buffers stay under 8% of cell area, which is 720 um2 of
-the 9,000 um2 estimate, or about 9,900 ``BUFx2`` cells. The count is read
+at most 35% of cells (about 33,300 of the 95,200 of section 4.10), and LVT is
+otherwise unrestricted. Hold buffers stay under 8% of cell area, which is
+about 990 um2 of R13's 12,418 um2 of cells and taps, or about 13,600
+``BUFx2`` cells. The count is read
 after the scan-mode hold repair, because shift hold at FF across the
 restitched chains adds the most buffers.
