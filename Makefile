@@ -134,8 +134,11 @@ $(BUILD)/final.png: $(BUILD)/6_final.def flow/image.py
 	  -rd lefs="$(IMAGE_LEFS)" > $(BUILD)/logs/image_final.log 2>&1
 	test -s $@
 
-# Fails on any fault of the placed floorplan against the plan
-check-floorplan: $(BUILD)/placed.odb
+# Fails on any fault of the placed floorplan against the plan.
+# FLOORPLAN_DB points it at another database, such as a final one.
+FLOORPLAN_DB ?= $(BUILD)/placed.odb
+
+check-floorplan: $(FLOORPLAN_DB)
 	PLACED_ODB=$< CORE_WIDTH_UM=$(CORE_WIDTH_UM) CORE_HEIGHT_UM=$(CORE_HEIGHT_UM) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  MACRO_HALO_UM="$(MACRO_PLACE_HALO)" \

@@ -33,11 +33,25 @@ foreach inst [$block getInsts] {
 
 # The plan counts every standard cell, taps included, over the core less the
 # macros, and sets 56% on the final database. The clock tree and hold repair
-# added 2.3 points after placement in R10, so the placed database is held to
-# 53.7% with a tolerance of 1.5 points either way; the final figure is checked
-# by make check-cells.
-set target    53.7
-set tolerance 1.5
+# added 2.3 points after placement in R10, so a placed database is held to
+# 53.7% with a tolerance of 1.5 points either way. A database with a clock
+# tree is held to 56% with half a point over, as make check-cells does.
+set final 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set final 1
+    break
+  }
+}
+if {$final} {
+  set target 56.0
+  set below  1.5
+  set above  0.5
+} else {
+  set target 53.7
+  set below  1.5
+  set above  1.5
+}
 
 set cell_area  0.0
 set macro_area 0.0
@@ -46,7 +60,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![$master isFiller]} {
+  } elseif {![$master isFiller] && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -54,12 +68,29 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set plan_util [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set signoff_util [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
-puts [format "Utilization, cells over core less macros   %5.1f%%  (target %.1f%% +- %.1f)" \
-  $plan_util $target $tolerance]
+puts [format "Database: %s" [expr {$final ? "final, with a clock tree" : "placed"}]]
+puts [format "Utilization, cells over core less macros   %5.1f%%  (target %.1f%%, -%.1f +%.1f)" \
+  $plan_util $target $below $above]
 puts [format "Utilization, cells and macros over core    %5.1f%%  (sign-off's utilisation_pct)" \
   $signoff_util]
-if {abs($plan_util - $target) > $tolerance} {
-  fault [format "utilization %.1f%% is outside %.1f%% +- %.1f" $plan_util $target $tolerance]
+if {$plan_util < $target - $below || $plan_util > $target + $above} {
+  fault [format "utilization %.1f%% is outside %.1f%% -%.1f +%.1f" $plan_util $target $below $above]
+}
+
+# ==============================================================================
+# Zones
+# ==============================================================================
+
+source [file join [file dirname [info script]] zones.tcl]
+
+puts "Zone density, cells over the zone less its macros"
+puts [format "  %-12s %10s %10s %8s %9s %7s" Zone "Free, um2" "Cells, um2" Density "Plan est." Limit]
+dict for {zone figures} [zone_densities $block] {
+  lassign $figures free used density estimate limit
+  puts [format "  %-12s %10.1f %10.1f %7.1f%% %8.0f%% %6.1f%%" $zone $free $used $density $estimate $limit]
+  if {$density > $limit} {
+    fault [format "zone %s is at %.1f%%, over its %.1f%%" $zone $density $limit]
+  }
 }
 
 # ==============================================================================
@@ -270,13 +301,22 @@ if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
 if {[[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] < 1} {
   fault "MIN_ROUTING_LAYER $::env(MIN_ROUTING_LAYER) is no routing layer"
 }
+
+# A placed database has no wires. On a routed one each path, and the layer
+# that a via leads to, is read from the wire's encoding.
+set decoder [odb::dbWireDecoder]
+set layer_codes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+  $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-      fault "net [$net getName] has wire on [[$shape getTechLayer] getName]"
+  $decoder begin $wire
+  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$code ni $layer_codes} continue
+    set layer [$decoder getLayer]
+    if {[$layer getRoutingLevel] > 7} {
+      fault "net [$net getName] has wire on [$layer getName]"
       break
     }
   }

@@ -55,39 +55,11 @@ puts $out [format "  %-44s %9.1f%%" "Utilization, cells and macros over core" $s
 # Zones
 # ==============================================================================
 
-# Zone corners in um from the core's lower-left corner on the plan's 131 by
-# 210 um outline, scaled to the present one
-set scale_x [expr {[ord::dbu_to_microns [$core dx]] / 131.0}]
-set scale_y [expr {[ord::dbu_to_microns [$core dy]] / 210.0}]
-set zones {
-  south_west  {0  0   35  38}
-  hub_south   {35 0   98  62}
-  hub_middle  {35 62  98  124}
-  hub_north   {35 124 96  210}
-  east_strip  {98 0   131 124}
-}
+source [file join [file dirname [info script]] zones.tcl]
 puts $out "\nZone density, cells over the free area\n"
-dict for {zone box} $zones {
-  lassign $box x0 y0 x1 y1
-  set zx0 [expr {[$core xMin] + [ord::microns_to_dbu [expr {$x0 * $scale_x}]]}]
-  set zy0 [expr {[$core yMin] + [ord::microns_to_dbu [expr {$y0 * $scale_y}]]}]
-  set zx1 [expr {[$core xMin] + [ord::microns_to_dbu [expr {$x1 * $scale_x}]]}]
-  set zy1 [expr {[$core yMin] + [ord::microns_to_dbu [expr {$y1 * $scale_y}]]}]
-  set zone_area [expr {[ord::dbu_to_microns [expr {$zx1 - $zx0}]] * [ord::dbu_to_microns [expr {$zy1 - $zy0}]]}]
-  set used 0.0
-  foreach inst [$block getInsts] {
-    set bbox [$inst getBBox]
-    set dx [expr {min([$bbox xMax], $zx1) - max([$bbox xMin], $zx0)}]
-    set dy [expr {min([$bbox yMax], $zy1) - max([$bbox yMin], $zy0)}]
-    if {$dx <= 0 || $dy <= 0} continue
-    set overlap [expr {[ord::dbu_to_microns $dx] * [ord::dbu_to_microns $dy]}]
-    if {[[$inst getMaster] isBlock]} {
-      set zone_area [expr {$zone_area - $overlap}]
-    } else {
-      set used [expr {$used + $overlap}]
-    }
-  }
-  puts $out [format "  %-12s %8.1f um2 free %6.1f%%" $zone $zone_area [expr {100.0 * $used / $zone_area}]]
+dict for {zone figures} [zone_densities $block] {
+  lassign $figures free used density
+  puts $out [format "  %-12s %8.1f um2 free %6.1f%%" $zone $free $density]
 }
 
 # ==============================================================================

@@ -1,0 +1,64 @@
+# ==============================================================================
+# zones.tcl  Placement zones of the plan and their densities
+# ==============================================================================
+
+# Zone corners in um from the core's lower-left corner on the plan's 131 by
+# 210 um outline, scaled to the present one, with the plan's first estimate
+# and its limit in percent. The hub middle's limit is R13's routed figure.
+set evl_zones {
+  south_west  {0  0   35  38}   50  65.0
+  hub_south   {35 0   98  62}   57  65.0
+  hub_middle  {35 62  98  124}  51  67.5
+  hub_north   {35 124 96  210}  71  65.0
+  east_strip  {98 0   131 124}  66  65.0
+}
+
+# Density of every zone: cell area, taps and ties included, over the zone
+# less the macro outlines in it. Fill and decap are left out. Returns a dict
+# of zone to {free_um2 cells_um2 density_pct estimate_pct limit_pct}.
+proc zone_densities {block} {
+  global evl_zones
+  set core [$block getCoreArea]
+  set scale_x [expr {[ord::dbu_to_microns [$core dx]] / 131.0}]
+  set scale_y [expr {[ord::dbu_to_microns [$core dy]] / 210.0}]
+
+  set boxes {}
+  foreach {zone corners estimate limit} $evl_zones {
+    lassign $corners x0 y0 x1 y1
+    set box [list \
+      [expr {[$core xMin] + [ord::microns_to_dbu [expr {$x0 * $scale_x}]]}] \
+      [expr {[$core yMin] + [ord::microns_to_dbu [expr {$y0 * $scale_y}]]}] \
+      [expr {[$core xMin] + [ord::microns_to_dbu [expr {$x1 * $scale_x}]]}] \
+      [expr {[$core yMin] + [ord::microns_to_dbu [expr {$y1 * $scale_y}]]}]]
+    lappend boxes $zone $box
+    lassign $box zx0 zy0 zx1 zy1
+    set free($zone) [expr {[ord::dbu_to_microns [expr {$zx1 - $zx0}]] * [ord::dbu_to_microns [expr {$zy1 - $zy0}]]}]
+    set used($zone) 0.0
+  }
+
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set bbox [$inst getBBox]
+    foreach {zone box} $boxes {
+      lassign $box zx0 zy0 zx1 zy1
+      set dx [expr {min([$bbox xMax], $zx1) - max([$bbox xMin], $zx0)}]
+      if {$dx <= 0} continue
+      set dy [expr {min([$bbox yMax], $zy1) - max([$bbox yMin], $zy0)}]
+      if {$dy <= 0} continue
+      set overlap [expr {[ord::dbu_to_microns $dx] * [ord::dbu_to_microns $dy]}]
+      if {[$master isBlock]} {
+        set free($zone) [expr {$free($zone) - $overlap}]
+      } else {
+        set used($zone) [expr {$used($zone) + $overlap}]
+      }
+    }
+  }
+
+  set result [dict create]
+  foreach {zone corners estimate limit} $evl_zones {
+    dict set result $zone [list $free($zone) $used($zone) \
+      [expr {100.0 * $used($zone) / $free($zone)}] $estimate $limit]
+  }
+  return $result
+}
