@@ -37,6 +37,7 @@ R11   Hand-off views, final database      GDS        \-       \-       \-       
 R12   Mutants, halt phase, correction     RTL        \-       \-       \-        \-        \-   \-
 R13   Second full pass, global route      global     +10.1    0        +10.0     0         \-   \-
 R13   Second full pass, routed            GDS        +18.5    0        -3.8      0         0    12,418.5
+R14   Cells by unit and zones of R13      GDS        \-       \-       \-        \-        \-   12,418.5
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 Each run that decided something has a record in this folder

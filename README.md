@@ -94,7 +94,8 @@ missing.
 | `make cts-report` | The tree's latency, branch arrivals, port-register offset, macro leads and hold buffers at SS and at FF, in `build/arbroath_evl/reports/cts_WC.rpt` and `cts_BC.rpt` |
 | `make image`, `make image-final` | `build/arbroath_evl/placed.png` and the routed `final.png` |
 | `make power-sources` | `signoff/arbroath_evl.power.toml`, the bump feed points for the drop analysis, from those that the power grid writes |
-| `make check-floorplan`, `make check-scan` | The floorplan and chain rules on the placed design |
+| `make check-floorplan`, `make check-scan` | The floorplan, zone and chain rules on the placed design. `FLOORPLAN_DB` points the floorplan check at another database |
+| `make units` | Cells by unit of the final database and the synthesized netlist, and of the RTL mapped module by module, in `build/arbroath_evl/reports/units_*.rpt` |
 | `make check-vectors` | The committed vectors against the generator |
 | `python3 model/check_frames.py tests/cases/vectors` | Every passing block through the zstd tool |
 | `bash tests/xcheck/run.sh` | The four-state check |
@@ -155,7 +156,9 @@ make from committed files.
   R07. No passing test reaches them: two change only the time of a FAIL,
   one cannot fire, one changes only power, and the in-flight count shows
   only in the read-port fault that commit 876fd19 corrected.
-- The hub middle zone is at 66.1%, over the plan's 65% (R05).
+- The hub middle zone reads 67.2% on R13's final database. The plan now
+  limits it to 67.5% on R13's routed result (R14), which no other routed
+  design has shown yet.
 - The hand-off views were written from R10's final database (R11), not
   from R13's. No top has read them yet, and the Liberty models list the
   supplies as plain inputs.
