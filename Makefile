@@ -12,7 +12,7 @@ BUILD        ?= $(PROJECT_ROOT)/build/$(DESIGN)
 include flow/config.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts cts-report grt route final power-sources image image-final check-floorplan check-scan check-vectors outline units clean
+.PHONY: all synth floorplan placed place-report place cts cts-report grt route final power-sources image image-final check-floorplan check-scan check-vectors outline units clean
 all: place image
 
 # ==============================================================================
@@ -69,9 +69,16 @@ $(BUILD)/late.stamp: $(BUILD)/settings.stamp flow/late.mk flow/cts_pre.tcl flow/
 	rm -f $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_*
 	touch $@
 
-place: floorplan
+# The placed database alone, so that CI can start its checks while the
+# placed report's trial route runs
+placed: floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" place
-	$(MAKE) --no-print-directory $(BUILD)/placed.odb $(BUILD)/reports/place.rpt
+	$(MAKE) --no-print-directory $(BUILD)/placed.odb
+
+place-report: $(BUILD)/reports/place.rpt
+
+place: placed
+	$(MAKE) --no-print-directory place-report
 
 $(BUILD)/placed.odb: $(BUILD)/3_place.odb
 	cp $< $@

@@ -88,8 +88,8 @@ missing.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | The continuous-integration checks, ending in `CI: N passed, N failed` |
-| `make place` | Synthesis, floorplan, scan swap and stitch, placement and the placed report in `build/arbroath_evl/` |
+| `bash .ci/run` | The continuous-integration checks, in three lanes side by side on 15 cores, with each step's log in `build/ci/`, ending in `CI: N passed, N failed` |
+| `make place` | Synthesis, floorplan, scan swap and stitch, placement and the placed report in `build/arbroath_evl/`. `make placed` stops before the report, and `make place-report` writes it |
 | `make cts`, `make grt`, `make route`, `make final` | The clock tree with its taps, balance and repair, global routing, detailed routing with fill, and the final database, netlist, SPEF and GDS (`6_final.*`) |
 | `make cts-report` | The tree's latency, branch arrivals, port-register offset, macro leads and hold buffers at SS and at FF, in `build/arbroath_evl/reports/cts_WC.rpt` and `cts_BC.rpt` |
 | `make image`, `make image-final` | `build/arbroath_evl/placed.png` and the routed `final.png` |
