@@ -17,9 +17,9 @@ FLOORPLAN_DB=...`` ran on copies of R13's placed and final databases.
 The flow's netlist keeps the RTL's names on registers, clock gates and
 macros only, so ``flow/report_units.tcl`` counts every other cell with the
 unit of the nearest register or macro that it feeds. Against the modules
-mapped alone this moves logic across unit boundaries, by up to 2,660 cells
-(the lookup ports of fse_build count with seq_enc, whose registers they
-feed). The plan's table therefore takes its unit figures from the modules
+mapped alone this moves logic across unit boundaries, by up to 2,660 cells.
+Most of it is fse_build's lookup logic, which counts with seq_enc because
+it feeds seq_enc's registers. The plan's table therefore takes its unit figures from the modules
 mapped alone, and its kinds of flow cells (clock tree, hold, repair, ports,
 scan) from the final database, where the flow's names give them exactly.
 
