@@ -12,7 +12,7 @@ BUILD        ?= $(PROJECT_ROOT)/build/$(DESIGN)
 include flow/config.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts cts-report grt route eco final power-sources ir-levels image image-final check-floorplan check-scan check-vectors outline clean
+.PHONY: all synth floorplan placed place-report place cts cts-report grt route eco final power-sources ir-levels image image-final check-floorplan check-scan check-vectors outline units clean
 all: place image
 
 # ==============================================================================
@@ -69,9 +69,16 @@ $(BUILD)/late.stamp: $(BUILD)/settings.stamp flow/late.mk flow/cts_pre.tcl flow/
 	rm -f $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_*
 	touch $@
 
-place: floorplan
+# The placed database alone, so that CI can start its checks while the
+# placed report's trial route runs
+placed: floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" place
-	$(MAKE) --no-print-directory $(BUILD)/placed.odb $(BUILD)/reports/place.rpt
+	$(MAKE) --no-print-directory $(BUILD)/placed.odb
+
+place-report: $(BUILD)/reports/place.rpt
+
+place: placed
+	$(MAKE) --no-print-directory place-report
 
 $(BUILD)/placed.odb: $(BUILD)/3_place.odb
 	cp $< $@
@@ -162,8 +169,11 @@ $(BUILD)/final.png: $(BUILD)/6_final.def flow/image.py
 	  -rd lefs="$(IMAGE_LEFS)" > $(BUILD)/logs/image_final.log 2>&1
 	test -s $@
 
-# Fails on any fault of the placed floorplan against the plan
-check-floorplan: $(BUILD)/placed.odb
+# Fails on any fault of the placed floorplan against the plan.
+# FLOORPLAN_DB points it at another database, such as a final one.
+FLOORPLAN_DB ?= $(BUILD)/placed.odb
+
+check-floorplan: $(FLOORPLAN_DB)
 	PLACED_ODB=$< CORE_WIDTH_UM=$(CORE_WIDTH_UM) CORE_HEIGHT_UM=$(CORE_HEIGHT_UM) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  MACRO_HALO_UM="$(MACRO_PLACE_HALO)" \
@@ -178,6 +188,30 @@ check-scan: $(BUILD)/placed.odb
 outline: synth
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/outline.tcl RUN_LOG_NAME_STEM=1_outline
+
+# ==============================================================================
+# Cells by unit
+# ==============================================================================
+
+# The final database and the flow's netlist by the registers' names, and the
+# design mapped module by module for exact unit boundaries
+UNITS_DB      ?= $(BUILD)/6_final.odb
+UNITS_NETLIST ?= $(BUILD)/1_synth.v
+UNITS_RTLIL   ?= $(BUILD)/1_1_yosys_canonicalize.rtlil
+UNITS_REPORTS ?= $(BUILD)/reports
+UNITS_LIBS     = $(foreach kind,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_LVT_SS_nldm_*.lib.gz))
+UNITS_SEQ_LIB  = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)
+
+units:
+	mkdir -p $(UNITS_REPORTS)
+	UNITS_DB=$(UNITS_DB) $(OPENROAD) flow/report_units.tcl > $(UNITS_REPORTS)/units_db.rpt 2>&1; \
+	  cat $(UNITS_REPORTS)/units_db.rpt; grep -q "^report_units: done" $(UNITS_REPORTS)/units_db.rpt
+	UNITS_NETLIST=$(UNITS_NETLIST) UNITS_LEFS="$(IMAGE_LEFS)" $(OPENROAD) flow/report_units.tcl \
+	  > $(UNITS_REPORTS)/units_netlist.rpt 2>&1; \
+	  grep -v "^\[INFO" $(UNITS_REPORTS)/units_netlist.rpt; grep -q "^report_units: done" $(UNITS_REPORTS)/units_netlist.rpt
+	UNITS_RTLIL=$(UNITS_RTLIL) UNITS_LIBS="$(UNITS_LIBS)" UNITS_SEQ_LIB="$(UNITS_SEQ_LIB)" \
+	  UNITS_WORK=$(UNITS_REPORTS) yosys -q -c flow/synth_units.tcl > $(UNITS_REPORTS)/units_synth.rpt 2>&1; \
+	  cat $(UNITS_REPORTS)/units_synth.rpt; grep -q "^synth_units: done" $(UNITS_REPORTS)/units_synth.rpt
 
 # Sign-off's feed points, from those that the power grid writes
 power-sources: floorplan

@@ -50,6 +50,7 @@ R16   Power grid for the FSE tables       global     \-       \-       \-       
 R17   RTL comparison, named arrays        floorplan  \-       \-       \-        \-        \-   \-
 R13v  Hand-off views of R13, checked      GDS        \-       \-       \-        \-        \-   \-
 R18   ECO trial on R13's routed database  ECO        -1.0     -0.001   -3.4      \-        \-   \-
+R19   Cells by unit and zones of R13      GDS        \-       \-       \-        \-        \-   12,418.5
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 Each run that decided something has a record in this folder

@@ -88,20 +88,21 @@ missing.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | The continuous-integration checks, ending in `CI: N passed, N failed` |
-| `make place` | Synthesis, floorplan, scan swap and stitch, placement and the placed report in `build/arbroath_evl/` |
+| `bash .ci/run` | The continuous-integration checks, in three lanes side by side on 15 cores, with each step's log in `build/ci/`, ending in `CI: N passed, N failed` |
+| `make place` | Synthesis, floorplan, scan swap and stitch, placement and the placed report in `build/arbroath_evl/`. `make placed` stops before the report, and `make place-report` writes it |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | The clock tree with its taps, balance and repair, global routing, detailed routing with fill, the last repair of setup, hold, slew and capacitance on the extracted routed design at SS and FF with only the changed nets rerouted (`5_4_eco.odb`, record in `reports/5_4_eco.rpt`), and the final database, netlist, SPEF and GDS (`6_final.*`) from it |
 | `make cts-report` | The tree's latency, branch arrivals, port-register offset, macro leads and hold buffers at SS and at FF, in `build/arbroath_evl/reports/cts_WC.rpt` and `cts_BC.rpt` |
 | `make image`, `make image-final` | `build/arbroath_evl/placed.png` and the routed `final.png` |
 | `make power-sources` | `signoff/arbroath_evl.power.toml`, the bump feed points for the drop analysis, from those that the power grid writes |
-| `make check-floorplan`, `make check-scan` | The floorplan and chain rules on the placed design |
+| `make check-floorplan`, `make check-scan` | The floorplan, zone and chain rules on the placed design. `FLOORPLAN_DB` points the floorplan check at another database |
+| `make units` | Cells by unit of the final database and the synthesized netlist, and of the RTL mapped module by module, in `build/arbroath_evl/reports/units_*.rpt` |
 | `make check-vectors` | The committed vectors against the generator |
 | `python3 model/check_frames.py tests/cases/vectors` | Every passing block through the zstd tool |
 | `bash tests/xcheck/run.sh` | The four-state check |
 | `make own-checks`, or `make check-cells`, `make check-scan-final`, `make check-shift`, `make check-xcheck`, `make check-macro-pins` | The own checks on the final database and netlist, with a summary. `CHECK_DB`, `CHECK_NETLIST` and `CHECK_CHAINS` point them at other inputs, and `SIGNOFF_DIR` at the sign-off run whose parasitics the macro pin check reads |
 | `make views` | The hand-off views of the final design in `build/arbroath_evl/views/`, then their check. The views are the GDS, the LEF abstract, the netlist with and without physical cells, the SPEF, a Liberty model at SS and one at FF with their clock arrival, the chain description and the SDC of each mode. `make view-files` writes them without running the flow, and `VIEWS_DB` and `VIEWS_GDS` point it at other inputs |
 | `make check-views` | The views read back at a small top, with the models' port slacks beside those of the sign-off run in `build/signoff/full` (`VIEWS_SIGNOFF` points it at another) |
-| `make ir-figures RUN=R14` | The figures table of `doc/ir.rst` from the sign-off folder |
+| `make ir-figures RUN=R20` | The figures table of `doc/ir.rst` from the sign-off folder |
 | `make signoff` | The design to GDS, the sign-off run with `--record` into `build/signoff/full`, every own check with the views and their check, and a summary |
 | `signoff run signoff/arbroath_evl.toml --only lock,design,bench` | The testbench on the RTL |
 
@@ -148,7 +149,9 @@ make from committed files.
   flip-flops of the fill group, a first pass that sizes the tree
   description, and sharing the verify group's Huffman weight table
   build with the offset table's builder.
-- The hub middle zone is at 66.1%, over the plan's 65% (R05).
+- The hub middle zone reads 67.2% on R13's final database. The plan now
+  limits it to 67.5% on R13's routed result (R19), which no other routed
+  design has shown yet.
 - The hand-off views of R13's database pass their check at a small top
   for the abstract, netlists, chain description and GDS (R13v). The
   timing models carry the derates that `write_timing_model` leaves out
