@@ -187,9 +187,12 @@ pending row, which has nothing left to cover::
           note: not a full proof: 101 of 41173 compare points rest on 20000 random cycles
 
 The eight bits of ``ver_rd_row`` never changed in the random cycles, so
-they are not tested by that run. The pending row was left, because the
+they are not tested by that run. The placed database of section 4, with
+the chains stitched, its 46 lockup latches and the repair's buffers, gave
+the same result in ``build/signoff/rtl-4`` (2,280 s on three threads,
+103 of 41,176 compare points on random cycles), and left no register of
+either design without a partner. The pending row was left, because the
 routed design has not been judged with this synthesis.
 
-The judged databases are floorplans. The clock tree and routing were not
-run with this synthesis, and neither were equiv, gatesim nor the bench on
-its netlist.
+The clock tree and routing were not run with this synthesis, and neither
+were equiv, gatesim nor the bench on its netlist.
