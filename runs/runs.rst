@@ -51,6 +51,8 @@ R17   RTL comparison, named arrays        floorplan  \-       \-       \-       
 R13v  Hand-off views of R13, checked      GDS        \-       \-       \-        \-        \-   \-
 R18   ECO trial on R13's routed database  ECO        -1.0     -0.001   -3.4      \-        \-   \-
 R19   Cells by unit and zones of R13      GDS        \-       \-       \-        \-        \-   12,418.5
+R20   Closing pass, global route          global     +10.7    0        +10.0     0         \-   \-
+R20   Closing pass, routed                GDS        +8.6     0        -2.7      0         0    12,226.0
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 Each run that decided something has a record in this folder

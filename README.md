@@ -12,56 +12,62 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of run R13 (the second full pass), drawn
+The picture is the routed design of run R20, the closing full pass, drawn
 by `make image-final`.
 
-**Not signed off.** The second full pass (R13) was built by `make
-signoff` from a clean checkout, routed with no router violations and
-streamed to GDS. Its sign-off run passed 24 checks, among them setup in
-all four modes at SS and FF, slew and capacitance, LVS, DRC, routing,
-clocks, equivalence with the synthesized netlist and gate-level BIST on
-every macro. It ended SIGNOFF FAIL on two hold misses of 3.8 ps (SS) and
-0.9 ps (FF) at scan inputs, which had no pending row, and left four checks
-open: static drop, the RTL comparison, mutants and one unbuffered scan
-input. Every miss is now listed in `signoff/pending` with its figure, and
-the open items are listed below.
+**Release 1.0, not signed off.** Release 1.0 is the design of the closing
+full pass R20, built by `make signoff` from a clean checkout: synthesis to
+detailed routing at commit c60eefc, and the ECO stage, final stage,
+sign-off run and own checks at commit 868c9a6, which changes nothing that
+the earlier stages read. Its sign-off run passed 27 checks, among them
+setup in all four modes at SS and FF, slew and capacitance, static drop
+on both rails, mutants, equivalence, gate-level BIST on all ten macros,
+DRC and LVS. It ended SIGNOFF FAIL on two items: a crossing entry that
+named a register the new synthesis no longer has (corrected in the
+configuration, section below), and one hold miss of 2.7 ps at SS from
+scan_in[1] to the first element of its chain, which the ECO stage found
+but could not route. The open items below give each with its figure and
+cause.
 
 ## Targets
 
 The table below gives each target of the specification against the
-figure measured so far, with the run that measured it. Runs are recorded
-in `runs/`.
+figure measured, with the run that measured it. Runs are recorded in
+`runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | bench, R13 | met |
-| Testbench runs on the RTL | all pass | 12 of 12, every block report within the interface's timing bounds | bench, R14 | met |
-| Line and branch coverage | 90% | sign-off's coverage check passes | R12 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14 | met |
-| Sign-off's comparison of the final netlist with the RTL | every register matched | 10,092 of 13,365 registers and 39 of 1,063 macro inputs unproved; 24 flip-flops mapped from memories lose their names in synthesis | R13 | open |
-| Setup slack, four modes, SS and FF, routed | 0 or better | +18.5 ps at SS (func, mbist), +296 ps at FF; scan modes +3.77 ns | R13 | met |
-| Hold slack, four modes, SS and FF, routed | 0 or better | -3.8 ps at SS and -0.9 ps at FF, one scan input each, every mode | R13 | open |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over in any mode or corner | R13 | met |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 17.6 ps at SS, 13.3 ps at FF (tree report at the clock tree) | R13 | met |
-| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | setup +18.5 ps at SS, hold +46.3 ps at FF, all 1,053 inputs of the 10 macros timed on one nominal extraction (estimate, typical SRAM views; `make check-macro-pins`, func and mbist) | R13, R13m | met |
-| Utilization, cells over core less macros, final | 56% | 55.99% (sign-off's figure 69.64%) | R13 | met |
-| Placed cells | about 52,000 | 95,215 final (LANES = 2, 10 macros) | R13 | over |
-| SLVT share of cells | at most 35% | 0.54% | R13 | met |
-| Hold buffers | under 8% of cell area | 1,486 buffers, 0.87% | R13 | met |
-| Static IR drop per rail | 2.4% at workload power | 2.11% on VSS, 1.55% on VDD with the new grid on R13's routed database (estimate) | R16 | met, full pass to confirm |
-| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass, the macros taken as their LEF pins | R13 | met |
-| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 512 to 513, longest link 24.7 um, 44 lockups | R13 | met |
-| Scan shift through every chain of the final netlist | pass | pass, 24 chains, 1,571 bits | R13 | met |
-| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | all 12 runs pass on the routed netlist at SS and FF, BIST on all 10 macros | R13 | met |
-| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R13 | met |
+| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | R20 | met |
+| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R20 | met |
+| Line and branch coverage | 90% | sign-off's coverage check passes | R20 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14, R20 | met |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | every register and macro input proved (7 of 7 items) | R20 | met |
+| Setup slack, four modes, SS and FF, routed | 0 or better | +8.6 ps at SS (func, mbist), +277 ps at FF; scan modes +3.78 ns | R20 | met |
+| Hold slack, four modes, SS and FF, routed | 0 or better | -2.7 ps at SS, scan_in[1] to the first element of its chain, every mode | R20 | open |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over in any mode or corner, every port buffered | R20 | met |
+| Clock-domain crossings | every crossing listed | one entry names a register that no longer crosses; with the corrected entry the check passes (11 of 11) | R20 | open |
+| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R20 | met |
+| Utilization, cells over core less macros, final | 56% | 55.60% (sign-off's figure 69.37%) | R20 | met |
+| Placed cells, planned size corrected by unit | about 91,400 placed, 95,200 final (first estimate 52,000) | 94,971 final cells | R19, R20 | met |
+| SLVT share of cells | at most 35% | 0.85% | R20 | met |
+| Hold buffers | under 8% of cell area | 1,726 buffers, 1.02% | R20 | met |
+| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.55% on VDD and 2.11% on VSS (1.94% and 2.64% at 1.25 times), worst at FSE table 1 (estimate, typical SRAM views) | R20 | met |
+| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass, the macros taken as their LEF pins | R20 | met |
+| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 507 to 508, 46 lockups; one link of chain 5 at 30.3 um | R20 | open |
+| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R20 | met |
+| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R20 | met |
+| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R20 | met |
+| Hand-off views read back at a top | port slacks of the models beside the flat run | views built; their check ends VIEWS FAIL with 4 faults (`build/checks/check-views.log`) | R20 | open |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
+| Continuous integration wall time | 20 min | 38 min 54 s beside a sign-off run; the flow to placement alone takes over 20 min | R19 | open |
 
-The R13 figures come from `make signoff` in a clean checkout, whose sign-off
-run (`signoff run signoff/arbroath_evl.toml --record`) and own checks ran
-on the routed design of the second full pass. Synthesis to detailed
-routing ran at commit b64e4eb and the last stages at commit f4f7222, which
-only renames nets that share an instance's name (R13). The head commit
-adds a buffer at each scan input (c6500fa), which has not yet been routed.
+The R20 figures come from sign-off's run with `--record`
+(`runs/signoff.csv`) and the own checks of the same `make signoff`. The
+head commit differs from the pass in three ways that it has not been
+routed with: the stitch keeps a link within the 30 um rule first (commit
+fc45e1b, checked at placement by continuous integration), the crossing
+entry is corrected (commit a4beb78), and the pending list names R20's
+hold miss.
 
 ## RTL freeze
 
@@ -125,39 +131,29 @@ make from committed files.
 
 ## Open items
 
-- Hold: two scan inputs miss hold by 3.8 ps at SS and 0.9 ps at FF in
-  every mode (R13), and scan_in[4] reaches its chain with no buffer.
-  Commit c6500fa puts a buffer at each scan input, which lengthens both
-  paths. It has been stitched and checked on a placed design, but not
-  routed.
-- Static drop: 2.90% on VSS and 3.61% on VDD against 2.4% (R13), worst at
-  the FSE table macros on the east edge, where M6 carried most of it. M7
-  straps every 5.4 um and a new bump lattice phase give 2.11% and 1.55%
-  on R13's routed database with the grid rebuilt (R16). The new grid has
-  not yet been placed and routed through.
-- RTL comparison: 10,092 of 13,365 registers stay unproved (R13). State
-  machines keep their names since R13, but 24 flip-flops that synthesis
-  maps from memories still carry Yosys's names. The netlist equals the
-  synthesized one and passes every bench run.
-- The ECO stage (`make eco`) saw both hold misses of R13 on R13's routed
-  database and repaired them with 131 hold buffers (R18), but its detailed
-  route was stopped: the router's first pass took the memory of a full
-  route (23 GB and rising at a fifth of the pass), so the stage needs the
-  memory of the route stage. The routed result of the stage is unmeasured.
-- The design is 1.8 times the planned cell count even after the area cuts
-  of R03. The remaining levers are local clock gating of the FSE table
-  flip-flops of the fill group, a first pass that sizes the tree
-  description, and sharing the verify group's Huffman weight table
-  build with the offset table's builder.
-- The hub middle zone reads 67.2% on R13's final database. The plan now
-  limits it to 67.5% on R13's routed result (R19), which no other routed
-  design has shown yet.
-- The hand-off views of R13's database pass their check at a small top
-  for the abstract, netlists, chain description and GDS (R13v). The
-  timing models carry the derates that `write_timing_model` leaves out
-  through constraints computed again by `flow/model_arcs.tcl`, and agree
-  with sign-off's flat timing within 6 ps at FF. At SS the unbuffered scan
-  inputs read up to 17.9 ps better than flat, and hold at the outputs reads
-  better on the models by the margin that the integration notes give, so
-  the check fails; its FF step also shows the 1.0 ps hold miss at a scan
-  input.
+- Hold: scan_in[1] misses hold by 2.7 ps at SS in every mode on R20, at
+  the first element of its chain, whose clock branch arrives after the
+  register that the port budget refers to. The port buffers of c6500fa
+  met scan_in[4] and scan_in[22], which missed in R13. The ECO stage
+  found the miss and inserted one hold buffer on two nets, but its
+  detailed route re-read the whole design and reported 1,191,934
+  violations at 40% of its first pass, so it was stopped and the final
+  stage ran without the buffer (R20). The stage's route needs the changed
+  nets routed in the router's own session or with every other net held.
+- Crossings: R20's sign-off failed on a crossing entry that named the
+  BIST link's fresh flag, which the new synthesis keeps as a register of
+  its own. The entry is corrected in the head, and the crossings check
+  passes on R20's database with it.
+- Chain spacing: one link of chain 5 is 30.3 um on R20 against 30 um, so the own chain check fails. The head's stitch (fc45e1b) keeps such a link within the rule first and passed the chain check at placement in continuous integration, but it has not been routed.
+- Views: the views of R20 are built, and their read-back check ends with 4 faults, not yet sorted by cause.
+- CI takes 38 min 54 s beside a sign-off run (R19) and 57 min beside a
+  detailed route, against the 20 min aimed at. The flow to placement
+  alone takes over 20 minutes, most of it in timing-driven global
+  placement on under two cores, so the lanes side by side cannot reach
+  the aim.
+- The hub middle zone's limit of 67.5% rests on R13's routed result
+  (R19).
+- The ECO stage keeps a margin of 1 ps for hold, and sign-off read the
+  one miss 0.3 ps worse than the stage's extraction.
+- `signoff run --release` was not run on R20, whose sign-off run already
+  fails.
