@@ -65,7 +65,7 @@ $(BUILD)/settings.stamp: flow/config.mk flow/place.tcl flow/rc.tcl
 
 # Settings from the clock tree on drop only what follows the placement
 $(BUILD)/late.stamp: $(BUILD)/settings.stamp flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl \
-  flow/clock_balance.tcl flow/clock_taps.tcl constraints/flow.sdc
+  flow/clock_balance.tcl flow/clock_taps.tcl flow/grt_post.tcl constraints/flow.sdc
 	rm -f $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_*
 	touch $@
 

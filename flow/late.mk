@@ -29,6 +29,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
 export EVL_FLOW_SDC           = $(PROJECT_ROOT)/constraints/flow.sdc
 
+# After global routing the port budgets are measured again and hold is
+# repaired with a larger margin (flow/grt_post.tcl)
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/grt_post.tcl
+export EVL_GRT_HOLD_MARGIN    = 15
+
 # Lead of the macro clock pins over the registers that drive them at the
 # slow corner. It spares hold buffers at the macro inputs, and hold repair
 # at the fast corner makes up whatever it falls short of.
