@@ -55,5 +55,9 @@ R20   Closing pass, global route          global     +10.7    0        +10.0    
 R20   Closing pass, routed                GDS        +8.6     0        -2.7      0         0    12,226.0
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
+Run R21, a full pass of commit 8eabe5f (the hold repair after global
+routing), was started and stopped during synthesis, because the session
+had less time left than the pass takes; it has no figures.
+
 Each run that decided something has a record in this folder
 (``rNN_*.rst``).

@@ -63,11 +63,13 @@ figure measured, with the run that measured it. Runs are recorded in
 
 The R20 figures come from sign-off's run with `--record`
 (`runs/signoff.csv`) and the own checks of the same `make signoff`. The
-head commit differs from the pass in three ways that it has not been
+head commit differs from the pass in four ways that it has not been
 routed with: the stitch keeps a link within the 30 um rule first (commit
 fc45e1b, checked at placement by continuous integration), the crossing
-entry is corrected (commit a4beb78), and the pending list names R20's
-hold miss.
+entry is corrected (commit a4beb78), the pending list names R20's
+hold miss, and after global routing the flow measures the port budgets
+again and repairs hold with 15 ps of margin (commit 8eabe5f, not yet run
+past placement).
 
 ## RTL freeze
 
@@ -140,6 +142,16 @@ make from committed files.
   violations at 40% of its first pass, so it was stopped and the final
   stage ran without the buffer (R20). The stage's route needs the changed
   nets routed in the router's own session or with every other net held.
+  The cause found since: the flow's port budgets count from the mean
+  clock arrival that the tree stage measured on placement estimates and
+  wrote into its SDC as numbers, while sign-off measures it on the routed
+  tree; and R20's fast-corner hold lost 9.8 ps of the flow's 10 ps margin
+  between global and detailed routing. The head (8eabe5f) reads the flow's
+  SDC again after global routing, so that the reference follows the
+  routed clock wires, and repairs setup and hold there with a hold margin
+  of 15 ps (`flow/grt_post.tcl`). This has not been run: run R21 of
+  8eabe5f was started and stopped during synthesis, because the session
+  had less time left than a full pass takes (about 3 h 40 min).
 - Crossings: R20's sign-off failed on a crossing entry that named the
   BIST link's fresh flag, which the new synthesis keeps as a register of
   its own. The entry is corrected in the head, and the crossings check
