@@ -59,7 +59,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | Four-state check of control outputs after reset | none unknown | pass, 401 samples | R20 | met |
 | Hand-off views read back at a top | port slacks of the models beside the flat run | views built; their check ends VIEWS FAIL with 4 faults (`build/checks/check-views.log`) | R20 | open |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
-| Continuous integration wall time | 20 min | 38 min 54 s beside a sign-off run; the flow to placement alone takes over 20 min | R19 | open |
+| Continuous integration wall time | 20 min | 40 min 52 s on a quiet machine at commit 8eabe5f (flow to placement 35 min); 38 min 54 s beside a sign-off run (R19) | CI of 8eabe5f | open |
 
 The R20 figures come from sign-off's run with `--record`
 (`runs/signoff.csv`) and the own checks of the same `make signoff`. The
