@@ -12,7 +12,7 @@ BUILD        ?= $(PROJECT_ROOT)/build/$(DESIGN)
 include flow/config.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan placed place-report place cts cts-report grt route eco final power-sources ir-levels image image-final check-floorplan check-scan check-vectors outline units clean
+.PHONY: all synth floorplan placed place-report place cts cts-report grt route eco final gds-complete power-sources ir-levels image image-final check-floorplan check-scan check-vectors outline units clean
 all: place image
 
 # ==============================================================================
@@ -123,9 +123,13 @@ eco: route
 # only what sign-off would miss is changed and rerouted.
 ECO = EVL_ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc EVL_ECO_SETUP_MARGIN=0 EVL_ECO_HOLD_MARGIN=1
 
-# Repair and detailed route run in sessions of their own
-$(BUILD)/5_4_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_route.tcl \
-  flow/eco_timing.tcl constraints/func.sdc
+# Extraction, repair and detailed route run in sessions of their own.
+# Extraction drops the router's patches, so its session writes no database.
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_route.odb flow/eco_extract.tcl flow/eco.tcl \
+  flow/eco_route.tcl flow/eco_timing.tcl constraints/func.sdc
+	$(ECO) $(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	grep -q "^eco_extract: PASS$$" $(BUILD)/logs/5_4_eco_extract.log
 	$(ECO) $(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
 	$(ECO) $(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
@@ -137,6 +141,19 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_route.tcl \
 final: eco
 	$(MAKE) --no-print-directory $(BUILD)/6_1_fill.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) finish
+	$(MAKE) --no-print-directory gds-complete
+
+# KLayout's DEF reader joins a routed path that starts or ends with a short
+# segment and gives it that segment's end extension, so the stream loses a
+# few nanometres of metal at such wire ends (flow/gds_wires.py). The metal
+# is put back from the database's wires, and the GDS is written again.
+gds-complete:
+	openroad -python -no_splash -exit flow/gds_wires.py $(BUILD)/6_final.odb \
+	  $(BUILD)/logs/6_1_merge.log $(BUILD)/6_final.def $(BUILD)/reports/gds_wires.tsv
+	$${PYTHON_EXE:-python3} flow/gds_complete.py $(BUILD)/6_final.gds \
+	  $(BUILD)/reports/gds_wires.tsv $(BUILD)/objects/klayout.lyt > $(BUILD)/reports/gds_complete.rpt \
+	  || { cat $(BUILD)/reports/gds_complete.rpt; exit 1; }
+	tail -n 1 $(BUILD)/reports/gds_complete.rpt
 
 $(BUILD)/6_1_fill.odb: $(BUILD)/5_4_eco.odb
 	cp $(BUILD)/5_route.sdc $(BUILD)/6_1_fill.sdc

@@ -19,7 +19,9 @@ source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-read_extracted $results/5_4_eco_before.spef
+# The SPEF comes from eco_extract.tcl, since extraction in this session would
+# drop the router's patches from the database that it writes
+read_parasitics $results/5_4_eco_before.spef
 set before [measure]
 puts [figure_header]
 foreach corner $::env(CORNERS) {

@@ -8,12 +8,24 @@ source $::env(PROJECT_ROOT)/flow/eco_timing.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
+source $reports/5_4_eco_changes.tcl
+set unchanged [expr {$added == 0 && $resized == 0 && [llength $rerouted] == 0}]
+
+# With nothing changed the routed database itself is the stage's result, so
+# that its wires keep the router's patches and are not checked again at the
+# memory of a full route. Its figures are those before the stage.
+if {$unchanged} {
+  utl::info FLW 946 "ECO: nothing to repair, the routed database is kept."
+  file copy -force $results/5_route.odb $results/5_4_eco.odb
+  set violations 0
+  set after $before
+} else {
+
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $results/5_4_eco_grt.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
-source $reports/5_4_eco_changes.tcl
 
 # ==============================================================================
 # Detailed route
@@ -24,19 +36,13 @@ source $reports/5_4_eco_changes.tcl
 set drc_report $reports/5_4_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 
-# With nothing changed the routed wires stand. The router is not run then,
-# because it would check every wire again at the memory of a full route.
 file delete $drc_report
 set attempts 0
-if {$added == 0 && $resized == 0 && [llength $rerouted] == 0} {
-  utl::info FLW 946 "ECO: nothing to repair, the routed wires are kept."
-  set attempts -1
-}
 
 # DRT-1231 can stop the router on a pin without an access point, on a net
 # that was not touched. Such nets lose their wires too and the router runs
 # again.
-while {$attempts >= 0 && [catch {detailed_route {*}$route_args} message]} {
+while {[catch {detailed_route {*}$route_args} message]} {
   incr attempts
   if {$attempts > 3 || ![string match *DRT-1231* $message]} {
     error $message
@@ -87,8 +93,10 @@ write_db $results/5_4_eco.odb
 # Record
 # ==============================================================================
 
+# The database is written above, before extraction drops the patches
 read_extracted $results/5_4_eco.spef
 set after [measure]
+}
 
 set rerouted [lsort -unique $rerouted]
 set record [list \

@@ -4,11 +4,17 @@
 
 # The rules hold one process corner, so both corners read the same SPEF. Its port
 # budgets need the built tree and the extracted clock wires, and its set_load
-# is timed right only once the SPEF is read again.
+# is timed right only once the SPEF is read again. Extraction drops the
+# router's patches from the wires, so a session that extracts writes its
+# database before it (eco_route.tcl) or writes none (eco_extract.tcl).
 proc read_extracted {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  read_parasitics $spef
+}
+
+proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
