@@ -5,9 +5,9 @@
 # Run in OpenROAD:
 #   CELLS_DB=6_final.odb openroad -no_init -no_splash -exit tests/final/check_cells.tcl
 
-# The plan sizes the outline for 56% on the final database as the high end
-# and gives no tolerance, so the check allows half a point over it.
-set utilization_limit 56.5
+# The specification gives 56% utilization on the final database as the high
+# end, and the check allows nothing over it.
+set utilization_limit 56.0
 set slvt_limit        35.0
 set hold_limit        8.0
 
