@@ -17,6 +17,9 @@ set unchanged [expr {$added == 0 && $resized == 0 && [llength $rerouted] == 0}]
 if {$unchanged} {
   utl::info FLW 946 "ECO: nothing to repair, the routed database is kept."
   file copy -force $results/5_route.odb $results/5_4_eco.odb
+  # The copy keeps the routed database's time, and make would then keep an
+  # older final database (R21b read the one of R21a)
+  file mtime $results/5_4_eco.odb [clock seconds]
   set violations 0
   set after $before
 } else {
