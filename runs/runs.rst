@@ -16,11 +16,9 @@ corners on extracted parasitics, and R13m, which gives the worst slack
 into the macros in func on the same parasitics. Area is standard-cell
 area, without taps up to R07 and with them from R08 on. DRC counts the
 router's violations. A dash marks a figure that the stage does not give.
-corners on extracted parasitics. R18 gives the ECO stage's own worst on
-extracted parasitics with the flow's SDC, before its repair, since its
-route did not finish. Area is standard-cell area, without taps
-up to R07 and with them from R08 on. DRC counts the router's
-violations. A dash marks a figure that the stage does not give.
+R18 gives the ECO stage's own worst on extracted parasitics with the
+flow's SDC, before its repair, since its route did not finish. The routed
+rows of R20 and R21 give sign-off's worst, like R10 and R13.
 
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 Run   What                                Stage      WNS, ps  TNS, ns  Hold, ps  Overflow  DRC  Area, um2
@@ -53,11 +51,14 @@ R18   ECO trial on R13's routed database  ECO        -1.0     -0.001   -3.4     
 R19   Cells by unit and zones of R13      GDS        \-       \-       \-        \-        \-   12,418.5
 R20   Closing pass, global route          global     +10.7    0        +10.0     0         \-   \-
 R20   Closing pass, routed                GDS        +8.6     0        -2.7      0         0    12,226.0
+R21   Hold repair at GR, global route     global     +13.7    0        +14.6     0         \-   \-
+R21   Hold repair at GR, routed           GDS        +3.6     0        +3.0      0         0    12,371.6
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
-Run R21, a full pass of commit 8eabe5f (the hold repair after global
-routing), was started and stopped during synthesis, because the session
-had less time left than the pass takes; it has no figures.
+R21 was first started at commit 8eabe5f and stopped during synthesis,
+because that session had less time left than a pass takes. The figures
+above are those of its second start, at commit 4f784b7 in a clean clone
+(``r21_closing_pass.rst``).
 
 Each run that decided something has a record in this folder
 (``rNN_*.rst``).

@@ -12,22 +12,27 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of run R20, the closing full pass, drawn
+The picture is the routed design of run R21, the latest full pass, drawn
 by `make image-final`.
 
-**Release 1.0, not signed off.** Release 1.0 is the design of the closing
-full pass R20, built by `make signoff` from a clean checkout: synthesis to
-detailed routing at commit c60eefc, and the ECO stage, final stage,
-sign-off run and own checks at commit 868c9a6, which changes nothing that
-the earlier stages read. Its sign-off run passed 27 checks, among them
-setup in all four modes at SS and FF, slew and capacitance, static drop
-on both rails, mutants, equivalence, gate-level BIST on all ten macros,
-DRC and LVS. It ended SIGNOFF FAIL on two items: a crossing entry that
-named a register the new synthesis no longer has (corrected in the
-configuration, section below), and one hold miss of 2.7 ps at SS from
-scan_in[1] to the first element of its chain, which the ECO stage found
-but could not route. The open items below give each with its figure and
-cause.
+**Not signed off.** Release 1.0 is still the design of the full pass R20
+(`runs/r20_closing_pass.rst`). The latest full pass, R21, was built by
+`make signoff` from a clean checkout: synthesis to detailed routing at
+commit 4f784b7, which repairs hold after global routing with the port
+budgets measured again, and the ECO stage, final stage, sign-off run
+(R21b) and own checks again at the tree of commit cfde0c9, which changes
+none of the files that the earlier stages read. R21b passed 27 checks,
+among them setup and hold in all four modes at SS and FF (+3.6 ps and
++3.0 ps at SS, so R20's hold miss at scan_in[1] is closed), slew and
+capacitance, crossings, LVS, static drop on both rails, mutants,
+equivalence, the RTL comparison and gate-level BIST on all ten macros. It
+ended SIGNOFF FAIL on two checks, routing and drc. The final database had
+lost the router's patches: the ECO stage's repair session extracted the
+design and then wrote the database that became the final one (R21a), and
+R21b read that same database again, because make kept the final database
+of R21a (commits b35e2a8 and 44a2031 correct both). The utilization is
+56.26% against the specification's 56%. The open items below give each
+with its figure and cause.
 
 ## Targets
 
@@ -37,39 +42,37 @@ figure measured, with the run that measured it. Runs are recorded in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | R20 | met |
-| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R20 | met |
-| Line and branch coverage | 90% | sign-off's coverage check passes | R20 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14, R20 | met |
-| Sign-off's comparison of the final netlist with the RTL | every register matched | every register and macro input proved (7 of 7 items) | R20 | met |
-| Setup slack, four modes, SS and FF, routed | 0 or better | +8.6 ps at SS (func, mbist), +277 ps at FF; scan modes +3.78 ns | R20 | met |
-| Hold slack, four modes, SS and FF, routed | 0 or better | -2.7 ps at SS, scan_in[1] to the first element of its chain, every mode | R20 | open |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over in any mode or corner, every port buffered | R20 | met |
-| Clock-domain crossings | every crossing listed | one entry names a register that no longer crosses; with the corrected entry the check passes (11 of 11) | R20 | open |
-| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R20 | met |
-| Utilization, cells over core less macros, final | 56% | 55.60% (sign-off's figure 69.37%) | R20 | met |
-| Placed cells, planned size corrected by unit | about 91,400 placed, 95,200 final (first estimate 52,000) | 94,971 final cells | R19, R20 | met |
-| SLVT share of cells | at most 35% | 0.85% | R20 | met |
-| Hold buffers | under 8% of cell area | 1,726 buffers, 1.02% | R20 | met |
-| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.55% on VDD and 2.11% on VSS (1.94% and 2.64% at 1.25 times), worst at FSE table 1 (estimate, typical SRAM views) | R20 | met |
-| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass, the macros taken as their LEF pins | R20 | met |
-| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 507 to 508, 46 lockups; one link of chain 5 at 30.3 um | R20 | open |
-| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R20 | met |
-| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R20 | met |
-| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R20 | met |
+| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | R21 | met |
+| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R21 | met |
+| Line and branch coverage | 90% | 95.5% of lines, 93.3% of branches | R21 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14, R21 | met |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | every register and macro input proved (7 of 7 items) | R21 | met |
+| Setup slack, four modes, SS and FF, routed | 0 or better | +3.6 ps at SS (func, mbist), +270 ps at FF; scan modes +3.77 ns | R21 | met |
+| Hold slack, four modes, SS and FF, routed | 0 or better | +3.0 ps at SS (an SRAM output to a register: an estimate, typical SRAM views), +8.3 ps at FF; scan_in ports +8.8 ps | R21 | met |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over in any mode or corner, every port buffered | R21 | met |
+| Clock-domain crossings | every crossing listed | 11 of 11 items | R21 | met |
+| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R21 | met |
+| Utilization, cells over core less macros, final | 56% | 56.26% (sign-off's figure 69.82%) | R21 | missed |
+| Placed cells, planned size corrected by unit | about 91,400 placed, 95,200 final (first estimate 52,000) | 96,990 final cells | R19, R21 | met |
+| SLVT share of cells | at most 35% | 0.80% | R21 | met |
+| Hold buffers | under 8% of cell area | 3,765 buffers, 2.20% | R21 | met |
+| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.55% on VDD and 2.11% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.94% and 2.64% at 1.25 times on R20 | R21, R20 | met |
+| Router violations, DRC, LVS | none | 0 router violations at detailed routing; on the final database, which had lost the router's patches, sign-off's routing check found 32,290 markers and DRC 25,844 in four rules; LVS passes | R21 | open |
+| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 507 to 508, 46 lockups, longest link 27.1 um | R21 | met |
+| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R21 | met |
+| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R21 | met |
+| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R21 | met |
 | Hand-off views read back at a top | port slacks of the models beside the flat run | views built; their check ends VIEWS FAIL with 4 faults (`build/checks/check-views.log`) | R20 | open |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
-| Continuous integration wall time | 20 min | 40 min 52 s on a quiet machine at commit 8eabe5f (flow to placement 35 min); 38 min 54 s beside a sign-off run (R19) | CI of 8eabe5f | open |
+| Continuous integration wall time | 20 min | 40 min 52 s on a quiet machine at commit 8eabe5f (flow to placement 35 min); 44 min 51 s at commit 4f784b7 beside R21's final stages and sign-off run | CI of 8eabe5f and 4f784b7 | open |
 
-The R20 figures come from sign-off's run with `--record`
-(`runs/signoff.csv`) and the own checks of the same `make signoff`. The
-head commit differs from the pass in four ways that it has not been
-routed with: the stitch keeps a link within the 30 um rule first (commit
-fc45e1b, checked at placement by continuous integration), the crossing
-entry is corrected (commit a4beb78), the pending list names R20's
-hold miss, and after global routing the flow measures the port budgets
-again and repairs hold with 15 ps of margin (commit 8eabe5f, not yet run
-past placement).
+The R21 figures come from sign-off's run R21b with `--record`
+(`runs/signoff.csv`) and the own checks of the same `make signoff`
+(`runs/r21_closing_pass.rst`). The head commit differs from that run in
+one way: the ECO stage's copy of the routed database gets the time of the
+copy, so that make builds the final database from it (commit 44a2031).
+No full pass has yet run with the ECO stage that keeps the router's
+patches.
 
 ## RTL freeze
 
@@ -133,39 +136,40 @@ make from committed files.
 
 ## Open items
 
-- Hold: scan_in[1] misses hold by 2.7 ps at SS in every mode on R20, at
-  the first element of its chain, whose clock branch arrives after the
-  register that the port budget refers to. The port buffers of c6500fa
-  met scan_in[4] and scan_in[22], which missed in R13. The ECO stage
-  found the miss and inserted one hold buffer on two nets, but its
-  detailed route re-read the whole design and reported 1,191,934
-  violations at 40% of its first pass, so it was stopped and the final
-  stage ran without the buffer (R20). The stage's route needs the changed
-  nets routed in the router's own session or with every other net held.
-  The cause found since: the flow's port budgets count from the mean
-  clock arrival that the tree stage measured on placement estimates and
-  wrote into its SDC as numbers, while sign-off measures it on the routed
-  tree; and R20's fast-corner hold lost 9.8 ps of the flow's 10 ps margin
-  between global and detailed routing. The head (8eabe5f) reads the flow's
-  SDC again after global routing, so that the reference follows the
-  routed clock wires, and repairs setup and hold there with a hold margin
-  of 15 ps (`flow/grt_post.tcl`). This has not been run: run R21 of
-  8eabe5f was started and stopped during synthesis, because the session
-  had less time left than a full pass takes (about 3 h 40 min).
-- Crossings: R20's sign-off failed on a crossing entry that named the
-  BIST link's fresh flag, which the new synthesis keeps as a register of
-  its own. The entry is corrected in the head, and the crossings check
-  passes on R20's database with it.
-- Chain spacing: one link of chain 5 is 30.3 um on R20 against 30 um, so the own chain check fails. The head's stitch (fc45e1b) keeps such a link within the rule first and passed the chain check at placement in continuous integration, but it has not been routed.
-- Views: the views of R20 are built, and their read-back check ends with 4 faults, not yet sorted by cause.
-- CI takes 38 min 54 s beside a sign-off run (R19) and 57 min beside a
-  detailed route, against the 20 min aimed at. The flow to placement
-  alone takes over 20 minutes, most of it in timing-driven global
-  placement on under two cores, so the lanes side by side cannot reach
-  the aim.
+- Routing and DRC: R21's final database had no router patches (the small
+  pieces of metal that the router adds for minimum area and end-of-line
+  rules). The ECO stage's repair session extracted the routed design and
+  then wrote the database that its route session turned into the final
+  one, and extraction rewrites the wires without patches. Sign-off's
+  routing check then found 32,290 markers (20,048 of them M2 minimum
+  area), and its DRC 25,844 markers in four rules that stock blocks do
+  not break (V1.M2.EN.2, M3.S.6, M2.S.6 and V1.S.3). The same loss
+  explains why the ECO routes of R18 and R20 reported over a million
+  violations for two changed nets. Commit b35e2a8 extracts in a session
+  that writes no database and keeps the routed database when nothing is
+  repaired; commit 44a2031 makes make take that copy (R21b read R21a's
+  database again because the copy kept the older time). That the DRC
+  markers come from the lost patches is likely (R20, whose final database
+  was a plain copy of the routed one, passed DRC) but not yet shown: no
+  sign-off run has read R21's routed database with its patches.
+- Utilization: 56.26% on R21 against 56%. R21 has 3,765 hold buffers
+  (2.20% of cell area) against R20's 1,726: the hold repair after global
+  routing added 1,077 at its 15 ps margin, and the tree stage 1,621
+  against R20's 1,175, after the stitch change of fc45e1b. The 15 ps
+  margin was spent: routed hold is +3.0 ps at SS. Untried: the larger
+  margin on the input-port paths only, delay cells in place of strings of
+  buffers (the platform bars them), or area recovery on paths with
+  setup slack.
+- Setup margin: +3.6 ps at SS on R21 against +8.6 ps on R20 and +18.5 ps
+  on R13. Global routing read +13.7 ps with the port budgets measured
+  again; detailed routing lost 10 ps.
+- Views: R21's views and their check are in `runs/r21_closing_pass.rst`.
+- CI takes 40 min 52 s on a quiet machine and 44 min 51 s beside a
+  sign-off run, against the 20 min aimed at. The flow to placement
+  alone takes 35 minutes, most of it in timing-driven global placement on
+  under two cores, so the lanes side by side cannot reach the aim.
 - The hub middle zone's limit of 67.5% rests on R13's routed result
   (R19).
-- The ECO stage keeps a margin of 1 ps for hold, and sign-off read the
-  one miss 0.3 ps worse than the stage's extraction.
-- `signoff run --release` was not run on R20, whose sign-off run already
-  fails.
+- The ECO stage's route of changed nets has not yet run with the
+  patches kept; on R18 and R20 it ran on a database without them.
+- `signoff run --release` was not run: R21's sign-off run fails.
