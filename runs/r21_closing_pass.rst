@@ -227,7 +227,29 @@ the check seen to fail on a bad input.
 7 Own checks and views
 ======================
 
-OWN
+The own checks of R21b's ``make signoff`` ended "Own checks: 4 passed,
+2 failed": cells failed on utilization (section 6); the chain check
+passed (24 chains of 507 to 508, 46 lockups, longest link 27.1 um, so
+the stitch of fc45e1b closes chain 5's 30.3 um of R20); shift passed (24
+chains, 1,573 bits, none wrong); the four-state check passed (401
+samples); the macro pin check passed at SS and FF; the views check ended
+VIEWS FAIL with 3 faults, one for each of three steps:
+
+- ``place_top``: the abstract has no VDD strap under three pads of the
+  lattice's top row (at x = 33.9, 83.9 and 133.9 um, y = 218.9 um), where
+  the check wants two. Not yet read further: whether the grid's M9 straps
+  stop short of that row or the abstract leaves them out.
+- ``time_top`` at SS: 8 port setup checks read 10.0 to 16.1 ps better on
+  the model than in sign-off's flat run, against the check's 10 ps
+  (s_axis_lit_tready, s_axis_seq_tready, m_axis_out_tvalid, three
+  scan_out ports, jtag_tdi and jtag_tms).
+- ``time_top`` at FF: 3 such checks, 10.0 to 10.6 ps (s_axis_lit_tready,
+  s_axis_seq_tready, m_axis_out_tvalid).
+
+The chain description and the GDS view passed. Hold at the outputs reads
+up to 307.9 ps better on the models than flat; the check reports it and
+does not judge it. R20's views check had 4 faults; its chain fault is
+gone.
 
 8 Not run or not judged
 =======================

@@ -62,7 +62,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | Scan shift through every chain of the final netlist | pass | pass, 24 chains | R21 | met |
 | Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R21 | met |
 | Four-state check of control outputs after reset | none unknown | pass, 401 samples | R21 | met |
-| Hand-off views read back at a top | port slacks of the models beside the flat run | views built; their check ends VIEWS FAIL with 4 faults (`build/checks/check-views.log`) | R20 | open |
+| Hand-off views read back at a top | port slacks of the models beside the flat run | views built; their check ends VIEWS FAIL with 3 faults: no VDD strap under three pads of the lattice's top row in the abstract, and 11 port setup checks on the models 10.0 to 16.1 ps better than flat at SS and FF | R21 | open |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 | Continuous integration wall time | 20 min | 40 min 52 s on a quiet machine at commit 8eabe5f (flow to placement 35 min); 44 min 51 s at commit 4f784b7 beside R21's final stages and sign-off run | CI of 8eabe5f and 4f784b7 | open |
 
@@ -163,7 +163,11 @@ make from committed files.
 - Setup margin: +3.6 ps at SS on R21 against +8.6 ps on R20 and +18.5 ps
   on R13. Global routing read +13.7 ps with the port budgets measured
   again; detailed routing lost 10 ps.
-- Views: R21's views and their check are in `runs/r21_closing_pass.rst`.
+- Views: R21's views check fails in three steps
+  (`runs/r21_closing_pass.rst`, section 7): the abstract shows no VDD
+  strap under the three pads of the lattice's top row, not yet read
+  further, and 11 port setup checks read 10.0 to 16.1 ps better on the
+  models than flat, against the check's 10 ps.
 - CI takes 40 min 52 s on a quiet machine and 44 min 51 s beside a
   sign-off run, against the 20 min aimed at. The flow to placement
   alone takes 35 minutes, most of it in timing-driven global placement on
