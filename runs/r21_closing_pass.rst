@@ -237,8 +237,13 @@ VIEWS FAIL with 3 faults, one for each of three steps:
 
 - ``place_top``: the abstract has no VDD strap under three pads of the
   lattice's top row (at x = 33.9, 83.9 and 133.9 um, y = 218.9 um), where
-  the check wants two. Not yet read further: whether the grid's M9 straps
-  stop short of that row or the abstract leaves them out.
+  the check wants two. Cause: the pads are 20 um wide, so the top row's
+  pads reach y = 228.9 um, while the M9 straps of the abstract (and of the
+  grid) end at y = 227.889 um. The two straps under each of those pads
+  (at x = 28.1 and 38.1 um for the first) run under all of the pad but
+  its top 1.0 um, and the check wants a strap under the whole pad. Either
+  the straps reach the die's edge or the check's rule is changed with a
+  reason; neither is done.
 - ``time_top`` at SS: 8 port setup checks read 10.0 to 16.1 ps better on
   the model than in sign-off's flat run, against the check's 10 ps
   (s_axis_lit_tready, s_axis_seq_tready, m_axis_out_tvalid, three

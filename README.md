@@ -62,7 +62,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | Scan shift through every chain of the final netlist | pass | pass, 24 chains | R21 | met |
 | Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R21 | met |
 | Four-state check of control outputs after reset | none unknown | pass, 401 samples | R21 | met |
-| Hand-off views read back at a top | port slacks of the models beside the flat run | views built; their check ends VIEWS FAIL with 3 faults: no VDD strap under three pads of the lattice's top row in the abstract, and 11 port setup checks on the models 10.0 to 16.1 ps better than flat at SS and FF | R21 | open |
+| Hand-off views read back at a top | port slacks of the models beside the flat run | views built; their check ends VIEWS FAIL with 3 faults: the top row of VDD pads reaches 1.0 um past the M9 straps' ends, and 11 port setup checks on the models 10.0 to 16.1 ps better than flat at SS and FF | R21 | open |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 | Continuous integration wall time | 20 min | 40 min 52 s on a quiet machine at commit 8eabe5f (flow to placement 35 min); 44 min 51 s at commit 4f784b7 beside R21's final stages and sign-off run | CI of 8eabe5f and 4f784b7 | open |
 
@@ -164,10 +164,11 @@ make from committed files.
   on R13. Global routing read +13.7 ps with the port budgets measured
   again; detailed routing lost 10 ps.
 - Views: R21's views check fails in three steps
-  (`runs/r21_closing_pass.rst`, section 7): the abstract shows no VDD
-  strap under the three pads of the lattice's top row, not yet read
-  further, and 11 port setup checks read 10.0 to 16.1 ps better on the
-  models than flat, against the check's 10 ps.
+  (`runs/r21_closing_pass.rst`, section 7): the top row of 20 um VDD
+  pads reaches 1.0 um past the end of the M9 straps (y = 227.889 um), and
+  the check wants a strap under the whole pad; and 11 port setup checks
+  read 10.0 to 16.1 ps better on the models than flat, against the
+  check's 10 ps.
 - CI takes 40 min 52 s on a quiet machine and 44 min 51 s beside a
   sign-off run, against the 20 min aimed at. The flow to placement
   alone takes 35 minutes, most of it in timing-driven global placement on
