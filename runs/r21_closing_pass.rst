@@ -20,7 +20,9 @@ utilization check to 56%. It changes none of the files that synthesis,
 placement, the clock tree or routing read, and make found those stages up
 to date. ``make signoff NUM_CORES=12`` then ran the ECO stage, the final
 stage, the sign-off run with ``--record`` (R21b) and the own checks with
-the views.
+the views. R21b read R21a's final database again (section 5), so after
+commit 44a2031 the final stage was run by hand on the routed database and
+sign-off's routing, drc and lvs checks were run on it alone (R21c).
 
 Against R20 the pass was the first with:
 
@@ -144,7 +146,8 @@ own that writes no database (``flow/eco_extract.tcl``), has the repair
 session read its SPEF, and makes the routed database the stage's result
 when nothing is repaired. ``make gds-complete`` (part of ``make final``)
 reads the wires of the joined paths' nets from the database and adds to
-the GDS what its top cell and vias lack (``flow/gds_wires.py``,
+the GDS what its top cell and vias lack (the DEF with patches, of R21c,
+had no such paths) (``flow/gds_wires.py``,
 ``flow/gds_complete.py``); on R21 it added 12 shapes in 12 nets, and a
 second run added none. Commit cfde0c9 removes the slack row.
 
@@ -205,6 +208,30 @@ worst setup at SS is u_drain.step2[32] to u_drain.u_output.skid_data[167]
 Static drop: 1.55% on VDD and 2.11% on VSS, both worst at FSE table 1,
 as on R20.
 
+R21c: the routed database with its patches
+-------------------------------------------
+
+After commit 44a2031, the final stage was run again by hand in a copy of
+the build: the routed database copied as ``5_4_eco.odb`` and
+``6_1_fill.odb`` (the ECO stage had nothing to repair), the engine's
+``do-6_report`` and ``do-gds`` steps, and ``make gds-complete``, which
+found no joined paths this time and added nothing. The engine's
+``finish`` target was not used, since in a fresh clone it found the
+committed files newer than the build and began synthesis again (stopped
+at once). ``signoff run --only routing,drc,lvs`` on that database::
+
+  PASS  lvs          7 of 7 items passed, 277 s
+  PASS  routing      6 of 6 items passed, 1078 s
+  PASS  drc          3 of 3 items passed, 1113 s
+          note: the deck ran on 69 of the die's 345 windows
+          note: 64370 markers lie in 17 rules that stock blocks break too, and are not judged
+  SIGNOFF PARTIAL arbroath_evl (not signed off): 3 passed
+
+So every routing and DRC marker of R21a and R21b came from the lost
+patches, and with them the three layout checks pass. The other checks of
+R21b do not read the patches (extraction drops them), but no single
+sign-off run has judged this database in full.
+
 6 Utilization
 =============
 
@@ -259,10 +286,9 @@ gone.
 8 Not run or not judged
 =======================
 
-- No sign-off run has read R21's routed database with its patches, so
-  whether the routing and DRC markers all come from the lost patches is
-  not shown. R20, whose final database was a copy of the routed one,
-  passed DRC under the sign-off version of that session.
+- No single sign-off run has judged R21's routed database with its
+  patches in full: R21c ran routing, drc and lvs on it, R21b every check
+  on the database without patches.
 - The ECO stage's route of changed nets did not run (nothing was
   repaired), so its path with the patches kept is untried.
 - ``signoff run --release`` was not run, since R21's sign-off run fails.

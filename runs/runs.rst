@@ -58,7 +58,11 @@ R21   Hold repair at GR, routed           GDS        +3.6     0        +3.0     
 R21 was first started at commit 8eabe5f and stopped during synthesis,
 because that session had less time left than a pass takes. The figures
 above are those of its second start, at commit 4f784b7 in a clean clone
-(``r21_closing_pass.rst``).
+(``r21_closing_pass.rst``). Its routed row is sign-off's R21b, on a final
+database that had lost the router's patches, so the routing and DRC
+checks failed there; DRC counts the router's violations at detailed
+routing. R21c ran routing, drc and lvs on the routed database with its
+patches, and all three passed.
 
 Each run that decided something has a record in this folder
 (``rNN_*.rst``).

@@ -30,9 +30,12 @@ ended SIGNOFF FAIL on two checks, routing and drc. The final database had
 lost the router's patches: the ECO stage's repair session extracted the
 design and then wrote the database that became the final one (R21a), and
 R21b read that same database again, because make kept the final database
-of R21a (commits b35e2a8 and 44a2031 correct both). The utilization is
-56.26% against the specification's 56%. The open items below give each
-with its figure and cause.
+of R21a (commits b35e2a8 and 44a2031 correct both). With the routed
+database and its patches as the final one (R21c, final stage run by hand),
+sign-off's routing, drc and lvs checks pass; no single sign-off run has
+yet judged that database in full. The utilization is 56.26% against the
+specification's 56%. The open items below give each with its figure and
+cause.
 
 ## Targets
 
@@ -57,7 +60,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | SLVT share of cells | at most 35% | 0.80% | R21 | met |
 | Hold buffers | under 8% of cell area | 3,765 buffers, 2.20% | R21 | met |
 | Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.55% on VDD and 2.11% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.94% and 2.64% at 1.25 times on R20 | R21, R20 | met |
-| Router violations, DRC, LVS | none | 0 router violations at detailed routing; on the final database, which had lost the router's patches, sign-off's routing check found 32,290 markers and DRC 25,844 in four rules; LVS passes | R21 | open |
+| Router violations, DRC, LVS | none | with the router's patches (R21c): routing 6 of 6, DRC and LVS pass; on R21b's final database, which had lost them, routing found 32,290 markers and DRC 25,844 | R21c, R21b | met in R21c, not yet in one full run |
 | Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 507 to 508, 46 lockups, longest link 27.1 um | R21 | met |
 | Scan shift through every chain of the final netlist | pass | pass, 24 chains | R21 | met |
 | Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R21 | met |
@@ -142,16 +145,14 @@ make from committed files.
   then wrote the database that its route session turned into the final
   one, and extraction rewrites the wires without patches. Sign-off's
   routing check then found 32,290 markers (20,048 of them M2 minimum
-  area), and its DRC 25,844 markers in four rules that stock blocks do
-  not break (V1.M2.EN.2, M3.S.6, M2.S.6 and V1.S.3). The same loss
-  explains why the ECO routes of R18 and R20 reported over a million
-  violations for two changed nets. Commit b35e2a8 extracts in a session
-  that writes no database and keeps the routed database when nothing is
-  repaired; commit 44a2031 makes make take that copy (R21b read R21a's
-  database again because the copy kept the older time). That the DRC
-  markers come from the lost patches is likely (R20, whose final database
-  was a plain copy of the routed one, passed DRC) but not yet shown: no
-  sign-off run has read R21's routed database with its patches.
+  area), and its DRC 25,844 markers in four rules. The same loss explains
+  why the ECO routes of R18 and R20 reported over a million violations
+  for two changed nets. Commit b35e2a8 extracts in a session that writes
+  no database and keeps the routed database when nothing is repaired;
+  commit 44a2031 makes make take that copy (R21b read R21a's database
+  again because the copy kept the older time). On R21's routed database
+  with its patches (R21c) routing, drc and lvs pass. A full `make
+  signoff` of the head has not run.
 - Utilization: 56.26% on R21 against 56%. R21 has 3,765 hold buffers
   (2.20% of cell area) against R20's 1,726: the hold repair after global
   routing added 1,077 at its 15 ps margin, and the tree stage 1,621
