@@ -67,7 +67,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | Four-state check of control outputs after reset | none unknown | pass, 401 samples | R21 | met |
 | Hand-off views read back at a top | port slacks of the models beside the flat run | views built; their check ends VIEWS FAIL with 3 faults: the top row of VDD pads reaches 1.0 um past the M9 straps' ends, and 11 port setup checks on the models 10.0 to 16.1 ps better than flat at SS and FF | R21 | open |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
-| Continuous integration wall time | 20 min | 40 min 52 s on a quiet machine at commit 8eabe5f (flow to placement 35 min); 44 min 51 s at commit 4f784b7 beside R21's final stages and sign-off run | CI of 8eabe5f and 4f784b7 | open |
+| Continuous integration wall time | 20 min | 40 min 52 s on a quiet machine at commit 8eabe5f (flow to placement 35 min); 44 min 51 s at commit 4f784b7 beside R21's final stages and sign-off run; 39 min 16 s at commit b9106fd, partly beside R21c's layout checks | CI of 8eabe5f, 4f784b7 and b9106fd | open |
 
 The R21 figures come from sign-off's run R21b with `--record`
 (`runs/signoff.csv`) and the own checks of the same `make signoff`
@@ -170,8 +170,8 @@ make from committed files.
   the check wants a strap under the whole pad; and 11 port setup checks
   read 10.0 to 16.1 ps better on the models than flat, against the
   check's 10 ps.
-- CI takes 40 min 52 s on a quiet machine and 44 min 51 s beside a
-  sign-off run, against the 20 min aimed at. The flow to placement
+- CI takes 39 to 45 minutes (40 min 52 s on a quiet machine, 44 min 51 s
+  beside a sign-off run), against the 20 min aimed at. The flow to placement
   alone takes 35 minutes, most of it in timing-driven global placement on
   under two cores, so the lanes side by side cannot reach the aim.
 - The hub middle zone's limit of 67.5% rests on R13's routed result
