@@ -23,9 +23,9 @@ macros where the specification counts 14: three ``fakeram7_256x256`` buffer
 regions, two ``fakeram7_256x32`` code tables, two ``fakeram7_256x32``
 symbol lists and three ``fakeram7_64x21`` FSE tables.
 
-Figures that come from a run name it. They are those of run R13 until the
-closing run replaces them, and most of them stand in the tables of section
-12, which a script writes from the views.
+Figures that come from a run name it. They are those of run R24, the
+closing full pass, and most of them stand in the tables of section 12,
+which a script writes from the views.
 
 2 Outline
 =========
@@ -47,7 +47,7 @@ on the north edge, and MY exchanges the west and east edges.
 Every signal pin is a rectangle on the outline, on the edge and layer given
 in the table below. The pins were placed by the flow next to the logic that
 they serve, so their exact positions are those of the abstract, and section
-12 gives their spans in run R13.
+12 gives their spans.
 
 =====  ======================================================  =====  =====
 Edge   Ports                                                   Pins   Layer
@@ -114,10 +114,10 @@ The top places the block so that these pads fall on the chip's bumps
 and places no other power shape over the outline. The drop figures assume
 all 23 pads.
 
-The abstract of run R13 (section 11) was written with an earlier phase,
-which put VDD pads at (20 + 50i, 20 + 50j) um and the straps of VDD at
-5 + 10k um and of VSS at 10 + 10k um. The abstract of the closing full
-pass carries the straps given above.
+The abstract of run R24 (section 11) carries the straps given above as
+its VDD and VSS pins on M9, and the views check places it at a small top
+and checks that two straps of the pad's rail lie under each of the 23 pads
+(section 11).
 
 The limit of 3% per rail at 1.25 times the workload's power is 2.4% at
 the workload's power, and the whole of it is the block's own. Sign-off
@@ -155,11 +155,14 @@ Port          Period                   Modes
 
 Each clock has its own tree inside the block. The insertion delay from the
 pin to the registers, and the mean arrival at the registers, are given for
-both corners in section 12. The stream port registers sit within 30 ps of
-the mean arrival (17.6 ps at SS and 13.3 ps at FF after the clock tree of
-run R13). A top that clocks its own registers on these interfaces at the
-block's clock pin arrival plus that mean sees the block's port registers as
-part of a balanced tree. The Liberty models carry the block's tree, so the
+both corners in section 12. After the clock tree of run R24, on placement
+parasitics (``make cts-report``), the 805 stream port registers sit at
+most 34.0 ps from the mean arrival at SS and 27.5 ps at FF, the worst at
+``u_ingress.u_seq_skid.pin_data[52]``. The port budgets of the mode SDCs
+count from the mean arrival, and sign-off times every port register on the
+routed design against them. A top that clocks its own registers on these
+interfaces at the block's clock pin arrival plus that mean sees the block's
+port registers as part of a balanced tree within those offsets. The Liberty models carry the block's tree, so the
 top times them with propagated clocks and adds no latency for the block.
 
 7 Resets
