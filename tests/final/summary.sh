@@ -19,11 +19,12 @@ for check in "$@"; do
   line=$(grep -E 'PASS|FAIL|OPEN|ERROR' "$log" 2>/dev/null | tail -n 1)
 
   # Sign-off's open items leave its exit code at 0, and only its FAIL and
-  # ERROR count against the run
+  # ERROR count against the run. The verdict line goes on after the verdict
+  # ("SIGNOFF PASS arbroath_evl: 29 passed; ...")
   if [ "$check" = signoff ]; then
     status=$(cat "$dir/signoff.status" 2>/dev/null || echo none)
     line=$(tail -n 1 "$log" 2>/dev/null)
-    if [ "$status" = 0 ] && [[ "$line" =~ ^SIGNOFF\ (PASS|OPEN)$ ]]; then
+    if [ "$status" = 0 ] && [[ "$line" =~ ^SIGNOFF\ (PASS|OPEN)(\ |$) ]]; then
       result=done
     else
       result=FAIL
