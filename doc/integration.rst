@@ -429,5 +429,5 @@ so the macros must be merged in by name at the top. The power of one block
 at the workload's activity is given in *Arbroath-EVL IR drop report*,
 section 4 (sign-off's figure, an estimate for the same reason), and four
 instances draw four times that. The cell counts of
-the specification are estimates, and the block holds 95,215 placed cells in
-run R13.
+the specification are estimates, and the block holds 96,897 standard cells
+without taps, fill and decap in run R24.

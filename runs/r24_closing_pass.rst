@@ -1,0 +1,124 @@
+.. ==========================================================================
+.. r24_closing_pass.rst  Closing pass: SIGNOFF PASS
+.. ==========================================================================
+
+===============================
+R24 Closing pass: SIGNOFF PASS
+===============================
+
+1 Run
+=====
+
+The pass was built by ``make signoff NUM_CORES=12`` in a clean clone of
+commit ee7696b with an empty build folder, from 09:34 to 14:59 on one
+machine of 15 cores. Against R22 it is the first full pass with the ECO
+stage's load split (9890681, fe75c44) and the head's view scripts (the
+models of R21v and the abstract's supply pins on M9 only, 566ed86).
+
+======================================  ============  ======================================
+Stage                                   Wall time     Result
+======================================  ============  ======================================
+Synthesis to the clock tree             43 min        as R22: 1,520 hold buffers at the tree
+Global route                            34 min        3,663 hold buffers, setup +10.51 ps
+Detailed route                          1 h 42 min    0 violations
+ECO stage (extract, repair, route)      64 min        8 cells, 13 nets, 0 violations
+Final database, GDS completion          9 min
+Sign-off run with ``--record``          56 min        SIGNOFF PASS, 29 checks
+Own checks with the views               17 min        6 of 6 pass
+======================================  ============  ======================================
+
+Every stage up to detailed route repeats R22 (same violation counts in
+every router iteration, same hold buffers), and the ECO stage repeats
+R22x: the final database has the same SHA-256 as R22x's
+(``babe810d...``), so R22x's figures and picture are R24's.
+
+2 ECO stage
+===========
+
+::
+
+  [INFO FLW-0950] Net net11771: 111 loads over the slew limit split behind 4 buffers.
+  [INFO FLW-0941] ECO repair: 8 cells added, 0 resized, 13 nets to reroute.
+
+  Cells added          8
+  Cells resized        0
+  Nets rerouted        13
+  Routing violations   0
+
+  stage   corner setup WNS setup TNS  hold WNS  hold TNS   slew    cap
+  before  slow       15.2       0.0       1.5       0.0     21      0
+  before  fast      275.1       0.0       7.9       0.0     30      0
+  after   slow       15.1       0.0       1.4       0.0      0      0
+  after   fast      274.6       0.0       8.0       0.0      0      0
+
+The ECO route took four iterations (160, 86, 67 and 0 violations).
+
+3 Sign-off
+==========
+
+``signoff run --record`` (signoff 1.6d) of the same ``make signoff``::
+
+  PASS  electrical   25 of 25 items passed, 735 s
+  PASS  slack        84 of 84 items passed, 743 s
+  PASS  ir           2 of 2 items passed, 1118 s
+  PASS  drc          3 of 3 items passed, 1543 s
+  PASS  routing      6 of 6 items passed, 1811 s
+  PASS  rtl          7 of 7 items passed, 3378 s
+  SIGNOFF PASS arbroath_evl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every check passed: lock, placement, size, structure, design, bench (16 of
+16), grid, coverage (95.5% of lines, 93.3% of branches), crossings (11 of
+11), lvs, macros, parasitics, electrical (worst slew 0.3125 ns at FF
+against 0.32), slack, corners, power (53.7 mW), ir (1.56% on VDD, 2.12%
+on VSS, both worst at FSE table 1), exceptions, constrained, clocks (port
+skew 32.6 ps at SS), sdc, gatesim (24 of 24), drc, equiv, mutants (26 of
+30, control 18 of 20), routing, rtl (every register and macro input),
+goals and faults. ``record`` is not applicable in a run that writes
+``runs/signoff.csv``.
+
+=============  ==========  ==========  ==========  ==========
+Mode           Setup, SS   Setup, FF   Hold, SS    Hold, FF
+=============  ==========  ==========  ==========  ==========
+func           +0.0151     +0.2743     +0.0014     +0.0080
+mbist          +0.0151     +0.2743     +0.0014     +0.0080
+scan_shift     +3.7735     +3.8606     +0.0014     +0.0080
+scan_capture   +3.7735     +3.8606     +0.0014     +0.0080
+=============  ==========  ==========  ==========  ==========
+
+Slacks in ns. The worst hold at SS (+1.4 ps) is an SRAM output to a
+register and rests on the typical-only SRAM views, so it is an estimate.
+
+4 Own checks
+============
+
+- cells PASS: 96,897 cells without taps, fill and decap, 12,419.6 um2
+  with taps, utilization 55.99% against 56%, 3,663 hold buffers
+  (214.8 um2, 1.73%);
+- scan-final PASS: 24 chains of 507 to 508, 12,179 core flip-flops, 46
+  lockups, longest link 27.1 um; shift PASS, 24 chains;
+- four-state PASS, 401 samples; macro pins PASS at SS and FF;
+- views PASS: place_top (every one of the 23 lattice pads over two M9
+  straps of its rail), time_top at SS and FF (model minus sign-off, SS:
+  inputs +6.6 to +9.2 ps for setup and +2.0 to +3.2 ps for hold, outputs
+  -4.0 to -0.3 ps for setup and -0.3 to +3.4 ps for hold; FF: inputs +3.2
+  to +4.0 and +0.7 to +1.2 ps, outputs within 0.3 ps), chains and GDS.
+
+``make signoff`` itself exited 1 after this summary::
+
+  Own checks: 6 passed, 0 failed
+  Sign-off did not end in PASS or OPEN
+
+The summary script matched the verdict only when nothing followed it on
+the line, and sign-off's verdict line goes on (``SIGNOFF PASS
+arbroath_evl: 29 passed; ...``); no earlier pass had ended in PASS or
+OPEN, so the fault had not shown. The script now accepts the verdict
+followed by a space. Run again on R24's check folder it exits 0, and on a
+copy whose verdict line reads FAIL it exits 1 with the same message. A
+full ``make signoff`` of the fixed script has not been run.
+
+5 Not run
+=========
+
+``signoff run --release`` has not been run on R24: the pass
+ended with too little time left for a second full sign-off run before
+this record was written.

@@ -12,27 +12,22 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of R22x (R22 with the ECO stage of
-fe75c44), drawn by `make image-final`.
+The picture is the routed design of R22x, drawn by `make image-final`;
+R24's final database is byte-identical to it (same SHA-256).
 
-**Not signed off.** Release 1.0 is still the design of the full pass R20
-(`runs/r20_closing_pass.rst`). The latest full pass, R22, was built by one
-`make signoff` from a clean checkout of commit a287e18, which repairs hold
-with the kit's `HB1xp67` and runs the M8/M9 mesh out to the die edge
-(`runs/r22_closing_pass.rst`). Its sign-off run passed 28 checks, among
-them routing, DRC and LVS (the first full pass to keep the router's
-patches), setup and hold in all four modes at SS and FF (+15.1 ps and
-+1.4 ps at SS), static drop (1.56% and 2.12%), mutants, equivalence, the
-RTL comparison and gate-level BIST on all ten macros. It ended SIGNOFF
-FAIL on one check, electrical: 30 scan-enable pins of one net of 111 loads
-reach 0.355 ns of slew at FF against 0.32 ns, which the ECO stage's
-repair did not see. Commit fe75c44 makes the ECO stage split such a net.
-That stage, run again on R22's routed database (R22x), put the net behind
-four buffers and rerouted 13 nets with no violation, and sign-off's
-electrical (25 of 25) and slack (84 of 84) checks alone pass on it; no
-full sign-off run has judged R22x. Every own check of R22 but the views check
-passed, and utilization is 55.99% against the specification's 56%. The
-open items below give each with its figure and cause.
+**Signed off: SIGNOFF PASS.** R24, one `make signoff NUM_CORES=12` from a
+clean checkout of commit ee7696b (`runs/r24_closing_pass.rst`), ended
+`SIGNOFF PASS arbroath_evl: 29 passed` (signoff 1.6d), with every own
+check passing, the views and their read-back check among them (6 of 6).
+Release 1.0 is the design of commit ee7696b as R24 built it; the commits
+after it change documents, records and the own-check summary script
+(below), not the design or its flow. `signoff run --release` has not yet
+been run on R24, so the release bars are not yet judged. `make signoff`
+itself exited 1 in R24 because the summary script did not accept a
+verdict line that goes on after `SIGNOFF PASS`; the script is fixed and
+shown to pass on R24's checks and fail on a FAIL verdict, and no full
+pass has run it since. The open items below give each with its figure and
+cause.
 
 ## Targets
 
@@ -42,36 +37,34 @@ figure measured, with the run that measured it. Runs are recorded in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | R22 | met |
-| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R22 | met |
-| Line and branch coverage | 90% | 95.5% of lines, 93.3% of branches | R22 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14, R22 | met |
-| Sign-off's comparison of the final netlist with the RTL | every register matched | every register and macro input proved (7 of 7 items) | R22 | met |
-| Setup slack, four modes, SS and FF, routed | 0 or better | +15.1 ps at SS (func, mbist), +274 ps at FF; scan modes +3.77 ns | R22 | met |
-| Hold slack, four modes, SS and FF, routed | 0 or better | +1.4 ps at SS (an SRAM output to a register: an estimate, typical SRAM views), +8.0 ps at FF | R22 | met |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | R22: 30 scan-enable pins over the 0.32 ns slew limit at FF (0.355 ns), 21 at SS, in every mode. R22x, with the ECO load split: none over (worst 0.3125 ns at FF), by sign-off's electrical check alone | R22, R22x | missed in R22; met in R22x, not in a full run |
-| Clock-domain crossings | every crossing listed | 11 of 11 items | R22 | met |
-| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF (worst setup +15.1 ps) | R22 | met |
-| Utilization, cells over core less macros, final | 56% | 55.99% (sign-off's figure 69.64%) | R22 | met |
-| Placed cells, planned size corrected by unit | about 91,400 placed, 95,200 final (first estimate 52,000) | 96,893 final cells | R19, R22 | met |
-| SLVT share of cells | at most 35% | 0.82% | R22 | met |
-| Hold buffers | under 8% of cell area | 3,663 buffers (3,581 `HB1xp67`), 1.73% | R22 | met |
-| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.56% on VDD and 2.12% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.95% and 2.65% at 1.25 times | R22 | met |
-| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass in one full `make signoff` | R22 | met |
-| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 507 to 508, 46 lockups, longest link 27.1 um | R22 | met |
-| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R22 | met |
-| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R22 | met |
-| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R22 | met |
-| Hand-off views read back at a top | port slacks of the models beside the flat run | R22 with the scripts of a287e18: VIEWS FAIL in 3 steps, the supplies with pin shapes on M8 at the die edge, and the models' faults that R21v found (output setup up to 15.8 ps better than flat); on R21 the head's models read at most 8.2 ps better than flat at SS (R21v). Every lattice pad lies over two M9 straps on R22 | R22, R21v | open |
+| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | R24 | met |
+| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R24 | met |
+| Line and branch coverage | 90% | 95.5% of lines, 93.3% of branches | R24 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14, R24 | met |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | every register and macro input proved (7 of 7 items); in R22x's full run the same check failed once on the same netlist and passed run again alone (`runs/r22_closing_pass.rst`, section 7) | R24 | met |
+| Setup slack, four modes, SS and FF, routed | 0 or better | +15.1 ps at SS (func, mbist), +274 ps at FF; scan modes +3.77 ns | R24 | met |
+| Hold slack, four modes, SS and FF, routed | 0 or better | +1.4 ps at SS (an SRAM output to a register: an estimate, typical SRAM views), +8.0 ps at FF | R24 | met |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over; worst slew 0.3125 ns at FF (limit 0.32), the ECO stage's load split on the 111-load scan-enable net of R22 | R24 | met |
+| Clock-domain crossings | every crossing listed | 11 of 11 items | R24 | met |
+| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R24 | met |
+| Utilization, cells over core less macros, final | 56% | 55.99% (12,419.6 um2 with taps; sign-off's figure 69.64%) | R24 | met |
+| Placed cells, planned size corrected by unit | about 91,400 placed, 95,200 final (first estimate 52,000) | 96,897 final cells | R19, R24 | met |
+| SLVT share of cells | at most 35% | 0.82% | R24 | met |
+| Hold buffers | under 8% of cell area | 3,663 buffers (3,581 `HB1xp67`), 1.73% | R24 | met |
+| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.56% on VDD and 2.12% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.95% and 2.65% at 1.25 times | R24 | met |
+| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R24 | met |
+| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 507 to 508, 46 lockups, longest link 27.1 um | R24 | met |
+| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R24 | met |
+| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R24 | met |
+| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R24 | met |
+| Hand-off views read back at a top | port slacks of the models beside the flat run | VIEWS PASS: the abstract placed at a small top with every lattice pad over two M9 straps; models minus flat at SS: inputs +6.6 to +9.2 ps setup and +2.0 to +3.2 ps hold, outputs -4.0 to -0.3 ps setup and -0.3 to +3.4 ps hold; at FF within 4 ps | R24 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 | Continuous integration wall time | 20 min | 40 min 52 s on a quiet machine at commit 8eabe5f (flow to placement 35 min); 46 min 56 s at commit e08682d beside R22's detailed route; 68 min 57 s at commit fe75c44 beside R22's sign-off run and R22x's ECO route | CI of 8eabe5f, e08682d and fe75c44 | open |
 
-The R22 figures come from sign-off's run of R22 with `--record`
+The R24 figures come from sign-off's run of R24 with `--record`
 (`runs/signoff.csv`) and the own checks of the same `make signoff`
-(`runs/r22_closing_pass.rst`). The head differs from that run in the ECO
-stage's load split (commits 9890681 and fe75c44), in the views' scripts
-(the models' fixes of R21v, and the abstract's supply pins on M9 only,
-566ed86), and in documents and records.
+(`runs/r24_closing_pass.rst`), at commit ee7696b. The head differs from
+that commit in documents, records and the own-check summary script.
 
 ## RTL freeze
 
@@ -135,36 +128,24 @@ make from committed files.
 
 ## Open items
 
-- Slew and a full sign-off of the fix: on R22, 30 scan-enable pins of
-  u_table_ml's count registers (`counts[24]` to `counts[32]`) reach
-  0.355 ns at FF against the 0.32 ns limit, on one net of 111 loads that a
-  `BUFx24` drives at 79 ps. The ECO stage's `repair_design` judges new
-  nets by wire-load models and did not see it. Commit fe75c44 splits the
-  loads of such a net into groups of at most 32, each behind a `BUFx6f`.
-  On R22x sign-off's electrical and slack checks pass; its routing, DRC,
-  LVS and other checks were not run, so the next full `make signoff` of
-  the head is what can end SIGNOFF PASS.
-- Views: R22's views check ran with the scripts of a287e18, before the
-  models' fixes of R21v (`runs/r21_views.rst`) were merged, and failed in
-  three steps: the two timing steps on those models' faults, and place_top
-  on supply pin shapes on M8, because pdngen makes a pin of every strap end
-  at the die edge and the M8 straps reach it since a287e18. R21's pad
-  fault is answered: every lattice pad lies over two M9 straps. Since
-  566ed86 the abstract keeps the supply pins on M9 only, and place_top
-  then passes on R22's final database. The views of the closing database
-  have not been built and checked with the head's scripts.
-- Utilization is met at 55.99% with 2.3 um2 to spare, which leaves little
-  room for the ECO stage. The trial R23 (`runs/r23_grt_margins.rst`)
-  repairs scan inputs to 10 ps and every other endpoint to 15 ps after
-  global routing, and reads 55.51% with half the hold buffers; it has not
-  been routed.
+- `signoff run --release` has not been run on R24, so the release bars
+  are not judged and release 1.0's record lacks their verdict.
+- `make signoff` exited 1 in R24 on the summary script's fault (section
+  4 of the run record); the fixed script has not run in a full pass.
+- Sign-off's `rtl` check gave two verdicts on the same files: it failed in
+  R22x's full run (285 registers, the merged SRAM collar registers
+  without partner) and passed run again alone on R22 and R22x, and in
+  R24. The cause inside the command was not traced.
+- Utilization is met at 55.99% with about 1.4 um2 to spare. The trial R23
+  (`runs/r23_grt_margins.rst`) repairs scan inputs to 10 ps and every
+  other endpoint to 15 ps after global routing, and reads 55.51% with half
+  the hold buffers; it has not been routed.
 - Hold margin at SS is +1.4 ps (an SRAM output to a register, on the
   typical-only SRAM views, an estimate).
-- CI takes 40 to 47 minutes (40 min 52 s on a quiet machine at 8eabe5f,
+- CI takes 40 to 69 minutes (40 min 52 s on a quiet machine at 8eabe5f,
   46 min 56 s at e08682d beside R22's detailed route), against the 20 min
   aimed at. The flow to placement alone takes 35 minutes, most of it in
   timing-driven global placement on under two cores, so the lanes side by
   side cannot reach the aim.
 - The hub middle zone's limit of 67.5% rests on R13's routed result
   (R19).
-- `signoff run --release` was not run: R22's sign-off run fails.
