@@ -12,7 +12,7 @@ BUILD        ?= $(PROJECT_ROOT)/build/$(DESIGN)
 include flow/config.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan placed place-report place cts cts-report grt route eco final gds-complete power-sources ir-levels image image-final check-floorplan check-scan check-vectors outline units clean
+.PHONY: all synth floorplan placed place-report place cts cts-report grt route eco final gds-complete power-sources ir-levels image image-final check-floorplan zone-growth check-scan check-vectors outline units clean
 all: place image
 
 # ==============================================================================
@@ -196,6 +196,14 @@ check-floorplan: $(FLOORPLAN_DB)
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  MACRO_HALO_UM="$(MACRO_PLACE_HALO)" \
 	  $(OPENROAD) flow/check_floorplan.tcl
+
+# Splits a zone's growth from the placed to the final database by the
+# cells added after placement (clock tree, hold buffers, ECO), resizes and
+# moves. ZONE names a zone of flow/zones.tcl.
+ZONE ?= hub_middle
+zone-growth: $(BUILD)/placed.odb $(BUILD)/6_final.odb
+	PLACED_ODB=$(BUILD)/placed.odb FINAL_ODB=$(BUILD)/6_final.odb ZONE=$(ZONE) \
+	  $(OPENROAD) flow/zone_growth.tcl
 
 # Fails on any fault of the scan chains against the plan
 check-scan: $(BUILD)/placed.odb

@@ -889,6 +889,11 @@ limit is therefore R13's figure rounded up to the next half point, 67.5%,
 and the other zones keep 65%. The symbol lists stayed in the hub north,
 which two lanes leave at 50.3%.
 
+On R24's final database the hub middle reads 67.6%, 0.08 points over this
+limit, and the check fails there; it passes on R24's placed database
+(64.1%). The clock tree adds 2.3 points to the zone after placement and
+hold repair 1.2 (R24's run record, section 5). The fault is open.
+
 7.4 Pins
 --------
 

@@ -116,7 +116,53 @@ followed by a space. Run again on R24's check folder it exits 0, and on a
 copy whose verdict line reads FAIL it exits 1 with the same message. A
 full ``make signoff`` of the fixed script has not been run.
 
-5 Not run
+5 Zones on the final database
+=============================
+
+``make check-floorplan FLOORPLAN_DB=build/arbroath_evl/6_final.odb`` on
+R24's build (the plan's zone check, which CI runs on the placed database
+only) fails on one zone::
+
+  Database: final, with a clock tree
+  Utilization, cells over core less macros    56.0%  (target 56.0%, -1.5 +0.5)
+    Zone          Free, um2 Cells, um2  Density Plan est.   Limit
+    south_west       1554.3     1009.2    64.9%       50%   65.0%
+    hub_south        3862.4     2328.0    60.3%       57%   65.0%
+    hub_middle       4564.7     3084.9    67.6%       51%   67.5%
+  FAULT  zone hub_middle is at 67.6%, over its 67.5%
+    hub_north        5428.4     2730.9    50.3%       71%   65.0%
+    east_strip       4596.9     2838.4    61.7%       66%   65.0%
+  FLOORPLAN CHECK FAILED: 1 faults
+
+On the placed database the same check passes (hub middle 64.1%).
+``make zone-growth`` (``flow/zone_growth.tcl``) splits the hub middle's
+growth from the placed to the final database::
+
+  Zone hub_middle: free 4564.7 um2 (placed) / 4564.7 um2 (final)
+                                              um2    cells    points
+    placed database                        2924.3    22391    64.06%
+    added after placement: clkbuf*          +85.4      367    +1.87
+    added after placement: clkload*         +19.0      242    +0.42
+    added after placement: clock*            +0.9        9    +0.02
+    added after placement: hold*            +54.6      934    +1.20
+    added after placement: load*             +0.8        2    +0.02
+    added after placement: wire*             +0.3        4    +0.01
+    removed after placement                  +0.0        0    +0.00
+    resized in place                         +0.0       11    +0.00
+    moved in, net of moved out               -0.4             -0.01
+    final database                         3084.9    23946    67.58%
+
+The clock tree adds 2.3 points (the zone holds most of the buffer's
+256-bit write and read registers) and hold repair 1.2 points (934 of the
+3,663 hold buffers). The limit of 67.5% is R13's final figure rounded up
+(the plan, section 7.3), and R24 ends 0.08 points (3.6 um2) over it. The
+zone routed with the rest of the die at no violation, and sign-off's
+slack and electrical checks pass. The fault stays open: the limit is not
+raised, and no run has moved logic out of the zone. The south-west zone
+ends at 64.9% against 65.0%; the same script gives its growth as 1.7
+points of clock tree and 3.4 points of hold buffers (896).
+
+6 Not run
 =========
 
 ``signoff run --release`` has not been run on R24: the pass

@@ -97,7 +97,7 @@ missing.
 | `make cts-report` | The tree's latency, branch arrivals, port-register offset, macro leads and hold buffers at SS and at FF, in `build/arbroath_evl/reports/cts_WC.rpt` and `cts_BC.rpt` |
 | `make image`, `make image-final` | `build/arbroath_evl/placed.png` and the routed `final.png` |
 | `make power-sources` | `signoff/arbroath_evl.power.toml`, the bump feed points for the drop analysis, from those that the power grid writes |
-| `make check-floorplan`, `make check-scan` | The floorplan, zone and chain rules on the placed design. `FLOORPLAN_DB` points the floorplan check at another database |
+| `make check-floorplan`, `make check-scan` | The floorplan, zone and chain rules on the placed design. `FLOORPLAN_DB` points the floorplan check at another database. `make zone-growth ZONE=hub_middle` splits a zone's growth from the placed to the final database by the cells added after placement |
 | `make units` | Cells by unit of the final database and the synthesized netlist, and of the RTL mapped module by module, in `build/arbroath_evl/reports/units_*.rpt` |
 | `make check-vectors` | The committed vectors against the generator |
 | `python3 model/check_frames.py tests/cases/vectors` | Every passing block through the zstd tool |
@@ -147,5 +147,10 @@ make from committed files.
   aimed at. The flow to placement alone takes 35 minutes, most of it in
   timing-driven global placement on under two cores, so the lanes side by
   side cannot reach the aim.
-- The hub middle zone's limit of 67.5% rests on R13's routed result
-  (R19).
+- The plan's zone check fails on R24's final database: the hub middle
+  reads 67.6% against the plan's 67.5% (R13's final figure rounded up);
+  it passes on the placed database at 64.1%. After placement the clock
+  tree adds 2.3 points and hold repair 1.2 points (934 hold buffers) to
+  the zone (`make zone-growth`, section 5 of `runs/r24_closing_pass.rst`).
+  The limit is not raised, and no run has moved logic out of the zone.
+  CI runs the check on the placed database only.
