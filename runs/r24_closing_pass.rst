@@ -162,9 +162,57 @@ raised, and no run has moved logic out of the zone. The south-west zone
 ends at 64.9% against 65.0%; the same script gives its growth as 1.7
 points of clock tree and 3.4 points of hold buffers (896).
 
-6 Not run
+6 Release bars
+==============
+
+``signoff run signoff/arbroath_evl.toml --release --out
+build/signoff/release -j 3`` ran on R24's build from a checkout of commit
+de5c0e5 (the committed ``runs/signoff.csv`` and an empty pending list),
+from 16:25 to 17:58, beside R25's flow (12 threads)::
+
+  PASS  record       16 of 16 items passed, 0 s
+  FAIL  rtl          5 of 6 items passed, 4073 s
+          fail registers: 285 of 13292 registers' next states differ from
+          the RTL: u_verify_group.u_huf_dec.g_lane[1].u_lane.state,
+          u_buffer.g_region[0].u_region.u_collar.bist_fail, ... and 280 more
+          note: 978 registers of the RTL have no partner:
+          u_verify_group.u_dec_hdr.g_list[1].u_sram.u_collar.expect_q[28], ...
+  SIGNOFF FAIL arbroath_evl (not signed off): 29 passed; failed: rtl;
+  not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed with the figures of section 3, and ``record``
+found R24's figures equal to ``runs/signoff.csv``. The release run names
+no bar of its own beyond the checks: its only failure is ``rtl``.
+
+The failure is the one of R22x's full run (``r22_closing_pass.rst``,
+section 7): its ``points.txt`` (1,373 lines) is line for line the same.
+R24's final database is R22x's (same SHA-256), so six runs of the ``rtl``
+check have judged the same netlist against the same RTL:
+
+======================================================  =======  ==============================
+Run of the check                                        Verdict  Registers
+======================================================  =======  ==============================
+R22x, full run ``-j 4`` beside R24's flow               FAIL     285 of 13,292 differ
+R22x, ``--only rtl -j 1``                               PASS     13,247 of 13,350 proved
+R24, full run ``-j 12`` in ``make signoff``, alone      PASS     13,247 of 13,350 proved
+R24, ``--release -j 3`` beside R25's flow               FAIL     285 of 13,292 differ
+R24, ``--only rtl -j 1`` beside R25's detailed route,   PASS     13,247 of 13,350 proved
+patience 0.2 in a copy of the configuration
+======================================================  =======  ==============================
+
+(R22's own netlist, which differs from R22x's in the ECO stage's four
+buffers and 111 scan-enable pins, passed ``--only rtl -j 1`` too.) In
+both failing runs the RTL side was read with 978 registers more that found
+no partner, all of them the SRAM collars' ``expect_q`` bits, and the
+check spent 42 and 49 minutes between reading the RTL and its first
+SAT step, against 5 to 23 minutes in the passing runs. The run with
+patience 0.2, a fifth of the usual time-outs, took 41 minutes and passed,
+so a time-out scaled by patience does not explain the two verdicts. The
+cause lies inside the command and was not traced further; sign-off's
+configuration is unchanged.
+
+7 Not run
 =========
 
-``signoff run --release`` has not been run on R24: the pass
-ended with too little time left for a second full sign-off run before
-this record was written.
+``signoff run --release`` has not been run on a quiet machine, nor on
+R25's build.

@@ -20,14 +20,17 @@ clean checkout of commit ee7696b (`runs/r24_closing_pass.rst`), ended
 `SIGNOFF PASS arbroath_evl: 29 passed` (signoff 1.6d), with every own
 check passing, the views and their read-back check among them (6 of 6).
 Release 1.0 is the design of commit ee7696b as R24 built it; the commits
-after it change documents, records and the own-check summary script
-(below), not the design or its flow. `signoff run --release` has not yet
-been run on R24, so the release bars are not yet judged. `make signoff`
-itself exited 1 in R24 because the summary script did not accept a
-verdict line that goes on after `SIGNOFF PASS`; the script is fixed and
-shown to pass on R24's checks and fail on a FAIL verdict, and no full
-pass has run it since. The open items below give each with its figure and
-cause.
+after it change documents, records, the own-check summary script and a
+zone report, not the design or its flow. **The release bars are not
+passed:** `signoff run --release` on R24's build ended `SIGNOFF FAIL` on
+the `rtl` check alone (285 of 13,292 registers differ), a check that has
+given two verdicts on the same netlist and RTL: it passed in R24's own
+run and in three runs alone, and failed in two runs beside a flow
+(section 6 of the run record). `make signoff` itself exited 1 in R24
+because the summary script did not accept a verdict line that goes on
+after `SIGNOFF PASS`; the script is fixed and shown to pass on R24's
+checks and fail on a FAIL verdict. The open items below give each with
+its figure and cause.
 
 ## Targets
 
@@ -41,7 +44,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R24 | met |
 | Line and branch coverage | 90% | 95.5% of lines, 93.3% of branches | R24 | met |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14, R24 | met |
-| Sign-off's comparison of the final netlist with the RTL | every register matched | every register and macro input proved (7 of 7 items); in R22x's full run the same check failed once on the same netlist and passed run again alone (`runs/r22_closing_pass.rst`, section 7) | R24 | met |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | every register and macro input proved (7 of 7 items); on the same netlist the same check failed in R22x's full run and in R24's release run, both beside a running flow, and passed in three runs alone (`runs/r24_closing_pass.rst`, section 6) | R24 | met in R24's pass; unstable |
 | Setup slack, four modes, SS and FF, routed | 0 or better | +15.1 ps at SS (func, mbist), +274 ps at FF; scan modes +3.77 ns | R24 | met |
 | Hold slack, four modes, SS and FF, routed | 0 or better | +1.4 ps at SS (an SRAM output to a register: an estimate, typical SRAM views), +8.0 ps at FF | R24 | met |
 | Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over; worst slew 0.3125 ns at FF (limit 0.32), the ECO stage's load split on the 111-load scan-enable net of R22 | R24 | met |
@@ -128,14 +131,18 @@ make from committed files.
 
 ## Open items
 
-- `signoff run --release` has not been run on R24, so the release bars
-  are not judged and release 1.0's record lacks their verdict.
+- The release bars: `signoff run --release` on R24's build, beside
+  R25's flow, ended `SIGNOFF FAIL` on `rtl` alone (285 of 13,292
+  registers differ, 978 RTL registers without partner, the SRAM collars'
+  `expect_q` bits); every other check and `record` passed.
+- Sign-off's `rtl` check gives two verdicts on the same files: on the
+  netlist of R22x and R24 (one database) it passed in R24's full run and
+  in three runs of `--only rtl -j 1` (one with patience 0.2), and failed
+  with the same 1,373 unproved points in the two runs made beside a
+  running flow (R22x's full run, R24's release run). The cause inside the
+  command was not traced; patience does not explain it.
 - `make signoff` exited 1 in R24 on the summary script's fault (section
   4 of the run record); the fixed script has not run in a full pass.
-- Sign-off's `rtl` check gave two verdicts on the same files: it failed in
-  R22x's full run (285 registers, the merged SRAM collar registers
-  without partner) and passed run again alone on R22 and R22x, and in
-  R24. The cause inside the command was not traced.
 - Utilization is met at 55.99% with about 1.4 um2 to spare. The trial R23
   (`runs/r23_grt_margins.rst`) repairs scan inputs to 10 ps and every
   other endpoint to 15 ps after global routing, and reads 55.51% with half
