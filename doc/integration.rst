@@ -25,7 +25,9 @@ symbol lists and three ``fakeram7_64x21`` FSE tables.
 
 Figures that come from a run name it. They are those of run R24, the
 closing full pass, and most of them stand in the tables of section 12,
-which a script writes from the views.
+which a script writes from the views. Run R25, the pass of release 1.0,
+built the same final database (same SHA-256) and gave the same sign-off
+figures and check results, so every R24 figure here is R25's too.
 
 2 Outline
 =========

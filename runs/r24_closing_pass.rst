@@ -186,19 +186,23 @@ no bar of its own beyond the checks: its only failure is ``rtl``.
 
 The failure is the one of R22x's full run (``r22_closing_pass.rst``,
 section 7): its ``points.txt`` (1,373 lines) is line for line the same.
-R24's final database is R22x's (same SHA-256), so six runs of the ``rtl``
+R24's final database is R22x's (same SHA-256), so these runs of the ``rtl``
 check have judged the same netlist against the same RTL:
 
-======================================================  =======  ==============================
-Run of the check                                        Verdict  Registers
-======================================================  =======  ==============================
-R22x, full run ``-j 4`` beside R24's flow               FAIL     285 of 13,292 differ
-R22x, ``--only rtl -j 1``                               PASS     13,247 of 13,350 proved
-R24, full run ``-j 12`` in ``make signoff``, alone      PASS     13,247 of 13,350 proved
-R24, ``--release -j 3`` beside R25's flow               FAIL     285 of 13,292 differ
-R24, ``--only rtl -j 1`` beside R25's detailed route,   PASS     13,247 of 13,350 proved
-patience 0.2 in a copy of the configuration
-======================================================  =======  ==============================
+==========================================================  =======  ====================
+Run of the check                                            Verdict  Registers
+==========================================================  =======  ====================
+R22x, full run ``-j 4`` beside R24's flow                   FAIL     285 of 13,292 differ
+R22x, ``--only rtl -j 1``                                   PASS     13,247 of 13,350
+R24, full run ``-j 12`` in ``make signoff``, alone          PASS     13,247 of 13,350
+R24, ``--release -j 3`` beside R25's flow                   FAIL     285 of 13,292 differ
+R24, ``--only rtl -j 1``, patience 0.2, beside R25's route  PASS     13,247 of 13,350
+R25, full run ``-j 12`` in ``make signoff``, alone          PASS     13,247 of 13,350
+R25, ``--release -j 12``, alone                            PASS     13,247 of 13,350
+==========================================================  =======  ====================
+
+In a pass, sign-off notes that 103 compare points rest on 20,000 random
+cycles rather than a proof. R25's final database is the same as R24's.
 
 (R22's own netlist, which differs from R22x's in the ECO stage's four
 buffers and 111 scan-enable pins, passed ``--only rtl -j 1`` too.) In
@@ -211,8 +215,9 @@ so a time-out scaled by patience does not explain the two verdicts. The
 cause lies inside the command and was not traced further; sign-off's
 configuration is unchanged.
 
-7 Not run
-=========
+7 Release bars on R25
+=====================
 
-``signoff run --release`` has not been run on a quiet machine, nor on
-R25's build.
+The same release run on R25's build (the same final database) at twelve
+jobs with nothing else running ended ``SIGNOFF PASS arbroath_evl: 30
+passed`` (``r25_release_pass.rst``, section 4).

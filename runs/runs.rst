@@ -18,9 +18,10 @@ area, without taps up to R07 and with them from R08 on. DRC counts the
 router's violations. A dash marks a figure that the stage does not give.
 R18 gives the ECO stage's own worst on extracted parasitics with the
 flow's SDC, before its repair, since its route did not finish. The routed
-rows of R20 to R24 give sign-off's worst, like R10 and R13. R24's stages
+rows of R20 to R25 give sign-off's worst, like R10 and R13. R24's stages
 up to detailed route repeat R22's figures, and its final database is
-R22x's (``r24_closing_pass.rst``).
+R22x's (``r24_closing_pass.rst``); R25's final database is R24's
+(``r25_release_pass.rst``).
 
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 Run   What                                Stage      WNS, ps  TNS, ns  Hold, ps  Overflow  DRC  Area, um2
@@ -61,6 +62,7 @@ R23   Hold margins by kind, trial         global     +10.5    0        +10.0    
 R22   Closing pass, routed                GDS        +15.1    0        +1.4      0         0    12,312.6
 R22x  ECO load split on R22's route       ECO        +15.1    0        +1.4      \-        \-   \-
 R24   Closing pass, routed, SIGNOFF PASS  GDS        +15.1    0        +1.4      0         0    12,313.2
+R25   Release pass of the head, routed    GDS        +15.1    0        +1.4      0         0    12,313.2
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 R21 was first started at commit 8eabe5f and stopped during synthesis,

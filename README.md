@@ -13,23 +13,21 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 ![Routed layout](doc/img/routed.png)
 
 The picture is the routed design of R22x, drawn by `make image-final`;
-R24's final database is byte-identical to it (same SHA-256).
+the final databases of R24 and R25 are byte-identical to it (same
+SHA-256).
 
-**Signed off: SIGNOFF PASS.** R24, one `make signoff NUM_CORES=12` from a
-clean checkout of commit ee7696b (`runs/r24_closing_pass.rst`), ended
-`SIGNOFF PASS arbroath_evl: 29 passed` (signoff 1.6d), with every own
-check passing, the views and their read-back check among them (6 of 6).
-Release 1.0 is the design of commit ee7696b as R24 built it; the commits
-after it change documents, records, the own-check summary script and a
-zone report, not the design or its flow. **The release bars are not
-passed:** `signoff run --release` on R24's build ended `SIGNOFF FAIL` on
-the `rtl` check alone (285 of 13,292 registers differ), a check that has
-given two verdicts on the same netlist and RTL: it passed in R24's own
-run and in three runs alone, and failed in two runs beside a flow
-(section 6 of the run record). `make signoff` itself exited 1 in R24
-because the summary script did not accept a verdict line that goes on
-after `SIGNOFF PASS`; the script is fixed and shown to pass on R24's
-checks and fail on a FAIL verdict. The open items below give each with
+**Signed off: SIGNOFF PASS. Release 1.0 is commit de5c0e5.** R25, one
+`make signoff NUM_CORES=12` from a clean checkout of de5c0e5
+(`runs/r25_release_pass.rst`), ended `SIGNOFF PASS arbroath_evl: 29
+passed` (signoff 1.6d) with every own check passing, the views and their
+read-back check among them (6 of 6), and `make signoff` exited 0.
+Commit de5c0e5 holds the design and flow of ee7696b, from which R24
+(`runs/r24_closing_pass.rst`) built the same final database and the same
+sign-off figures. The release bars pass: `signoff run --release` on R25's build ended
+`SIGNOFF PASS arbroath_evl: 30 passed` (`record` equal to
+`runs/signoff.csv`). The same run on R24's build, beside a running flow,
+had failed on the `rtl` check alone, a check that has given two verdicts
+on the same netlist (open items). The open items below give each with
 its figure and cause.
 
 ## Targets
@@ -40,34 +38,36 @@ figure measured, with the run that measured it. Runs are recorded in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | R24 | met |
-| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R24 | met |
-| Line and branch coverage | 90% | 95.5% of lines, 93.3% of branches | R24 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14, R24 | met |
-| Sign-off's comparison of the final netlist with the RTL | every register matched | every register and macro input proved (7 of 7 items); on the same netlist the same check failed in R22x's full run and in R24's release run, both beside a running flow, and passed in three runs alone (`runs/r24_closing_pass.rst`, section 6) | R24 | met in R24's pass; unstable |
-| Setup slack, four modes, SS and FF, routed | 0 or better | +15.1 ps at SS (func, mbist), +274 ps at FF; scan modes +3.77 ns | R24 | met |
-| Hold slack, four modes, SS and FF, routed | 0 or better | +1.4 ps at SS (an SRAM output to a register: an estimate, typical SRAM views), +8.0 ps at FF | R24 | met |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over; worst slew 0.3125 ns at FF (limit 0.32), the ECO stage's load split on the 111-load scan-enable net of R22 | R24 | met |
-| Clock-domain crossings | every crossing listed | 11 of 11 items | R24 | met |
-| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R24 | met |
-| Utilization, cells over core less macros, final | 56% | 55.99% (12,419.6 um2 with taps; sign-off's figure 69.64%) | R24 | met |
-| Placed cells, planned size corrected by unit | about 91,400 placed, 95,200 final (first estimate 52,000) | 96,897 final cells | R19, R24 | met |
-| SLVT share of cells | at most 35% | 0.82% | R24 | met |
-| Hold buffers | under 8% of cell area | 3,663 buffers (3,581 `HB1xp67`), 1.73% | R24 | met |
-| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.56% on VDD and 2.12% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.95% and 2.65% at 1.25 times | R24 | met |
-| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R24 | met |
-| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 507 to 508, 46 lockups, longest link 27.1 um | R24 | met |
-| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R24 | met |
-| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R24 | met |
-| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R24 | met |
-| Hand-off views read back at a top | port slacks of the models beside the flat run | VIEWS PASS: the abstract placed at a small top with every lattice pad over two M9 straps; models minus flat at SS: inputs +6.6 to +9.2 ps setup and +2.0 to +3.2 ps hold, outputs -4.0 to -0.3 ps setup and -0.3 to +3.4 ps hold; at FF within 4 ps | R24 | met |
+| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | R25 | met |
+| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R25 | met |
+| Line and branch coverage | 90% | 95.5% of lines, 93.3% of branches | R25 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14, R25 | met |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | every register and macro input proved (7 of 7 items); on the same netlist the same check failed in R22x's full run and in R24's release run, both beside a running flow, and passed in R24's and R25's passes, R25's release run and two runs of the check alone (`runs/r24_closing_pass.rst`, section 6) | R25 | met in R25; unstable |
+| Setup slack, four modes, SS and FF, routed | 0 or better | +15.1 ps at SS (func, mbist), +274 ps at FF; scan modes +3.77 ns | R25 | met |
+| Hold slack, four modes, SS and FF, routed | 0 or better | +1.4 ps at SS (an SRAM output to a register: an estimate, typical SRAM views), +8.0 ps at FF | R25 | met |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over; worst slew 0.3125 ns at FF (limit 0.32), the ECO stage's load split on the 111-load scan-enable net of R22 | R25 | met |
+| Clock-domain crossings | every crossing listed | 11 of 11 items | R25 | met |
+| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R25 | met |
+| Utilization, cells over core less macros, final | 56% | 55.99% (12,419.6 um2 with taps; sign-off's figure 69.64%) | R25 | met |
+| Placed cells, planned size corrected by unit | about 91,400 placed, 95,200 final (first estimate 52,000) | 96,897 final cells | R19, R25 | met |
+| SLVT share of cells | at most 35% | 0.82% | R25 | met |
+| Hold buffers | under 8% of cell area | 3,663 buffers (3,581 `HB1xp67`), 1.73% | R25 | met |
+| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.56% on VDD and 2.12% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.95% and 2.65% at 1.25 times | R25 | met |
+| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R25 | met |
+| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 507 to 508, 46 lockups, longest link 27.1 um | R25 | met |
+| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R25 | met |
+| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R25 | met |
+| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R25 | met |
+| Hand-off views read back at a top | port slacks of the models beside the flat run | VIEWS PASS: the abstract placed at a small top with every lattice pad over two M9 straps; models minus flat at SS: inputs +6.6 to +9.2 ps setup and +2.0 to +3.2 ps hold, outputs -4.0 to -0.3 ps setup and -0.3 to +3.4 ps hold; at FF within 4 ps | R25 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 | Continuous integration wall time | 20 min | 40 min 52 s on a quiet machine at commit 8eabe5f (flow to placement 35 min); 46 min 56 s at commit e08682d beside R22's detailed route; 68 min 57 s at commit fe75c44 beside R22's sign-off run and R22x's ECO route | CI of 8eabe5f, e08682d and fe75c44 | open |
 
-The R24 figures come from sign-off's run of R24 with `--record`
-(`runs/signoff.csv`) and the own checks of the same `make signoff`
-(`runs/r24_closing_pass.rst`), at commit ee7696b. The head differs from
-that commit in documents, records and the own-check summary script.
+The R25 figures come from sign-off's run of R25 with `--record`
+(`runs/signoff.csv`, which it left unchanged from R24's) and the own
+checks of the same `make signoff` (`runs/r25_release_pass.rst`), at
+commit de5c0e5; R24 at ee7696b gave every one of them. The head differs
+from de5c0e5 in documents, records and the zone report (`make
+zone-growth`).
 
 ## RTL freeze
 
@@ -131,18 +131,12 @@ make from committed files.
 
 ## Open items
 
-- The release bars: `signoff run --release` on R24's build, beside
-  R25's flow, ended `SIGNOFF FAIL` on `rtl` alone (285 of 13,292
-  registers differ, 978 RTL registers without partner, the SRAM collars'
-  `expect_q` bits); every other check and `record` passed.
 - Sign-off's `rtl` check gives two verdicts on the same files: on the
-  netlist of R22x and R24 (one database) it passed in R24's full run and
-  in three runs of `--only rtl -j 1` (one with patience 0.2), and failed
-  with the same 1,373 unproved points in the two runs made beside a
-  running flow (R22x's full run, R24's release run). The cause inside the
+  netlist of R22x, R24 and R25 (one database) it passed in the full runs
+  of R24 and R25, in R25's release run and in two runs of `--only rtl -j 1`
+  (one with patience 0.2), and failed with the same 1,373 unproved points in the two runs
+  made beside a running flow (R22x's full run, R24's release run). The cause inside the
   command was not traced; patience does not explain it.
-- `make signoff` exited 1 in R24 on the summary script's fault (section
-  4 of the run record); the fixed script has not run in a full pass.
 - Utilization is met at 55.99% with about 1.4 um2 to spare. The trial R23
   (`runs/r23_grt_margins.rst`) repairs scan inputs to 10 ps and every
   other endpoint to 15 ps after global routing, and reads 55.51% with half
