@@ -198,7 +198,7 @@ R24, full run ``-j 12`` in ``make signoff``, alone          PASS     13,247 of 1
 R24, ``--release -j 3`` beside R25's flow                   FAIL     285 of 13,292 differ
 R24, ``--only rtl -j 1``, patience 0.2, beside R25's route  PASS     13,247 of 13,350
 R25, full run ``-j 12`` in ``make signoff``, alone          PASS     13,247 of 13,350
-R25, ``--release -j 12``, alone                            PASS     13,247 of 13,350
+R25, ``--release -j 12``, alone                             PASS     13,247 of 13,350
 ==========================================================  =======  ====================
 
 In a pass, sign-off notes that 103 compare points rest on 20,000 random
