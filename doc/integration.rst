@@ -368,10 +368,23 @@ View                            Content                                         
 ``arbroath_evl_physical.v``     Final netlist with every cell and supply pin      Present
 ``arbroath_evl.spef``           Parasitics of the final layout (OpenRCX)          Names the design
 ``arbroath_evl.chains``         Chain description, traced on the final database   The chain rules on the final database
-``func.sdc``, ``mbist.sdc``,    Sign-off constraints of each mode                 Equal to the committed files
+``arbroath_evl.tap``            TAP registers: instruction length and capture,    Present
+                                codes, data register lengths and Capture-DR
+                                values, written from the TAP's RTL
+``func.sdc``, ``mbist.sdc``,    Sign-off constraints of each mode                 The committed file below line one
 ``scan_shift.sdc``,
 ``scan_capture.sdc``
 ==============================  ================================================  ==========================================
+
+A release carries the text views in ``views/``: the abstract, the four
+timing models, both ``.clocks`` views, the chain and TAP descriptions and
+the four mode SDCs. ``make release-views`` copies them there from the
+build, and sign-off's rebuilt check compares each committed view with the
+one that ``make signoff`` builds before its sign-off run (timing models
+within 1% or 0.5 ps, the rest equal). The GDS, the SPEF and both netlists
+(11.6 and 21.1 MB in run R30) are build products of ``make views`` only.
+Each generated view says in its first lines that it is generated and by
+which script, and holds no date or build path.
 
 The mode SDCs count the port budgets from the mean clock arrival with the
 procedures of the sign-off tool (``at_mean_arrival``), which they source, so

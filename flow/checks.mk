@@ -66,12 +66,13 @@ own-checks:
 # Sign-off
 # ==============================================================================
 
-# The whole design from a clean checkout, the sign-off run, then the own
-# checks. SIGNOFF OPEN exits 0 and passes here, while a failing own check or
+# The whole design from a clean checkout, its views for sign-off's rebuilt
+# check, the sign-off run, then the own checks. SIGNOFF OPEN exits 0 and passes here, while a failing own check or
 # sign-off's FAIL or ERROR fails the target after the summary.
 signoff: final
 	rm -rf $(CHECKS_DIR)
 	mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory view-files
 	{ signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_DIR) -j $(SIGNOFF_CORES); \
 	  echo $$? > $(CHECKS_DIR)/signoff.status; } 2>&1 | tee $(CHECKS_DIR)/signoff.log
 	-$(MAKE) --no-print-directory -k $(OWN_CHECKS)

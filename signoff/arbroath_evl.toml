@@ -131,3 +131,29 @@ reason = "TRST resets the TAP registers asynchronously, as IEEE 1149.1 defines i
 [[retimed]]
 registers = ["u_verify_group.u_seq_dec.u_reader.base", "u_fill_group.u_seq_enc.of_state[5]"]
 reason    = "no reset, and loaded only with a constant (the tied base_row, bit 5 of of_next), so synthesis puts the constant in their place"
+
+# Hand-off views committed in views/, against those that make views builds
+# from the final database
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/arbroath_evl/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/arbroath_evl/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.clocks"
+built     = "build/arbroath_evl/views/*.clocks"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/arbroath_evl/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.chains"
+built     = "build/arbroath_evl/views/*.chains"
+
+[[rebuilt]]
+committed = "views/*.tap"
+built     = "build/arbroath_evl/views/*.tap"
