@@ -24,7 +24,8 @@ R22x's (``r24_closing_pass.rst``); R25's final database is R24's
 (``r25_release_pass.rst``). R27 was stopped in detailed placement, which
 did not end with the zone screen standing; R29 continued R28's build from
 its placement, and R30 repeated it from a clean checkout
-(``r29_closing_pass.rst``). Areas of R26 and later rows
+(``r29_closing_pass.rst``). R31 is the clean pass and release run of
+release 1.0.1 (``r31_release_pass.rst``). Areas of R26 and later rows
 are without taps, as sign-off's ``cell_area_um2`` counts them.
 
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
@@ -73,6 +74,7 @@ R28   Zone screens, global route          global     +14.6    0        +14.8    
 R29   Hold margins by kind, global route  global     +14.6    0        +8.5      0         \-   12,208.6
 R29   Closing pass, routed, SIGNOFF PASS  GDS        +15.8    0        +5.9      0         0    12,208.6
 R30   Clean pass of the head, routed      GDS        +15.8    0        +5.9      0         0    12,208.6
+R31   Release 1.0.1, clean pass, routed   GDS        +15.8    0        +5.9      0         0    12,208.6
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 R21 was first started at commit 8eabe5f and stopped during synthesis,

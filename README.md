@@ -14,21 +14,31 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 
 The picture is the routed design of R29, drawn by `make image-final`.
 
-**Signed off: SIGNOFF PASS at commit fc25214 (R30), the design and flow
-of 99b71c1.** R30, one `make signoff NUM_CORES=12` from a clean checkout
-of fc25214 (`runs/r29_closing_pass.rst`, section 7), ended `SIGNOFF PASS
-arbroath_evl: 29 passed` (signoff 1.6d) with every own check passing (7
-of 7, the views and their read-back check and the zone check on the final
-database among them), and `make signoff` exited 0. Its sign-off figures
-equal R29's, which ran the same design in R28's checkout from R28's
-placement, and its `--record` left `runs/signoff.csv` unchanged. Since
-R25, the floorplan screens two zones during global placement, so that
-every zone of the plan ends under 65% (the hub middle at 62.8%, from
-67.6%), and hold after global routing is repaired by endpoint kind, which
-took utilization from 56.02% (R28) to 55.52%. Release 1.0 is commit
-de5c0e5 (R25, whose release bars passed); the release bars have not been
-run on the head. The open items below give each with its figure and
-cause.
+**Release 1.0.1 is commit 0a79e3f, signed off by R31.** R31, one `make
+signoff NUM_CORES=12` from a clean checkout of 0a79e3f
+(`runs/r31_release_pass.rst`), ended `SIGNOFF PASS arbroath_evl: 30
+passed` (signoff 1.6d) with the committed views equal to the rebuilt ones
+(`rebuilt` 13 of 13) and every own check passing (7 of 7), and `make
+signoff` exited 0. `signoff run --release` on its build then ended
+`SIGNOFF PASS arbroath_evl: 31 passed`, with an empty list of open items.
+Its sign-off figures equal R30's, and `runs/signoff.csv` is unchanged.
+The open items below give what stays open, with its figure and cause.
+
+## Releases
+
+The table below gives each release, the run that passed its release bars
+and what it changed.
+
+| Release | Commit | Run | Change |
+|---|---|---|---|
+| 1.0 | de5c0e5 | R25 | First release |
+| 1.0.1 | 0a79e3f | R31 | The floorplan screens two zones during global placement, so that every zone of the plan ends under 65% (the hub middle at 62.8%, from 67.6%); hold after global routing is repaired by endpoint kind, which took utilization from 56.02% (R28) to 55.52%; the text views are committed in `views/` and compared with the rebuilt ones by sign-off; the TAP register description is a view |
+
+Either release is rebuilt from its own commit: check the commit out into
+a clean folder with an empty `build/`, and run `make signoff
+NUM_CORES=12` (about 2 h 20 min on 15 cores), then `signoff run
+signoff/arbroath_evl.toml --release --out build/signoff/release -j 12`
+(30 to 60 min). The views of a build are in `build/arbroath_evl/views/`.
 
 ## Targets
 
@@ -38,36 +48,36 @@ figure measured, with the run that measured it. Runs are recorded in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | R29 | met |
-| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R29 | met |
-| Line and branch coverage | 90% | 95.5% of lines, 93.3% of branches | R29 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14, R29 | met |
-| Sign-off's comparison of the final netlist with the RTL | every register matched | 7 of 7 items passed: 13,246 of 13,350 registers' next states, every clock, reset, output and macro input proved, no difference in 64 random runs. On R25's netlist the same check failed in R22x's full run and in R24's release run, both beside a running flow, and passed in five other runs (`runs/r24_closing_pass.rst`, section 6) | R29 | met in R29; unstable on R25's netlist |
-| Setup slack, four modes, SS and FF, routed | 0 or better | +15.8 ps at SS (func, mbist), +268 ps at FF; scan modes +3.77 ns | R29 | met |
-| Hold slack, four modes, SS and FF, routed | 0 or better | +8.8 ps at SS, +5.9 ps at FF (paths at the SRAMs are estimates, typical-only SRAM views) | R29 | met |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over; worst slew 0.311 ns at FF (limit 0.32), worst load 11.8 fF (limit 23.0) | R29 | met |
-| Clock-domain crossings | every crossing listed | 11 of 11 items | R29 | met |
-| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R29 | met |
-| Utilization, cells over core less macros, final | 56% | 55.52% (12,315.0 um2 with taps; sign-off's figure 69.31%); R28 read 56.02% at global route before the hold repair by endpoint kind | R29 | met |
-| Placed cells, planned size corrected by unit | about 91,400 placed, 95,200 final (first estimate 52,000) | 95,086 final cells | R19, R29 | met |
-| SLVT share of cells | at most 35% | 0.76% | R29 | met |
-| Hold buffers | under 8% of cell area | 1,911 buffers (1,790 `HB1xp67`), 0.92% | R29 | met |
-| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.56% on VDD and 2.12% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.95% and 2.65% at 1.25 times | R29 | met |
-| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R29 | met |
-| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 507 to 508, 47 lockups, longest link 23.7 um | R29 | met |
-| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R29 | met |
-| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R29 | met |
-| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R29 | met |
-| Hand-off views read back at a top | port slacks of the models beside the flat run | VIEWS PASS: the abstract placed at a small top with every lattice pad over two M9 straps; models minus flat at SS: inputs -16.5 to +8.2 ps setup and -3.4 to +2.9 ps hold, outputs -4.2 to 0.0 ps setup and 0.0 to +3.6 ps hold; at FF within 4 ps | R29 | met |
+| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | R31 | met |
+| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R31 | met |
+| Line and branch coverage | 90% | 95.5% of lines, 93.3% of branches | R31 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14, R31 | met |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | 7 of 7 items passed: 13,246 of 13,350 registers' next states, every clock, reset, output and macro input proved, no difference in 64 random runs. On R25's netlist the same check failed in R22x's full run and in R24's release run, both beside a running flow, and passed in five other runs (`runs/r24_closing_pass.rst`, section 6) | R31 | met in R29, R30, R31 and R31's release run; unstable on R25's netlist |
+| Setup slack, four modes, SS and FF, routed | 0 or better | +15.8 ps at SS (func, mbist), +268 ps at FF; scan modes +3.77 ns | R31 | met |
+| Hold slack, four modes, SS and FF, routed | 0 or better | +8.8 ps at SS, +5.9 ps at FF (paths at the SRAMs are estimates, typical-only SRAM views) | R31 | met |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over; worst slew 0.311 ns at FF (limit 0.32), worst load 11.8 fF (limit 23.0) | R31 | met |
+| Clock-domain crossings | every crossing listed | 11 of 11 items | R31 | met |
+| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R31 | met |
+| Utilization, cells over core less macros, final | 56% | 55.52% (12,315.0 um2 with taps; sign-off's figure 69.31%); R28 read 56.02% at global route before the hold repair by endpoint kind | R31 | met |
+| Placed cells, planned size corrected by unit | about 91,400 placed, 95,200 final (first estimate 52,000) | 95,086 final cells | R19, R31 | met |
+| SLVT share of cells | at most 35% | 0.76% | R31 | met |
+| Hold buffers | under 8% of cell area | 1,911 buffers (1,790 `HB1xp67`), 0.92% | R31 | met |
+| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.56% on VDD and 2.12% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.95% and 2.65% at 1.25 times | R31 | met |
+| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R31 | met |
+| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 507 to 508, 47 lockups, longest link 23.7 um | R31 | met |
+| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R31 | met |
+| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R31 | met |
+| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R31 | met |
+| Hand-off views read back at a top | port slacks of the models beside the flat run | VIEWS PASS: the abstract placed at a small top with every lattice pad over two M9 straps; models minus flat at SS: inputs -16.5 to +8.2 ps setup and -3.4 to +2.9 ps hold, outputs -4.2 to 0.0 ps setup and 0.0 to +3.6 ps hold; at FF within 4 ps | R31 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
-| Zone density, every zone of the plan, final database | 65% | 62.8% at most (hub middle); 67.6% in R24 without the zone screens | R29 | met |
-| Continuous integration wall time | 20 min | 23 min 8 s on a quiet machine at commit b233cdc (flow to placement 19 min 24 s); 40 min 52 s on a quiet machine at commit 8eabe5f (flow to placement 35 min); 46 min 56 s at commit e08682d beside R22's detailed route; 68 min 57 s at commit fe75c44 beside R22's sign-off run and R22x's ECO route | CI of b233cdc, 8eabe5f, e08682d and fe75c44 | open |
+| Zone density, every zone of the plan, final database | 65% | 62.8% at most (hub middle); 67.6% in R24 without the zone screens | R31 | met |
+| Continuous integration wall time | 20 min | 19 min 24 s at commit 0a79e3f, in a clean clone with an empty HOME, with single-threaded analysis runs beside it; 23 min 8 s on a quiet machine at commit b233cdc (flow to placement 19 min 24 s); 40 min 52 s on a quiet machine at commit 8eabe5f | CI of 0a79e3f, b233cdc and 8eabe5f | met |
 
-The R29 figures come from sign-off's run of R29 with `--record`
-(`runs/signoff.csv`) and the own checks of the same `make signoff`
-(`runs/r29_closing_pass.rst`), at commit 99b71c1; R30, the clean pass of
-fc25214, gave every one of them. The head differs from 99b71c1 in
-documents, records and generated reports.
+The R31 figures come from sign-off's run of R31 with `--record`
+(`runs/signoff.csv`, unchanged since R29) and the own checks of the same
+`make signoff` (`runs/r31_release_pass.rst`), at commit 0a79e3f, the
+release. R29 and R30 gave the same figures for the same design and
+flow.
 
 ## RTL freeze
 
@@ -139,17 +149,18 @@ make from committed files.
   (one with patience 0.2), and failed with the same 1,373 unproved points
   in the two runs made beside a running flow (R22x's full run, R24's
   release run). The cause inside the command was not traced; patience does
-  not explain it. R29's run, with nothing else running, passed it.
+  not explain it. On the present netlist it passed in R29, R30, R31 and
+  R31's release run.
 - Hold margin is +8.8 ps at SS and +5.9 ps at FF; paths at the SRAMs are
   timed on typical-only SRAM views, so their figures are estimates.
 - The hold repair by endpoint kind gives a scan input fed by a chain
   element 10 ps after global routing. In R23's comparison of R21's
   databases one scan input lost 15.5 ps between global routing and the
-  extracted design; the ECO stage repairs such a miss, and in R29 it found
-  none to repair.
-- CI took 23 min 8 s on a quiet machine at b233cdc (flow to placement
-  19 min 24 s, in a clean clone with an empty HOME), against the 20 min
-  aimed at; earlier runs took 40 to 69 minutes (40 min 52 s on a quiet
-  machine at 8eabe5f, up to 68 min 57 s beside a running flow). The flow
-  to placement, most of it timing-driven global placement, sets the time;
-  why it took 35 minutes at 8eabe5f and under 20 here was not looked into.
+  extracted design; the ECO stage repairs such a miss, and in R29, R30
+  and R31 it found none to repair.
+- CI took 19 min 24 s at 0a79e3f, inside the 20 min aimed at, but with
+  little to spare: 23 min 8 s on a quiet machine at b233cdc, and 40 to
+  69 minutes earlier (40 min 52 s on a quiet machine at 8eabe5f). The
+  flow to placement, most of it timing-driven global placement, sets the
+  time; why it took 35 minutes at 8eabe5f and under 20 later was not
+  looked into.
