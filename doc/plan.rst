@@ -497,6 +497,95 @@ placed cells and 95,200 cells in the final database. No logic was added
 and no function removed to reach it. Each lane pair adds about 3,400 cells
 (R03).
 
+4.11 Area budget
+----------------
+
+Release 1.1 must bring sign-off's cell area from 12,208.6 um2 (run R30)
+to 10,377 um2 or less, 1,832 um2 less, at the same function and clock.
+The table below splits R30's final cell area by kind. It is taken
+instance by instance from R30's final database, and its total equals
+sign-off's figure, which counts every standard cell with signal pins,
+tie cells included, and no taps, fill, decap or macros.
+
+===================================  =======  =========  =====
+Kind                                 Cells    Area, um2  Share
+===================================  =======  =========  =====
+Flip-flops, scan and plain           12,247    4,467.7   36.6%
+Design logic, as resized             74,741    6,884.9   56.4%
+Clock tree buffers and loads          2,267      372.4    3.1%
+Timing repair buffers                 3,315      320.6    2.6%
+Hold buffers                          1,911      113.2    0.9%
+Port and scan port buffers              484       35.4    0.3%
+Lockup latches, clock gates, ties       121       14.5    0.1%
+Total                                95,086   12,208.6   100%
+===================================  =======  =========  =====
+
+The flip-flops are 12,179 scan flip-flops (``SDFHx1`` and larger), whose
+swap from ``DFFHQNx1`` added 890.7 um2, and 68 plain ones. Repair
+resized the design logic by only 5.8 um2, and SLVT cells have the same
+area as LVT ones, so the Vt mix does not move the figure. The clock tree
+holds 1,310 ``BUFx12`` (305.6 um2) and 924 dummy loads (63.5 um2). Of the
+timing repair buffers, 3,309 come from the repair of slew, capacitance
+and wire length, and only 6 from setup repair. The largest cause is the
+buffer's 256-bit write data, one driver a bit for three region macros up
+to 196 um apart (903 buffers, 86.3 um2), and the next is ``scan_en``
+(357 buffers, 42.5 um2).
+
+The table below gives the units that hold most of the area.
+
+=============  ==========  =========  ===============
+Unit           Flip-flops  Logic      Total, um2
+=============  ==========  =========  ===============
+seq_dec           622.8     1,021.6       1,740.2
+fse_build         828.5       682.8       1,609.4
+seq_enc           406.6       970.5       1,446.4
+dec_hdr           375.6       819.5       1,254.9
+drain             349.8       679.2       1,106.5
+buffer            527.6       402.8       1,028.0
+huf_dec           298.1       648.0         991.9
+huf_build         294.5       403.1         726.7
+=============  ==========  =========  ===============
+
+The savings are budgeted in the table below. Each RTL row is estimated by
+mapping the changed modules alone with the flow's cells and scaling by the
+ratio of R30's final area to the mapped area of its RTL (1.22). Each row
+is judged at synthesis and placement before a full run.
+
+==  ==========================================  =========  ===================================================
+#   Change                                      Est., um2  Reason
+==  ==========================================  =========  ===================================================
+1   seq_dec: one table builder and one count    465        The three builders work in turn within one
+    bank for LL, OF and ML                                 description, and a symbol-major walk writes each
+                                                           state once, so two of them and 68 count entries go
+2   Drain output without the skid register      216        Every row that the drain does not accept is read
+                                                           again, so the port register alone holds a beat
+3   dec_hdr and Huffman lane 0 share one row    124        The header's reads end with the weights, and the
+    reader                                                 lanes start only after the symbol lists are built
+4   Stream start rows computed from the         67         Each stream ends on a whole row, so its start row
+    stream lengths                                         follows from the lengths of the later streams
+5   Verify read data cut to the requested       54         Every verify client takes one 64-bit part of a
+    64-bit part before the read register                   row, so the other 192 bits need no register
+6   Kit cells of the ``xp`` family in           400 to     The stock list bars every ``xp`` cell. Two-input
+    synthesis, judged cell family by family     700        cells of that family are a third smaller, and most
+                                                           logic cells drive one or two loads over short nets
+7   Clock tree leaves and dummy loads           100 to     A ``BUFx12`` a leaf of about nine registers is
+                                                200        sized for the longest net, and the dummy loads
+                                                           only even out the tree's branches
+8   Clock gates on wide register groups that    190 to     A group that loads together loses its enable
+    load together (fse_build running sums,      630        multiplexers. Taken only after review of the
+    region descriptors, packers, seq_enc)                  clock structure (section 5.2)
+==  ==========================================  =========  ===================================================
+
+Rows 1 to 7 add up to about 1,430 to 1,830 um2, and row 8 makes up the
+rest. A smaller outline shortens the nets, which is expected to take part
+of the repair and hold buffers with it, but no saving is budgeted for
+that. The time sharing of rows 1 and 3 is shown from the block schedule of
+section 3: the fill, verify and drain groups each work on a block of their
+own with no fixed phase between them, so nothing is shared across groups,
+and within the verify group the sequence and literal sides both start at
+the same time and build their tables together, so their builders are not
+shared either.
+
 5 Clocks, resets and modes
 ==========================
 

@@ -143,6 +143,10 @@ make from committed files.
 
 ## Open items
 
+- Release 1.1 must bring sign-off's cell area from 12,208.6 um2 to
+  10,377 um2 or less on a smaller outline, at the same function and
+  clock. The plan's section 4.11 splits R30's area by kind and unit and
+  budgets the changes; no change has landed yet.
 - Sign-off's `rtl` check gave two verdicts on one netlist: on the
   netlist of R22x, R24 and R25 (one database) it passed in the full runs
   of R24 and R25, in R25's release run and in two runs of `--only rtl -j 1`
