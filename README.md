@@ -71,7 +71,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | Hand-off views read back at a top | port slacks of the models beside the flat run | VIEWS PASS: the abstract placed at a small top with every lattice pad over two M9 straps; models minus flat at SS: inputs -16.5 to +8.2 ps setup and -3.4 to +2.9 ps hold, outputs -4.2 to 0.0 ps setup and 0.0 to +3.6 ps hold; at FF within 4 ps | R31 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 | Zone density, every zone of the plan, final database | 65% | 62.8% at most (hub middle); 67.6% in R24 without the zone screens | R31 | met |
-| Continuous integration wall time | 20 min | 19 min 24 s at commit 0a79e3f, in a clean clone with an empty HOME, with single-threaded analysis runs beside it; 23 min 8 s on a quiet machine at commit b233cdc (flow to placement 19 min 24 s); 40 min 52 s on a quiet machine at commit 8eabe5f | CI of 0a79e3f, b233cdc and 8eabe5f | met |
+| Continuous integration wall time | 20 min | 19 min 24 s at commit 0a79e3f and 21 min 35 s at commit 4de2ec1, each in a clean clone with an empty HOME; at 0a79e3f single-threaded analysis runs and at 4de2ec1 a three-job bench run (its first 8 minutes) ran beside it; 23 min 8 s on a quiet machine at commit b233cdc | CI of 0a79e3f, 4de2ec1 and b233cdc | open: met once, not with margin |
 
 The R31 figures come from sign-off's run of R31 with `--record`
 (`runs/signoff.csv`, unchanged since R29) and the own checks of the same
@@ -162,9 +162,9 @@ make from committed files.
   databases one scan input lost 15.5 ps between global routing and the
   extracted design; the ECO stage repairs such a miss, and in R29, R30
   and R31 it found none to repair.
-- CI took 19 min 24 s at 0a79e3f, inside the 20 min aimed at, but with
-  little to spare: 23 min 8 s on a quiet machine at b233cdc, and 40 to
-  69 minutes earlier (40 min 52 s on a quiet machine at 8eabe5f). The
-  flow to placement, most of it timing-driven global placement, sets the
-  time; why it took 35 minutes at 8eabe5f and under 20 later was not
-  looked into.
+- CI took 19 min 24 s at 0a79e3f and 21 min 35 s at 4de2ec1, against the
+  20 min aimed at, with other runs beside both; 23 min 8 s on a quiet
+  machine at b233cdc, and 40 to 69 minutes earlier. The flow to
+  placement, most of it timing-driven global placement, sets the time;
+  why it took 35 minutes at 8eabe5f and under 20 later was not looked
+  into.
