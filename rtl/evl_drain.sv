@@ -196,8 +196,8 @@ module evl_drain
   end
 
   // A row that the realigner cannot take is dropped together with the reads
-  // behind it, and the walker restarts from that row. Reads are paused while
-  // the output holds a skid beat, so replays only follow backpressure.
+  // behind it, and the walker restarts from that row. The output stage has
+  // no skid register, so every beat that meets a full port is replayed.
   assign replay = step2.valid && !row_accept;
 
   always_ff @(posedge clk) begin

@@ -1,5 +1,5 @@
 // ============================================================================
-// evl_drain_output.sv  Output stream register with skid beat
+// evl_drain_output.sv  Output stream port register
 // ============================================================================
 
 module evl_drain_output (
@@ -21,16 +21,11 @@ module evl_drain_output (
   input  logic         m_axis_out_tready
 );
 
-  logic         out_valid;
-  logic         skid_valid;
-  logic [255:0] skid_data;
-  logic [31:0]  skid_keep;
-  logic         skid_last;
-  logic         out_free;
+  logic out_valid;
 
-  // in_ready is a register, so tready reaches only the output stage
-  assign in_ready = !skid_valid;
-  assign out_free = !out_valid || m_axis_out_tready;
+  // A beat that finds the port full is refused, and the drain reads its row
+  // again, so no skid register is needed
+  assign in_ready = !out_valid || m_axis_out_tready;
 
   // rst rises before the first reset edge, and tvalid must already be low
   assign m_axis_out_tvalid = out_valid && !rst;
@@ -38,42 +33,20 @@ module evl_drain_output (
   // Control
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid         <= 1'b0;
-      m_axis_out_tkeep  <= '0;
-      m_axis_out_tlast  <= 1'b0;
-      skid_valid        <= 1'b0;
-    end else if (out_free) begin
-      if (skid_valid) begin
-        out_valid         <= 1'b1;
-        m_axis_out_tkeep  <= skid_keep;
-        m_axis_out_tlast  <= skid_last;
-        skid_valid        <= 1'b0;
-      end else begin
-        out_valid         <= in_valid;
-        m_axis_out_tkeep  <= in_keep;
-        m_axis_out_tlast  <= in_last;
-      end
-    end else if (in_valid) begin
-      skid_valid <= 1'b1;
+      out_valid        <= 1'b0;
+      m_axis_out_tkeep <= '0;
+      m_axis_out_tlast <= 1'b0;
+    end else if (in_ready) begin
+      out_valid        <= in_valid;
+      m_axis_out_tkeep <= in_keep;
+      m_axis_out_tlast <= in_last;
     end
   end
 
   // Data
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (skid_valid)
-        m_axis_out_tdata <= skid_data;
-      else if (in_valid)
-        m_axis_out_tdata <= in_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!out_free && in_valid && !skid_valid) begin
-      skid_data <= in_data;
-      skid_keep <= in_keep;
-      skid_last <= in_last;
-    end
+    if (in_ready && in_valid)
+      m_axis_out_tdata <= in_data;
   end
 
 endmodule
