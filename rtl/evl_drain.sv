@@ -67,6 +67,7 @@ module evl_drain
   logic [2:0]   next_piece;
   logic [7:0]   next_row;
   logic [13:0]  next_left;
+  logic [3:0][7:0] stream_row;
 
   row_step_t    step1;
   row_step_t    step2;
@@ -157,6 +158,7 @@ module evl_drain
   assign more_rows  = (left > 14'd32);
   assign walk_end   = !more_rows && (piece == PIECE_SEQUENCES);
   assign next_piece = piece + 3'd1;
+  assign stream_row = stream_rows(drain_desc.stream_bytes);
 
   always_comb begin
     case (next_piece)
@@ -169,19 +171,19 @@ module evl_drain
         next_left = 14'd6;
       end
       3'd3: begin
-        next_row  = drain_desc.stream_row[0];
+        next_row  = stream_row[0];
         next_left = drain_desc.stream_bytes[0];
       end
       3'd4: begin
-        next_row  = drain_desc.stream_row[1];
+        next_row  = stream_row[1];
         next_left = drain_desc.stream_bytes[1];
       end
       3'd5: begin
-        next_row  = drain_desc.stream_row[2];
+        next_row  = stream_row[2];
         next_left = drain_desc.stream_bytes[2];
       end
       3'd6: begin
-        next_row  = drain_desc.stream_row[3];
+        next_row  = stream_row[3];
         next_left = drain_desc.stream_bytes[3];
       end
       3'd7: begin

@@ -92,7 +92,6 @@ module evl_fill_group
   logic        seq_no_code;
   logic        counts_bad;
   logic        counts_complete;
-  logic [3:0][7:0]  stream_row;
   logic [3:0][13:0] stream_bytes;
   logic [12:0] literal_count;
   logic [31:0] literal_crc;
@@ -464,7 +463,6 @@ module evl_fill_group
     .lane_rdata    (lane_rdata),
     .packet_bad    (packet_bad),
     .no_code       (lit_no_code),
-    .stream_row    (stream_row),
     .stream_bytes  (stream_bytes),
     .literal_count (literal_count),
     .literal_crc   (literal_crc),
@@ -578,7 +576,6 @@ module evl_fill_group
     .reason        (reason),
     .literal_total (literal_total),
     .tree_bytes    (tree_bytes),
-    .stream_row    (stream_row),
     .stream_bytes  (stream_bytes),
     .seq_bytes     (section_bytes),
     .lit_count     (literal_count),

@@ -17,7 +17,6 @@ module evl_hdr_write
   input  logic [3:0]        reason,
   input  logic [12:0]       literal_total,
   input  logic [7:0]        tree_bytes,
-  input  logic [3:0][7:0]   stream_row,
   input  logic [3:0][13:0]  stream_bytes,
   input  logic [12:0]       seq_bytes,
   input  logic [12:0]       lit_count,
@@ -61,7 +60,6 @@ module evl_hdr_write
     fill_desc.outcome      = outcome;
     fill_desc.reason       = reason;
     fill_desc.tree_bytes   = tree_bytes;
-    fill_desc.stream_row   = stream_row;
     fill_desc.stream_bytes = stream_bytes;
     fill_desc.seq_bytes    = seq_bytes;
     fill_desc.lit_count    = (outcome == OUTCOME_PASS) ? lit_count : literal_total;

@@ -31,7 +31,6 @@ module evl_huf_enc #(
   // Results
   output logic                   packet_bad,
   output logic                   no_code,
-  output logic [3:0][7:0]        stream_row,
   output logic [3:0][13:0]       stream_bytes,
   output logic [12:0]            literal_count,
   output logic [31:0]            literal_crc,
@@ -329,7 +328,6 @@ module evl_huf_enc #(
       packet_bad    <= 1'b0;
       no_code       <= 1'b0;
       literal_count <= '0;
-      stream_row    <= '0;
       stream_bytes  <= '0;
       rows_written  <= '0;
       pieces        <= '0;
@@ -351,7 +349,6 @@ module evl_huf_enc #(
             packet_bad    <= 1'b0;
             no_code       <= 1'b0;
             literal_count <= '0;
-            stream_row    <= '0;
             stream_bytes  <= '0;
             rows_written  <= '0;
             pieces        <= '0;
@@ -371,7 +368,6 @@ module evl_huf_enc #(
 
         HE_WAIT: begin
           stream_left   <= first_stream;
-          stream_row[3] <= 8'd6;
           if (codes_ready)
             state <= HE_RUN;
         end
@@ -419,12 +415,10 @@ module evl_huf_enc #(
       if (row_valid && row_ack)
         rows_written <= rows_written + 8'd1;
 
-      // Stream lengths, and the next stream's first row
+      // Stream lengths
       if (piece_done) begin
         pieces <= pieces + 2'd1;
         stream_bytes[2'd3 - pieces] <= 14'(piece_bits >> 3);
-        if (pieces != 2'd3)
-          stream_row[2'd2 - pieces] <= 8'd6 + rows_written + 8'(row_valid);
       end
     end
   end

@@ -46,7 +46,6 @@ package evl_pkg;
     logic [3:0]        outcome;
     logic [3:0]        reason;
     logic [7:0]        tree_bytes;
-    logic [3:0][7:0]   stream_row;
     logic [3:0][13:0]  stream_bytes;
     logic [12:0]       seq_bytes;
     logic [12:0]       lit_count;
@@ -54,6 +53,17 @@ package evl_pkg;
     logic [11:0]       seq_count;
     logic [28:0]       ml_total;
   } evl_desc_t;
+
+  // First rows of streams 1 to 4. Stream 4 starts at ROW_STREAMS, and each
+  // stream before it on the row after the last row of the stream that
+  // follows it, since every stream ends with a flush to a whole row.
+  function automatic logic [3:0][7:0] stream_rows(input logic [3:0][13:0] stream_bytes);
+    logic [3:0][7:0] rows;
+    rows[3] = 8'(ROW_STREAMS);
+    for (int s = 2; s >= 0; s--)
+      rows[s] = rows[s+1] + 8'(stream_bytes[s+1][13:5]) + 8'(stream_bytes[s+1][4:0] != 5'd0);
+    return rows;
+  endfunction
 
   // Memory BIST command, broadcast to every SRAM wrapper
   typedef struct packed {

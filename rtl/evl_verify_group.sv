@@ -55,6 +55,7 @@ module evl_verify_group
   logic [LANES-1:0][7:0]   list_addr;
   logic [LANES-1:0][7:0]   list_rdata;
 
+  logic [3:0][7:0]         stream_row;
   logic                    literal_start;
   logic                    literal_done;
   logic                    literal_error;
@@ -127,6 +128,7 @@ module evl_verify_group
   // Literal streams
   // ---------------------------------------------------------------------------
 
+  assign stream_row    = stream_rows(ver_desc.stream_bytes);
   assign literal_start = header_done && !header_error && lists_ready;
 
   evl_huf_dec #(
@@ -136,7 +138,7 @@ module evl_verify_group
     .rst        (rst),
     .halt       (halt),
     .start        (literal_start),
-    .stream_row   (ver_desc.stream_row),
+    .stream_row   (stream_row),
     .stream_bytes (ver_desc.stream_bytes),
     .literals   (literals),
     .limit      (limit),
