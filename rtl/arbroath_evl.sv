@@ -76,8 +76,9 @@ module arbroath_evl
   evl_desc_t          ver_desc;
   logic               ver_rd_en;
   logic [7:0]         ver_rd_row;
+  logic [1:0]         ver_rd_part;
   logic               ver_rd_valid;
-  logic [255:0]       ver_rd_data;
+  logic [63:0]        ver_rd_data;
   logic               ver_done;
   logic               ver_pass;
   logic               inject_req;
@@ -278,6 +279,7 @@ module arbroath_evl
     .ver_desc            (ver_desc),
     .ver_rd_en           (ver_rd_en),
     .ver_rd_row          (ver_rd_row),
+    .ver_rd_part         (ver_rd_part),
     .ver_rd_valid        (ver_rd_valid),
     .ver_rd_data         (ver_rd_data),
     .ver_done            (ver_done),
@@ -311,6 +313,7 @@ module arbroath_evl
     .ver_desc         (ver_desc),
     .ver_rd_en        (ver_rd_en),
     .ver_rd_row       (ver_rd_row),
+    .ver_rd_part      (ver_rd_part),
     .ver_rd_valid     (ver_rd_valid),
     .ver_rd_data      (ver_rd_data),
     .ver_done         (ver_done),

@@ -24,8 +24,9 @@ module evl_buffer
   output evl_desc_t     ver_desc,
   input  logic          ver_rd_en,
   input  logic [7:0]    ver_rd_row,
+  input  logic [1:0]    ver_rd_part,
   output logic          ver_rd_valid,
-  output logic [255:0]  ver_rd_data,
+  output logic [63:0]   ver_rd_data,
   input  logic          ver_done,
   input  logic          ver_pass,
 
@@ -85,6 +86,8 @@ module evl_buffer
   logic [7:0]    wr_row_q;
   logic [255:0]  wr_data_q;
   logic [2:0]    ver_rd_sel_q;
+  logic [1:0]    ver_rd_part_q;
+  logic [255:0]  ver_row;
   logic [2:0]    drain_rd_sel_q;
 
   logic [2:0]    macro_ce;
@@ -295,11 +298,17 @@ module evl_buffer
     end
   end
 
-  // Unselected macros are masked to 0, which also keeps their X out
+  always_ff @(posedge clk)
+    ver_rd_part_q <= ver_rd_part;
+
+  // Unselected macros are masked to 0, which also keeps their X out. The
+  // verify side takes only the part of the row that was requested.
+  assign ver_row = ({256{ver_rd_sel_q[0]}} & macro_rdata[0]) |
+                   ({256{ver_rd_sel_q[1]}} & macro_rdata[1]) |
+                   ({256{ver_rd_sel_q[2]}} & macro_rdata[2]);
+
   always_ff @(posedge clk) begin
-    ver_rd_data   <= ({256{ver_rd_sel_q[0]}} & macro_rdata[0]) |
-                     ({256{ver_rd_sel_q[1]}} & macro_rdata[1]) |
-                     ({256{ver_rd_sel_q[2]}} & macro_rdata[2]);
+    ver_rd_data   <= ver_row[64*ver_rd_part_q +: 64];
     drain_rd_data <= ({256{drain_rd_sel_q[0]}} & macro_rdata[0]) |
                      ({256{drain_rd_sel_q[1]}} & macro_rdata[1]) |
                      ({256{drain_rd_sel_q[2]}} & macro_rdata[2]);

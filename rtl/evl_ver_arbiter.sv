@@ -21,8 +21,9 @@ module evl_ver_arbiter
   // Buffer read port
   output logic                              ver_rd_en,
   output logic [7:0]                        ver_rd_row,
+  output logic [PART_INDEX-1:0]             ver_rd_part,
   input  logic                              ver_rd_valid,
-  input  logic [255:0]                      ver_rd_data,
+  input  logic [PART_BITS-1:0]              ver_rd_data,
 
   output logic                              idle
 );
@@ -33,7 +34,6 @@ module evl_ver_arbiter
   logic [ID_BITS-1:0]    winner;
   logic                  any;
   logic [ID_BITS-1:0]    owner [DEPTH];
-  logic [PART_INDEX-1:0] owner_part [DEPTH];
   logic [1:0]            head;
   logic [1:0]            tail;
   logic [2:0]            inflight;
@@ -63,9 +63,13 @@ module evl_ver_arbiter
       ver_rd_en <= any;
   end
 
+  // The buffer selects the requested part of the row before its read
+  // register, so the part travels with the row address
   always_ff @(posedge clk) begin
-    if (any)
-      ver_rd_row <= row[winner];
+    if (any) begin
+      ver_rd_row  <= row[winner];
+      ver_rd_part <= part[winner];
+    end
   end
 
   // Owners of the reads in flight, oldest at head
@@ -84,10 +88,8 @@ module evl_ver_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (any) begin
-      owner[tail]      <= winner;
-      owner_part[tail] <= part[winner];
-    end
+    if (any)
+      owner[tail] <= winner;
   end
 
   always_comb begin
@@ -96,8 +98,7 @@ module evl_ver_arbiter
       valid[owner[head]] = 1'b1;
   end
 
-  // One part of the returned row for every client
-  assign data = ver_rd_data[PART_BITS*owner_part[head] +: PART_BITS];
+  assign data = ver_rd_data;
 
   // A grant in this cycle is a read in flight from the next, so the group
   // must not halt its clock on it

@@ -16,8 +16,9 @@ module evl_verify_group
   input  evl_desc_t          ver_desc,
   output logic               ver_rd_en,
   output logic [7:0]         ver_rd_row,
+  output logic [PART_INDEX-1:0] ver_rd_part,
   input  logic               ver_rd_valid,
-  input  logic [255:0]       ver_rd_data,
+  input  logic [PART_BITS-1:0] ver_rd_data,
   output logic               ver_done,
   output logic               ver_pass,
 
@@ -84,6 +85,7 @@ module evl_verify_group
     .data         (rd_data),
     .ver_rd_en    (ver_rd_en),
     .ver_rd_row   (ver_rd_row),
+    .ver_rd_part  (ver_rd_part),
     .ver_rd_valid (ver_rd_valid),
     .ver_rd_data  (ver_rd_data),
     .idle         (reads_idle)
