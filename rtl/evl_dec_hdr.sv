@@ -18,13 +18,17 @@ module evl_dec_hdr
   input  logic [12:0]            seq_bytes,
   input  logic [12:0]            lit_count,
 
-  // Read port client
-  output logic                   rd_req,
-  output logic [7:0]             rd_row,
-  output logic [PART_INDEX-1:0]  rd_part,
-  input  logic                   rd_grant,
-  input  logic                   rd_valid,
-  input  logic [PART_BITS-1:0]   rd_data,
+  // Row reader, lent by Huffman lane 0
+  output logic                   reader_start,
+  output logic                   reader_backward,
+  output logic [7:0]             reader_row,
+  output logic [12:0]            reader_first,
+  output logic [12:0]            reader_last,
+  input  logic                   word_valid,
+  input  logic [31:0]            word_data,
+  input  logic [2:0]             word_bytes,
+  output logic                   word_take,
+  input  logic                   reader_more,
 
   // Results
   output logic                   done,
@@ -75,16 +79,6 @@ module evl_dec_hdr
   logic [3:0]   max_bits;
 
   // Row reader
-  logic         reader_start;
-  logic         reader_backward;
-  logic [7:0]   reader_row;
-  logic [12:0]  reader_first;
-  logic [12:0]  reader_last;
-  logic         word_valid;
-  logic [31:0]  word_data;
-  logic [2:0]   word_bytes;
-  logic         word_take;
-  logic         reader_more;
   logic         backward_phase;
 
   // Bit window, next bit in bit 63 in both directions
@@ -195,31 +189,6 @@ module evl_dec_hdr
   // ---------------------------------------------------------------------------
   // Row reader
   // ---------------------------------------------------------------------------
-
-  evl_row_reader #(
-    .FORWARD (1'b1),
-    .DOWN    (1'b0)
-  ) u_reader (
-    .clk        (clk),
-    .rst        (rst),
-    .halt       (halt),
-    .start      (reader_start),
-    .backward   (reader_backward),
-    .base_row   (reader_row),
-    .first_byte (reader_first),
-    .last_byte  (reader_last),
-    .word_valid (word_valid),
-    .word_data  (word_data),
-    .word_bytes (word_bytes),
-    .word_take  (word_take),
-    .more       (reader_more),
-    .rd_req     (rd_req),
-    .rd_row     (rd_row),
-    .rd_part    (rd_part),
-    .rd_grant   (rd_grant),
-    .rd_valid   (rd_valid),
-    .rd_data    (rd_data)
-  );
 
   // Header row, then the jump table, then the tree forward, then its weight
   // stream backward

@@ -25,7 +25,20 @@ module evl_huf_dec
   output logic [LANES-1:0][7:0]            list_addr,
   input  logic [LANES-1:0][7:0]            list_rdata,
 
-  // Read port clients
+  // Lane 0's row reader, held by the header decoder
+  input  logic                             header_owns,
+  input  logic                             header_start,
+  input  logic                             header_backward,
+  input  logic [7:0]                       header_row,
+  input  logic [12:0]                      header_first,
+  input  logic [12:0]                      header_last,
+  input  logic                             header_take,
+  output logic                             header_word_valid,
+  output logic [31:0]                      header_word_data,
+  output logic [2:0]                       header_word_bytes,
+  output logic                             header_more,
+
+  // Read port clients, lane 0 serving the header decoder too
   output logic [LANES-1:0]                 rd_req,
   output logic [LANES-1:0][7:0]            rd_row,
   output logic [LANES-1:0][PART_INDEX-1:0] rd_part,
@@ -62,6 +75,10 @@ module evl_huf_dec
   logic [LANES-1:0][13:0]  lane_bytes;
   logic [LANES-1:0][13:0]  lane_expect;
   logic [2:0]              decoded;
+  logic [LANES-1:0]        word_valid;
+  logic [LANES-1:0][31:0]  word_data;
+  logic [LANES-1:0][2:0]   word_bytes;
+  logic [LANES-1:0]        reader_more;
 
   logic [3:0][31:0]        stream_crc;
   logic [13:0]             segment;
@@ -91,31 +108,49 @@ module evl_huf_dec
     assign lane_bytes[k]  = stream_bytes[lane_stream[k]];
     assign lane_expect[k] = expect_count[lane_stream[k]];
 
-    evl_huf_lane u_lane (
-      .clk          (clk),
-      .rst          (rst),
-      .halt         (halt),
-      .start        (lane_start[k]),
-      .stream_row   (lane_row[k]),
-      .stream_bytes (lane_bytes[k]),
-      .stream_count (lane_expect[k]),
-      .limit        (limit),
-      .base         (base),
-      .list_ce      (list_ce[k]),
-      .list_addr    (list_addr[k]),
-      .list_rdata   (list_rdata[k]),
-      .rd_req       (rd_req[k]),
-      .rd_row       (rd_row[k]),
-      .rd_part      (rd_part[k]),
-      .rd_grant     (rd_grant[k]),
-      .rd_valid     (rd_valid[k]),
-      .rd_data      (rd_data),
-      .done         (lane_done[k]),
-      .error        (lane_error[k]),
-      .crc          (lane_crc[k]),
-      .literal      (lane_literal[k])
+    evl_huf_lane #(
+      .SHARED (k == 0)
+    ) u_lane (
+      .clk             (clk),
+      .rst             (rst),
+      .halt            (halt),
+      .start           (lane_start[k]),
+      .stream_row      (lane_row[k]),
+      .stream_bytes    (lane_bytes[k]),
+      .stream_count    (lane_expect[k]),
+      .limit           (limit),
+      .base            (base),
+      .list_ce         (list_ce[k]),
+      .list_addr       (list_addr[k]),
+      .list_rdata      (list_rdata[k]),
+      .header_owns     ((k == 0) && header_owns),
+      .header_start    (header_start),
+      .header_backward (header_backward),
+      .header_row      (header_row),
+      .header_first    (header_first),
+      .header_last     (header_last),
+      .header_take     (header_take),
+      .word_valid      (word_valid[k]),
+      .word_data       (word_data[k]),
+      .word_bytes      (word_bytes[k]),
+      .reader_more     (reader_more[k]),
+      .rd_req          (rd_req[k]),
+      .rd_row          (rd_row[k]),
+      .rd_part         (rd_part[k]),
+      .rd_grant        (rd_grant[k]),
+      .rd_valid        (rd_valid[k]),
+      .rd_data         (rd_data),
+      .done            (lane_done[k]),
+      .error           (lane_error[k]),
+      .crc             (lane_crc[k]),
+      .literal         (lane_literal[k])
     );
   end
+
+  assign header_word_valid = word_valid[0];
+  assign header_word_data  = word_data[0];
+  assign header_word_bytes = word_bytes[0];
+  assign header_more       = reader_more[0];
 
   // A lane keeps the CRC of its last stream, so only streams that an
   // earlier round decoded are copied here

@@ -4,7 +4,9 @@
 
 module evl_huf_lane
   import evl_ver_pkg::*;
-(
+#(
+  parameter bit SHARED = 1'b0
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              halt,
@@ -23,6 +25,19 @@ module evl_huf_lane
   output logic              list_ce,
   output logic [7:0]        list_addr,
   input  logic [7:0]        list_rdata,
+
+  // Reader use by the header decoder, lane 0 only
+  input  logic              header_owns,
+  input  logic              header_start,
+  input  logic              header_backward,
+  input  logic [7:0]        header_row,
+  input  logic [12:0]       header_first,
+  input  logic [12:0]       header_last,
+  input  logic              header_take,
+  output logic              word_valid,
+  output logic [31:0]       word_data,
+  output logic [2:0]        word_bytes,
+  output logic              reader_more,
 
   // Read port client
   output logic              rd_req,
@@ -49,11 +64,13 @@ module evl_huf_lane
 
   state_t       state;
 
-  logic         word_valid;
-  logic [31:0]  word_data;
-  logic [2:0]   word_bytes;
+  logic         reader_start;
+  logic         reader_backward;
+  logic [7:0]   reader_row;
+  logic [12:0]  reader_first;
+  logic [12:0]  reader_last;
+  logic         reader_take;
   logic         word_take;
-  logic         reader_more;
   logic [31:0]  word_reversed;
 
   logic [63:0]  window;
@@ -88,22 +105,32 @@ module evl_huf_lane
   // Stream bytes, last byte first
   // ---------------------------------------------------------------------------
 
+  // Lane 0's reader also serves the header decoder, which holds it until the
+  // symbol lists are ready. The two never read at the same time, because the
+  // lanes start only after the header decoder has used up its last range.
+  assign reader_start    = header_owns ? header_start : start;
+  assign reader_backward = header_owns ? header_backward : 1'b1;
+  assign reader_row      = header_owns ? header_row : stream_row;
+  assign reader_first    = header_owns ? header_first : 13'd0;
+  assign reader_last     = header_owns ? header_last : 13'(stream_bytes) - 13'd1;
+  assign reader_take     = header_owns ? header_take : word_take;
+
   evl_row_reader #(
-    .FORWARD (1'b0),
+    .FORWARD (SHARED),
     .DOWN    (1'b0)
   ) u_reader (
     .clk        (clk),
     .rst        (rst),
     .halt       (halt),
-    .start      (start),
-    .backward   (1'b1),
-    .base_row   (stream_row),
-    .first_byte (13'd0),
-    .last_byte  (13'(stream_bytes) - 13'd1),
+    .start      (reader_start),
+    .backward   (reader_backward),
+    .base_row   (reader_row),
+    .first_byte (reader_first),
+    .last_byte  (reader_last),
     .word_valid (word_valid),
     .word_data  (word_data),
     .word_bytes (word_bytes),
-    .word_take  (word_take),
+    .word_take  (reader_take),
     .more       (reader_more),
     .rd_req     (rd_req),
     .rd_row     (rd_row),

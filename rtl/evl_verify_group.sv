@@ -32,10 +32,10 @@ module evl_verify_group
   output logic [2:0]         bist_fail_fse
 );
 
-  localparam int CLIENTS        = LANES + 2;
+  // The header decoder reads through lane 0's reader
+  localparam int CLIENTS        = LANES + 1;
   localparam int CLIENT_SEQ     = 0;
-  localparam int CLIENT_HEADER  = 1;
-  localparam int CLIENT_LANE    = 2;
+  localparam int CLIENT_LANE    = 1;
 
   logic                    halt;
   logic [CLIENTS-1:0]      rd_req;
@@ -45,6 +45,17 @@ module evl_verify_group
   logic [CLIENTS-1:0]      rd_grant;
   logic [CLIENTS-1:0]      rd_valid;
   logic                    reads_idle;
+
+  logic                    reader_start;
+  logic                    reader_backward;
+  logic [7:0]              reader_row;
+  logic [12:0]             reader_first;
+  logic [12:0]             reader_last;
+  logic                    word_valid;
+  logic [31:0]             word_data;
+  logic [2:0]              word_bytes;
+  logic                    word_take;
+  logic                    reader_more;
 
   logic                    header_done;
   logic                    header_error;
@@ -107,12 +118,16 @@ module evl_verify_group
     .stream_bytes (ver_desc.stream_bytes),
     .seq_bytes    (ver_desc.seq_bytes),
     .lit_count    (ver_desc.lit_count),
-    .rd_req     (rd_req[CLIENT_HEADER]),
-    .rd_row     (rd_row[CLIENT_HEADER]),
-    .rd_part    (rd_part[CLIENT_HEADER]),
-    .rd_grant   (rd_grant[CLIENT_HEADER]),
-    .rd_valid   (rd_valid[CLIENT_HEADER]),
-    .rd_data    (rd_data),
+    .reader_start    (reader_start),
+    .reader_backward (reader_backward),
+    .reader_row      (reader_row),
+    .reader_first    (reader_first),
+    .reader_last     (reader_last),
+    .word_valid      (word_valid),
+    .word_data       (word_data),
+    .word_bytes      (word_bytes),
+    .word_take       (word_take),
+    .reader_more     (reader_more),
     .done       (header_done),
     .error      (header_error),
     .ready      (lists_ready),
@@ -148,6 +163,17 @@ module evl_verify_group
     .list_ce    (list_ce),
     .list_addr  (list_addr),
     .list_rdata (list_rdata),
+    .header_owns       (!lists_ready),
+    .header_start      (reader_start),
+    .header_backward   (reader_backward),
+    .header_row        (reader_row),
+    .header_first      (reader_first),
+    .header_last       (reader_last),
+    .header_take       (word_take),
+    .header_word_valid (word_valid),
+    .header_word_data  (word_data),
+    .header_word_bytes (word_bytes),
+    .header_more       (reader_more),
     .rd_req     (rd_req[CLIENT_LANE +: LANES]),
     .rd_row     (rd_row[CLIENT_LANE +: LANES]),
     .rd_part    (rd_part[CLIENT_LANE +: LANES]),
