@@ -33,6 +33,7 @@
     "rtl/evl_row_reader.sv",
     "rtl/evl_seq_dec.sv",
     "rtl/evl_seq_enc.sv",
+    "rtl/evl_seq_table_build.sv",
     "rtl/evl_sram_256x256.sv",
     "rtl/evl_sram_256x32.sv",
     "rtl/evl_sram_64x21.sv",

@@ -317,6 +317,7 @@ module evl_dec_hdr
     .window       (front[6:0]),
     .window_bits  (window_bits),
     .source_done  (!reader_more),
+    .hold         (1'b0),
     .take         (parse_take),
     .take_extra   (parse_take_extra),
     .count_we     (parse_we),
@@ -331,7 +332,7 @@ module evl_dec_hdr
 
   assign build_start = (state == DESCRIPTION) && parse_done && !parse_error;
 
-  evl_fse_table #(.KIND(KIND_WEIGHT), .SYMBOLS(12), .SKIP(1'b0)) u_table (
+  evl_fse_table #(.KIND(KIND_WEIGHT), .SYMBOLS(12)) u_table (
     .clk          (clk),
     .rst          (rst),
     .clear        (begin_block),

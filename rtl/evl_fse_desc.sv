@@ -14,6 +14,7 @@ module evl_fse_desc (
   input  logic [6:0]  window,
   input  logic [6:0]  window_bits,
   input  logic        source_done,
+  input  logic        hold,
   output logic [3:0]  take,
   output logic        take_extra,
 
@@ -111,11 +112,12 @@ module evl_fse_desc (
 
   assign repeat_symbol = symbol + {5'd0, window[1:0]};
 
-  // Enough bits for this step
+  // Enough bits for this step. A count also waits while the table store
+  // holds it off.
   always_comb begin
     case (state)
       LOG:     ready = (window_bits >= 7'd4) || source_done;
-      COUNT:   ready = (window_bits >= {4'd0, width}) || source_done;
+      COUNT:   ready = ((window_bits >= {4'd0, width}) || source_done) && !hold;
       REPEAT:  ready = (window_bits >= 7'd2) || source_done;
       default: ready = 1'b0;
     endcase

@@ -6,8 +6,7 @@ module evl_fse_table
   import evl_ver_pkg::*;
 #(
   parameter int KIND    = KIND_LL,
-  parameter int SYMBOLS = 36,
-  parameter bit SKIP    = 1'b1
+  parameter int SYMBOLS = 12
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -67,8 +66,7 @@ module evl_fse_table
   logic [7:0] write_value;
   logic       spread_write;
   logic       low_write;
-  logic [SYMBOLS-1:0] present;
-  logic [6:0] next_present;
+  logic [6:0] next_symbol;
   logic       fill_go;
 
   logic       phase;
@@ -97,20 +95,7 @@ module evl_fse_table
   assign spread_write = (state == SPREAD) && (symbol < table_symbols) && !count[7] && (count != 8'd0)
                         && position_ok;
 
-  // Next symbol with a count, so that absent symbols cost no cycle. A table
-  // off the critical path takes one cycle for every symbol instead.
-  always_comb begin
-    for (int i = 0; i < SYMBOLS; i++)
-      present[i] = counts[i] != 8'd0;
-    next_present = table_symbols;
-    if (SKIP) begin
-      for (int i = SYMBOLS - 1; i >= 0; i--)
-        if (present[i] && 7'(i) > symbol && 7'(i) < table_symbols)
-          next_present = 7'(i);
-    end else if (symbol + 7'd1 < table_symbols) begin
-      next_present = symbol + 7'd1;
-    end
-  end
+  assign next_symbol = symbol + 7'd1;
 
   // Fill: read each state, then write its entry two cycles later
   assign read_issue  = (state == FILL) && !phase && (read_index < size);
@@ -206,16 +191,16 @@ module evl_fse_table
             write_index <= '0;
           end else if (count == 8'hFF) begin
             high   <= high - 6'd1;
-            symbol <= next_present;
+            symbol <= next_symbol;
           end else if (count == 8'd0 || count[7]) begin
-            symbol <= next_present;
+            symbol <= next_symbol;
           end else begin
             position    <= advanced;
             position_ok <= advanced <= top;
             if (position_ok) begin
               if (occurrence + 7'd1 == count[6:0]) begin
                 occurrence <= '0;
-                symbol     <= next_present;
+                symbol     <= next_symbol;
               end else begin
                 occurrence <= occurrence + 7'd1;
               end

@@ -90,6 +90,7 @@ module evl_seq_dec
   logic [3:0]   parse_take;
   logic         parse_take_extra;
   logic         parse_we;
+  logic         parse_hold;
   logic [5:0]   parse_symbol;
   logic [7:0]   parse_value;
   logic         parse_done;
@@ -100,13 +101,11 @@ module evl_seq_dec
   logic [2:0]   accuracy [3];
 
   // Tables
-  logic [2:0]                 build_start;
-  logic [2:0]                 build_busy;
+  logic                       build_start;
   logic [2:0]                 build_ready;
-  logic [2:0]                 build_ce;
-  logic [2:0]                 build_we;
-  logic [2:0][5:0]            build_addr;
-  logic [2:0][ENTRY_BITS-1:0] build_wdata;
+  logic [2:0]                 build_write;
+  logic [5:0]                 build_addr;
+  logic [ENTRY_BITS-1:0]      build_wdata;
   logic [2:0]                 table_ce;
   logic [2:0]                 table_we;
   logic [2:0][5:0]            table_addr;
@@ -284,6 +283,7 @@ module evl_seq_dec
     .window       (front[6:0]),
     .window_bits  (window_bits[6:0]),
     .source_done  (!reader_more),
+    .hold         (parse_hold),
     .take         (parse_take),
     .take_extra   (parse_take_extra),
     .count_we     (parse_we),
@@ -296,81 +296,34 @@ module evl_seq_dec
     .low_count    (parse_low)
   );
 
-  always_comb begin
-    build_start = '0;
-    if (state == TABLES && parse_done && !parse_error)
-      build_start[table_index] = 1'b1;
-  end
+  assign build_start = (state == TABLES) && parse_done && !parse_error;
 
-  evl_fse_table #(.KIND(KIND_LL), .SYMBOLS(36), .SKIP(1'b0)) u_table_ll (
+  evl_seq_table_build u_build (
     .clk          (clk),
     .rst          (rst),
     .clear        (start && state == IDLE),
     .halt         (halt),
-    .count_we     (parse_we && table_index == 2'd0),
+    .count_we     (parse_we),
     .count_symbol (parse_symbol),
     .count_value  (parse_value),
-    .start        (build_start[0]),
+    .count_hold   (parse_hold),
+    .start        (build_start),
+    .start_kind   (table_index),
     .accuracy     (parse_accuracy),
     .low_count    (parse_low),
     .symbols      (parse_symbols),
-    .busy         (build_busy[0]),
-    .ready        (build_ready[0]),
-    .mem_ce       (build_ce[0]),
-    .mem_we       (build_we[0]),
-    .mem_addr     (build_addr[0]),
-    .mem_wdata    (build_wdata[0]),
-    .mem_rdata    (table_rdata[0])
-  );
-
-  evl_fse_table #(.KIND(KIND_OF), .SYMBOLS(32), .SKIP(1'b0)) u_table_of (
-    .clk          (clk),
-    .rst          (rst),
-    .clear        (start && state == IDLE),
-    .halt         (halt),
-    .count_we     (parse_we && table_index == 2'd1),
-    .count_symbol (parse_symbol),
-    .count_value  (parse_value),
-    .start        (build_start[1]),
-    .accuracy     (parse_accuracy),
-    .low_count    (parse_low),
-    .symbols      (parse_symbols),
-    .busy         (build_busy[1]),
-    .ready        (build_ready[1]),
-    .mem_ce       (build_ce[1]),
-    .mem_we       (build_we[1]),
-    .mem_addr     (build_addr[1]),
-    .mem_wdata    (build_wdata[1]),
-    .mem_rdata    (table_rdata[1])
-  );
-
-  evl_fse_table #(.KIND(KIND_ML), .SYMBOLS(53)) u_table_ml (
-    .clk          (clk),
-    .rst          (rst),
-    .clear        (start && state == IDLE),
-    .halt         (halt),
-    .count_we     (parse_we && table_index == 2'd2),
-    .count_symbol (parse_symbol),
-    .count_value  (parse_value),
-    .start        (build_start[2]),
-    .accuracy     (parse_accuracy),
-    .low_count    (parse_low),
-    .symbols      (parse_symbols),
-    .busy         (build_busy[2]),
-    .ready        (build_ready[2]),
-    .mem_ce       (build_ce[2]),
-    .mem_we       (build_we[2]),
-    .mem_addr     (build_addr[2]),
-    .mem_wdata    (build_wdata[2]),
-    .mem_rdata    (table_rdata[2])
+    .ready        (build_ready),
+    .mem_write    (build_write),
+    .mem_addr     (build_addr),
+    .mem_wdata    (build_wdata)
   );
 
   // Table macros: literal lengths, offsets, match lengths
   for (genvar t = 0; t < 3; t++) begin : g_table
-    assign table_ce[t]    = build_busy[t] ? build_ce[t] : lookup;
-    assign table_we[t]    = build_busy[t] && build_we[t];
-    assign table_addr[t]  = build_busy[t] ? build_addr[t] : state_next[t];
-    assign table_wdata[t] = build_wdata[t];
+    assign table_ce[t]    = build_write[t] || lookup;
+    assign table_we[t]    = build_write[t];
+    assign table_addr[t]  = build_write[t] ? build_addr : state_next[t];
+    assign table_wdata[t] = build_wdata;
 
     evl_sram_64x21 u_sram (
       .clk       (clk),
