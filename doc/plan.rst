@@ -93,11 +93,13 @@ the block header, literals header and jump table are written when fill ends.
 A block overflows when the two pointers meet. Section 4.3 gives the rows and
 the overflow rule.
 
-When fill ends, the region descriptor (section 4.4) stores each piece's start
-row and length together with the encoder's four figures. Verify compares
-against the descriptor of the region that it reads, because the encoder's
-running registers already belong to the next block. The drain reads the
-pieces in Zstandard order and realigns them into one byte stream.
+When fill ends, the region descriptor (section 4.4) stores the length of each
+piece together with the encoder's four figures. The start rows of the Huffman
+streams follow from their lengths and are not stored, because each stream
+starts on the row after the last row of the stream written before it. Verify
+compares against the descriptor of the region that it reads, because the
+encoder's running registers already belong to the next block. The drain reads
+the pieces in Zstandard order and realigns them into one byte stream.
 
 2.3 Decode and verify
 ---------------------
@@ -113,6 +115,18 @@ per-length limits and advances its bit position in the same cycle. The
 symbol-list read is pipelined after that loop. The sequence decoder takes
 three cycles per sequence (the FSE macro read, the bit-count sum, and field
 extraction with the baseline add). Neither loop can be pipelined further.
+
+The sequence decoder builds its three decode tables in turn (LL, OF, then ML)
+with one builder and one bank of 53 counts. The builder takes the symbols of
+a table in ascending order and passes over those with a zero count. It
+gathers the spread positions of each symbol in a 64-bit vector and then
+writes them in ascending order, with next states counting up from the
+symbol's count. Every position of the table macro is thus written once, and
+none is read during the build. Each count is cleared as the builder reads
+it, so that a symbol which the next description skips with a repeat flag
+reads as zero. Because the bank is shared, the description parser writes a
+count of the next table only once the builder has read that symbol, and it
+is held while a parsed table waits for the builder.
 
 A block passes when its decoded literal count, literal CRC-32, sequence count
 and match-length total equal the descriptor's and every stream and the
@@ -193,9 +207,14 @@ leaves 228 cycles (6.3%) for contention on the verifying region's single read
 port. Each decoder unit holds only one quarter row (8 bytes) of its piece,
 so a row is read up to four times. The workload block takes about 370 reads,
 which keeps the port busy on about 11% of the verify cycles, and the sequence
-decoder has the highest priority at the port. No unit may add a stall per sequence,
-because one cycle per sequence costs 1,024 cycles. Overlapping the header and
-FSE description parses with the table builds adds to the margin.
+decoder has the highest priority at the port. The header decoder reads
+through the row reader of Huffman lane 0, so the port has ``LANES + 1``
+clients. The two users of that reader never read at the same time, because
+the lanes start only once the symbol lists are ready, and the header
+decoder's last range (the weight stream, or the direct tree) is used up with
+its last weight, before the lists are built. No unit may add a stall per
+sequence, because one cycle per sequence costs 1,024 cycles. Overlapping the
+header and FSE description parses with the table builds adds to the margin.
 
 At 3,372 cycles an engine takes 8 KB of source data every 3.97 us, about
 2.07 GB/s (est.), against 1.93 GB/s at the limit. At ``LANES = 2`` the literal
@@ -204,6 +223,11 @@ side grows to 300 + 260 + 1,024 + 40 = 1,624 cycles, and fill takes about
 710) and take two cycles a beat. The lane count therefore changes the area
 and not the interval. The workload run
 measures the interval (section 8.3).
+
+The sequence decoder builds its three tables one after another with one
+builder (section 2.3). In the workload the tables are ready 289 cycles after
+the sequence decoder starts, against 280 with a builder for each table, and
+the measured interval grows from 3,366 to 3,368 cycles.
 
 4 Units and internal interfaces
 ===============================
@@ -298,14 +322,19 @@ Field             Bits   Content
 ``outcome``       4      PASS (fill completed), OVERFLOW or REJECT
 ``reason``        4      Reject reason, else 0
 ``tree_bytes``    8      Length of piece 1
-``stream_row``    4x8    Start row of streams 1 to 4 (index 0 is stream 1)
-``stream_bytes``  4x14   Length of streams 1 to 4
+``stream_bytes``  4x14   Length of streams 1 to 4 (index 0 is stream 1)
 ``seq_bytes``     13     Length of piece 7
 ``lit_count``     13     Encoder's literal count
 ``lit_crc``       32     Encoder's CRC-32 of the literals in block order
 ``seq_count``     12     Encoder's sequence count
 ``ml_total``      29     Encoder's sum of match lengths
 ================  =====  ==================================================
+
+The start rows of the streams are not stored. Stream 4 starts at row 6, and
+stream ``k``, from 3 down to 1, starts ``rows(stream k+1)`` rows after the
+start of stream ``k+1``, with ``rows(x)`` as in section 4.3. The drain and
+the verify group compute the rows from ``stream_bytes`` with ``stream_rows``
+in ``evl_pkg`` where they take the descriptor.
 
 The literal CRC is the CRC-32 of IEEE 802.3 (reflected polynomial
 0xEDB88320, initial value all ones, final inversion), taken over the
@@ -352,19 +381,25 @@ Signal             Dir  Width  Function
 ``ver_desc``       in   86+    ``evl_desc_t`` of the verifying region
 ``ver_rd_en``      out  1      Row read request
 ``ver_rd_row``     out  8      Row address
+``ver_rd_part``    out  2      Part of the row (8 bytes), with ``ver_rd_row``
 ``ver_rd_valid``   in   1      Read data valid, two cycles after the request
-``ver_rd_data``    in   256    Row data, registered in the buffer
+``ver_rd_data``    in   64     The requested part, registered in the buffer
 ``ver_done``       out  1      One-cycle pulse: verification has ended
 ``ver_pass``       out  1      Valid with ``ver_done``
 ``inject_req``     in   1      INJECT bit 0 of the configuration registers
 ``inject_ack``     out  1      One-cycle pulse: the injection was applied
 =================  ===  =====  ===============================================
 
-A read request is always granted. A block passes when the decoded literal
-count, literal CRC, sequence count and match-length total equal the
-descriptor's, the sizes in the headers and jump table equal the
-descriptor's piece lengths, every Huffman stream and the sequence bitstream
-are consumed exactly, and no table description is malformed.
+A read request is always granted. Every client of the read port takes one
+64-bit part of a row. The port's arbiter registers the winner's part beside
+its row, and the buffer selects that part of the macro output ahead of its
+read register, so the arbiter keeps only the owner of each read in flight.
+
+A block passes when the decoded literal count, literal CRC, sequence count
+and match-length total equal the descriptor's, the sizes in the headers and
+jump table equal the descriptor's piece lengths, every Huffman stream and the
+sequence bitstream are consumed exactly, and no table description is
+malformed.
 
 4.7 Drain and status
 --------------------
@@ -372,7 +407,16 @@ are consumed exactly, and no table description is malformed.
 The drain takes regions in order. For a block that passed it reads the
 pieces, realigns them into one byte stream and sends the output packet,
 then offers the PASS report. Otherwise it offers the block's report at
-once. The repeat-offset rule of the interface is applied here, in block
+once.
+
+The output stage holds the port register alone, with no skid register.
+While the port register holds a beat that is not taken, the realigner
+refuses a row that would complete the next beat. The drain then drops the
+reads behind that row and reads again from it, so no beat is lost or
+repeated. ``m_axis_out_tready`` therefore reaches the realigner and the
+piece walker in the same cycle.
+
+The repeat-offset rule of the interface is applied in the drain, in block
 order. The drain offers a report word with ``report_valid`` and
 ``report_word`` and holds it until ``report_ready``. The status arbiter in
 config adds the reset report and the configuration answers, and counts the
@@ -441,8 +485,9 @@ Two lanes    huf_enc and huf_dec at ``LANES = 2``        -5,400
 Total                                                    48,200       84,133   1.7
 ===========  ======================================  ==========  ===========  =====
 
-The flip-flop counts below come from the same run. The estimate was wrong
-in the following ways, the largest first.
+The flip-flop counts below come from the same run. The counts of this
+section are those of release 1.0.1, and the cuts of section 4.11 change
+them. The estimate was wrong in the following ways, the largest first.
 
 - FSE tables in flip-flops. fse_build holds 2,275 flip-flops. The running
   sums and marks of the LL, ML, OF and weight tables (133 symbols of 7 bits)
@@ -450,23 +495,26 @@ in the following ways, the largest first.
   take 928. Every entry has its own write select, and the lookups read the
   entries through wide multiplexers. Each running sum is read at two symbols
   by four lookup ports, and seq_enc reads each state table over all its
-  entries. seq_dec builds its three decode tables from counts held in
-  flip-flops (121 symbols of 8 bits), and its three table builders take
-  6,408 cells with 1,312 flip-flops.
-- Bit windows and row readers. Every decoder that reads a piece (dec_hdr,
-  seq_dec and each Huffman decoder lane) has its own row reader of 600 to
-  1,000 cells. dec_hdr and seq_dec also hold bit windows of 64 and 96 bits
-  that shift by a variable count in both directions. The estimate counted
-  the parse logic alone. dec_hdr's own logic (window, header fields, weight
-  decode, histogram and symbol-list build) takes 6,393 cells, and its
-  weight-table builder 1,094 more.
+  entries. In release 1.0.1 seq_dec built its three decode tables with
+  three table builders from counts held in flip-flops (121 symbols of 8
+  bits), and the builders took 6,408 cells with 1,312 flip-flops. One
+  builder and one bank of 53 counts of 7 bits now replace them (section
+  2.3).
+- Bit windows and row readers. seq_dec and each Huffman decoder lane have a
+  row reader of 600 to 1,000 cells, and dec_hdr reads through the reader of
+  lane 0 (section 3). dec_hdr and seq_dec also hold bit windows of 64 and 96
+  bits that shift by a variable count in both directions. The estimate
+  counted the parse logic alone. dec_hdr's own logic (window, header
+  fields, weight decode, histogram and symbol-list build) takes 6,393
+  cells, and its weight-table builder 1,094 more.
 - 256-bit data paths. The drain's realignment holds a 256-bit row and
   rotates it by bytes in five stages (4,600 cells), and its output stage
-  keeps a port register and a skid register of 288 bits each (580
-  flip-flops). The buffer registers the fill write row and both read ports'
-  data (768 flip-flops) and keeps three descriptors of 213 bits in
-  flip-flops. The sequence packer takes chunks of up to 78 bits into a
-  128-bit word and fills 256-bit rows (3,480 cells).
+  keeps a port register of 288 bits (section 4.7). The buffer registers the
+  fill write row and the drain's read data (512 flip-flops) and the 64-bit
+  part of a row that verify requested (section 4.6), and keeps three
+  descriptors of 181 bits in flip-flops. The sequence packer takes chunks
+  of up to 78 bits into a 128-bit word and fills 256-bit rows (3,480
+  cells).
 - Controllers were estimated high. The BIST compare sits in the SRAM
   wrappers (2,299 cells for ten macros) and the March C- controller takes
   326. The CRC combine counts with huf_dec (773 cells), which leaves verify
@@ -496,6 +544,16 @@ block at ``LANES = 2`` is therefore about 87,600 synthesized cells, 91,400
 placed cells and 95,200 cells in the final database. No logic was added
 and no function removed to reach it. Each lane pair adds about 3,400 cells
 (R03).
+
+The changes of rows 2 to 5 of the budget in section 4.11 (the drain output
+without its skid register, one row reader for dec_hdr and lane 0, the
+stream start rows derived from the lengths, and the verify read data cut to
+the requested part) take the design, mapped with the flow's LVT cells, from
+9,990.1 to 9,601.6 um2 (est.) and from 12,247 to 11,514 flip-flops. They
+remove no function, and the workload's interval stays at 3,366 cycles. In
+every testbench run the report that comes nearest its bound takes as many
+cycles as before, except in the backpressure run (993 of 1,889 cycles,
+against 984) and the config run (983 of 1,889, against 982).
 
 4.11 Area budget
 ----------------
