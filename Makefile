@@ -19,10 +19,12 @@ all: place image
 # Cells barred, by stage
 # ==============================================================================
 
-# The platform's own list is overwritten from the command line, so it is
-# repeated here. DFFHQx4 has no scan twin. SLVT stays out of synthesis so
-# that only timing repair brings it in.
-DONT_USE_KIT   = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+# The platform's list bars every xp cell, which the kit's pin access no
+# longer needs (plan, section 4.11), so the list is written out here. The
+# hold buffers stay with hold repair, the xp filler with the fill step and
+# the clock gates with the RTL. DFFHQx4 has no scan twin. SLVT stays out of
+# synthesis so that only timing repair brings it in.
+DONT_USE_KIT   = ICG* DFFHQx4_ASAP7_75t_* HB*xp*_ASAP7* FILLERxp5_ASAP7*
 DONT_USE_SYNTH = $(DONT_USE_KIT) SDF* *_ASAP7_75t_SL
 DONT_USE_PLACE = $(DONT_USE_KIT)
 
@@ -236,7 +238,7 @@ units:
 	  > $(UNITS_REPORTS)/units_netlist.rpt 2>&1; \
 	  grep -v "^\[INFO" $(UNITS_REPORTS)/units_netlist.rpt; grep -q "^report_units: done" $(UNITS_REPORTS)/units_netlist.rpt
 	UNITS_RTLIL=$(UNITS_RTLIL) UNITS_LIBS="$(UNITS_LIBS)" UNITS_SEQ_LIB="$(UNITS_SEQ_LIB)" \
-	  UNITS_WORK=$(UNITS_REPORTS) yosys -q -c flow/synth_units.tcl > $(UNITS_REPORTS)/units_synth.rpt 2>&1; \
+	  UNITS_DONT_USE="$(DONT_USE_SYNTH)" UNITS_WORK=$(UNITS_REPORTS) yosys -q -c flow/synth_units.tcl > $(UNITS_REPORTS)/units_synth.rpt 2>&1; \
 	  cat $(UNITS_REPORTS)/units_synth.rpt; grep -q "^synth_units: done" $(UNITS_REPORTS)/units_synth.rpt
 
 # Sign-off's feed points, from those that the power grid writes

@@ -4,7 +4,7 @@
 
 # Run in Yosys on the RTLIL that the flow reads before it flattens:
 #   UNITS_RTLIL=1_1_yosys_canonicalize.rtlil UNITS_LIBS="..." UNITS_SEQ_LIB=... \
-#     yosys -c flow/synth_units.tcl
+#     UNITS_DONT_USE="..." yosys -c flow/synth_units.tcl
 
 # The flow flattens the design before mapping, so its netlist keeps unit
 # names only on registers. Here every module instance is mapped on its own
@@ -16,7 +16,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {UNITS_RTLIL UNITS_LIBS UNITS_SEQ_LIB} {
+foreach name {UNITS_RTLIL UNITS_LIBS UNITS_SEQ_LIB UNITS_DONT_USE} {
   if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 foreach file [concat $::env(UNITS_RTLIL) $::env(UNITS_LIBS) $::env(UNITS_SEQ_LIB)] {
@@ -28,7 +28,7 @@ foreach file [concat $::env(UNITS_RTLIL) $::env(UNITS_LIBS) $::env(UNITS_SEQ_LIB
 # ==============================================================================
 
 # The cells barred as in the flow's synthesis
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* SDF*}
+set dont_use $::env(UNITS_DONT_USE)
 
 yosys read_rtlil $::env(UNITS_RTLIL)
 yosys hierarchy -check -top arbroath_evl
