@@ -79,6 +79,7 @@ module evl_huf_dec
   logic [LANES-1:0][31:0]  word_data;
   logic [LANES-1:0][2:0]   word_bytes;
   logic [LANES-1:0]        reader_more;
+  logic [LANES-1:0]        lane_header_owns;
 
   logic [3:0][31:0]        stream_crc;
   logic [13:0]             segment;
@@ -107,6 +108,7 @@ module evl_huf_dec
     assign lane_row[k]    = stream_row[lane_stream[k]];
     assign lane_bytes[k]  = stream_bytes[lane_stream[k]];
     assign lane_expect[k] = expect_count[lane_stream[k]];
+    assign lane_header_owns[k] = (k == 0) && header_owns;
 
     evl_huf_lane #(
       .SHARED (k == 0)
@@ -123,7 +125,7 @@ module evl_huf_dec
       .list_ce         (list_ce[k]),
       .list_addr       (list_addr[k]),
       .list_rdata      (list_rdata[k]),
-      .header_owns     ((k == 0) && header_owns),
+      .header_owns     (lane_header_owns[k]),
       .header_start    (header_start),
       .header_backward (header_backward),
       .header_row      (header_row),

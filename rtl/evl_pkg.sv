@@ -60,8 +60,9 @@ package evl_pkg;
   function automatic logic [3:0][7:0] stream_rows(input logic [3:0][13:0] stream_bytes);
     logic [3:0][7:0] rows;
     rows[3] = 8'(ROW_STREAMS);
-    for (int s = 2; s >= 0; s--)
-      rows[s] = rows[s+1] + 8'(stream_bytes[s+1][13:5]) + 8'(stream_bytes[s+1][4:0] != 5'd0);
+    rows[2] = rows[3] + 8'(stream_bytes[3][13:5]) + 8'(stream_bytes[3][4:0] != 5'd0);
+    rows[1] = rows[2] + 8'(stream_bytes[2][13:5]) + 8'(stream_bytes[2][4:0] != 5'd0);
+    rows[0] = rows[1] + 8'(stream_bytes[1][13:5]) + 8'(stream_bytes[1][4:0] != 5'd0);
     return rows;
   endfunction
 
