@@ -17,12 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Each rail has 20 um pads on a 50 um lattice, VSS offset by half a pitch in
 # both directions. Die coordinates in um. The phase puts a pad column of each
-# rail within 35 um of the east edge, where the FSE tables draw 7.6 mW, and a
-# fifth row of VDD pads under the north edge.
+# rail within 35 um of the east edge, where the FSE tables draw 7.6 mW, and
+# the VDD column 10 nm inside it.
 set bump_pitch 50.0
 set pad_size   20.0
-set vdd_origin {33.9 18.9}
-set vss_origin {58.9 43.9}
+set vdd_origin {24.45 18.9}
+set vss_origin {49.45 43.9}
 
 # M8 and M9 alternate VDD and VSS every 5 um, so two straps of each rail run
 # under each of its pads, 5 um either side of the pad's centre
@@ -49,8 +49,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 # M7 of each rail every 5.4 um puts a strap of each rail over every FSE
 # table, which otherwise draws its 2.5 mW through up to 9 um of M6
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 2.0
-# The mesh runs out to the die edge, since the top row of VDD pads reaches
-# 1.0 um past the core
+# The mesh runs out to the die edge, since the east column of VDD pads
+# reaches 1.07 um past the core
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset $mesh_y -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
