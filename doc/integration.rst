@@ -33,8 +33,8 @@ again.
 2 Outline
 =========
 
-The outline is a rectangle of 143.91 by 228.96 um with its origin at the
-lower-left corner. The core inside it is 141.75 by 226.80 um (1.6:1) with a
+The outline is a rectangle of 134.46 by 213.84 um with its origin at the
+lower-left corner. The core inside it is 132.30 by 211.68 um (1.6:1) with a
 margin of 1.08 um on every side. The block is delivered in R0, with the
 input streams on the west edge, the output and status streams on the east
 edge, and scan, TAP, clock and reset pins on the south edge. The north edge
@@ -62,7 +62,7 @@ South  ``scan_*`` (50), ``jtag_*`` (5), ``clk``, ``rst_n``     57     M5
 
 *Arbroath-EVL plan*, section 7.4, allows M6 on the west and east edges and
 M7 on the south edge as well, and the flow used neither. ``clk`` stands at
-the centre of the south edge (x = 71.96 um). The ports
+the centre of the south edge (x = 67.23 um). The ports
 ``m_axis_sts_tdata[31:30]`` and ``m_axis_sts_tlast`` are constant, as the
 status format fixes them, and have no timing arcs.
 
@@ -71,14 +71,14 @@ status format fixes them, and have no timing arcs.
 
 The block has one supply, VDD, and one ground, VSS, with no other rail and
 no power switch. Both are pins on M9 only, as straps 1.6 um wide that run
-the height of the outline (y = 0 to 228.96 um). Their centres are given in
+the height of the outline (y = 0 to 213.84 um). Their centres are given in
 the table below, in um from the lower-left corner of the outline.
 
 =====  ================================================  ======  ======
 Rail   Strap centres, x                                  Straps  Pitch
 =====  ================================================  ======  ======
-VDD    8.9, 18.9, 28.9 ... 138.9                         14      10 um
-VSS    13.9, 23.9, 33.9 ... 133.9                        13      10 um
+VDD    9.45, 19.45, 29.45 ... 129.45                     13      10 um
+VSS    14.45, 24.45, 34.45 ... 124.45                    12      10 um
 =====  ================================================  ======  ======
 
 The straps are the block's connection to the bumps. Each rail has 20 um
@@ -87,39 +87,40 @@ in y. The pads that lie wholly over the outline belong to the block, and
 their centres are given in the table below, in um from the lower-left
 corner of the outline.
 
-=====  =================  =================================  ====
-Rail   Centres, x         Centres, y                         Pads
-=====  =================  =================================  ====
-VDD    33.9, 83.9, 133.9  18.9, 68.9, 118.9, 168.9, 218.9    15
-VSS    58.9, 108.9        43.9, 93.9, 143.9, 193.9           8
-=====  =================  =================================  ====
+=====  ====================  =================================  ====
+Rail   Centres, x            Centres, y                         Pads
+=====  ====================  =================================  ====
+VDD    24.45, 74.45, 124.45  18.9, 68.9, 118.9, 168.9           12
+VSS    49.45, 99.45          43.9, 93.9, 143.9, 193.9           8
+=====  ====================  =================================  ====
 
 The straps follow from this phase. The M9 mesh alternates VDD and VSS
 every 5 um, and each rail's straps stand 5 um either side of its pad
-centres, so the VDD straps lie at 33.9 - 5 = 28.9 um and every 10 um from
-there, and the VSS straps at 58.9 - 5 = 53.9 um and every 10 um. Within
-the core (x = 1.08 to 142.83 um) VDD's first strap is at 8.9 um and
-VSS's at 13.9 um. Every pad therefore lies over two straps of its own rail,
-and a strap of the other rail runs under its centre. The M8 mesh follows
-the y phase in the same way, with VDD at 3.9 um and VSS at 8.9 um and each
-every 10 um. Both meshes run out to the outline, because the north row of
-VDD pads reaches 1.0 um past the core.
+centres, so the VDD straps lie at 24.45 - 5 = 19.45 um and every 10 um
+from there, and the VSS straps at 49.45 - 5 = 44.45 um and every 10 um.
+Within the core (x = 1.08 to 133.38 um) VDD's first strap is at 9.45 um
+and VSS's at 14.45 um. Every pad therefore lies over two straps of its own
+rail, and a strap of the other rail runs under its centre. The M8 mesh
+follows the y phase in the same way, with VDD at 3.9 um and VSS at 8.9 um
+and each every 10 um. Both meshes run out to the outline, because the east column
+of VDD pads reaches 1.07 um past the core.
 
 A VDD pad and its nearest VSS pad stand 35.4 um apart on the diagonal,
 with 5 um between their corners in x and in y, so the chip's bump rules
 must allow that spacing between pads of different rails. The east column
-of VDD pads ends at x = 143.90 um, 10 nm inside the outline, and the north
-row at y = 228.90 um, 60 nm inside. The phase therefore holds for this
-outline only, and a changed outline changes the pad counts.
+of VDD pads ends at x = 134.45 um, 10 nm inside the outline, and the north
+row of VSS pads at y = 203.90 um, 9.94 um inside. The phase therefore
+holds for this outline only, and a changed outline changes the pad
+counts.
 
 The top places the block so that these pads fall on the chip's bumps
-(section 10), connects every one of the 23 pads to the straps under it,
+(section 10), connects every one of the 20 pads to the straps under it,
 and places no other power shape over the outline. The drop figures assume
-all 23 pads.
+all 20 pads.
 
-The abstract of run R24 (section 11) carries the straps given above as
-its VDD and VSS pins on M9, and the views check places it at a small top
-and checks that two straps of the pad's rail lie under each of the 23 pads
+The abstract (section 11) carries the straps given above as its VDD and
+VSS pins on M9, and the views check places it at a small top and checks
+that two straps of the pad's rail lie under each of the 20 pads
 (section 11).
 
 The limit of 3% per rail at 1.25 times the workload's power is 2.4% at
@@ -249,7 +250,7 @@ section 4.
 =================
 
 The accelerator holds four instances of the block, one for each engine.
-They are identical and share the views. Each sits on its own 23 pads, so
+They are identical and share the views. Each sits on its own 20 pads, so
 the drop of one does not add to another's, and each keeps the whole limit
 of section 4. The chip's TAP chains the four TAPs as section 9 gives. The
 four draw four times the power of one block (section 13).
@@ -267,14 +268,14 @@ placement point), and (a, b) is the centre of any VDD bump of the chip.
 ===========  =====  =========================  =================================
 Orientation  DEF    Origin, um                 Pins moved
 ===========  =====  =========================  =================================
-R0           N      (a - 33.9, b - 18.9)       None
-MX           FS     (a - 33.9, b - 10.06)      South pins to the north edge
+R0           N      (a - 24.45, b - 18.9)      None
+MX           FS     (a - 24.45, b - 44.94)     South pins to the north edge
 MY           FN     (a - 10.01, b - 18.9)      West and east pins exchanged
-R180         S      (a - 10.01, b - 10.06)     Both
+R180         S      (a - 10.01, b - 44.94)     Both
 ===========  =====  =========================  =================================
 
 The flipped offsets are the outline less the outermost pad centres
-(143.91 - 133.9 = 10.01 um and 228.96 - 218.9 = 10.06 um). The block is
+(134.46 - 124.45 = 10.01 um and 213.84 - 168.9 = 44.94 um). The block is
 not rotated by 90 degrees, because that would turn the M9 straps and the
 M4 and M5 pins across the preferred directions of their layers.
 
@@ -289,54 +290,61 @@ between the outlines.
 ==================================  ==========  =========  ==============================
 Neighbours                          Direction   Step, um   Gap, um
 ==================================  ==========  =========  ==============================
-Same orientation                    Across      150        6.09 (56.09 at 200)
-R0 west of MY, MX west of R180      Across      173.89     29.98
-MY west of R0, R180 west of MX      Across      176.11     32.20
-Same orientation                    Up          250        21.04
-MX below R0, R180 below MY          Up          241.16     12.20
-R0 below MX, MY below R180          Up          258.84     29.88
+Same orientation                    Across      150        15.54 (65.54 at 200)
+R0 west of MY, MX west of R180      Across      164.44     29.98
+MY west of R0, R180 west of MX      Across      135.56     1.10
+Same orientation                    Up          250        36.16
+MX below R0, R180 below MY          Up          226.04     12.20
+R0 below MX, MY below R180          Up          223.96     10.12
 ==================================  ==========  =========  ==============================
 
 Side by side in one orientation, the 326 east pins of one instance face
-the 106 west pins of the next, and at 150 um the gap of 6.09 um must carry
-the fan-out of both. With MX below R0 the two south pin edges face each
-other, and with R0 below MX the two north edges, which have no pins. The
-area that four instances take is given in the table below, against
-131,799 um2 for four outlines.
+the 106 west pins of the next, and at 150 um the gap of 15.54 um must
+carry the fan-out of both. With MY west of R0 the two west pin edges, with
+106 pins each, face each other across 1.10 um. With MX below R0 the two
+south pin edges face each other, and with R0 below MX the two north edges,
+which have no pins. The area that four instances take is given in the
+table below, against 115,012 um2 for four outlines.
 
 =======================  ================  ================  ==========  ==========
 Arrangement              Steps, um         Extent, um        Area, um2   Added
 =======================  ================  ================  ==========  ==========
-Row, one orientation     150               593.91 x 228.96   135,982     3.2%
-Row, one orientation     200               743.91 x 228.96   170,326     29.2%
-2 x 2, one orientation   150 and 250       293.91 x 478.96   140,771     6.8%
-2 x 2, MX below R0       150 and 241.16    293.91 x 470.12   138,173     4.8%
-2 x 2, one orientation   200 and 250       343.91 x 478.96   164,719     25.0%
+Row, one orientation     150               584.46 x 213.84   124,981     8.7%
+Row, one orientation     200               734.46 x 213.84   157,057     36.6%
+2 x 2, one orientation   150 and 250       284.46 x 463.84   131,944     14.7%
+2 x 2, MX below R0       150 and 226.04    284.46 x 439.88   125,128     8.8%
+2 x 2, R0 below MX       150 and 223.96    284.46 x 437.80   124,537     8.3%
+2 x 2, one orientation   200 and 250       334.46 x 463.84   155,136     34.9%
 =======================  ================  ================  ==========  ==========
 
 10.3 Edge bumps
 ---------------
 
 A chip lattice that continues across the block puts VSS pads across two
-of its edges, which are given in the table below for R0. Every other pad
-of the chip lattice stays at least 4.9 um clear of the outline.
+of its edges and VDD pads across a third, which are given in the table
+below for R0. Every other pad of the chip lattice stays at least 4.99 um
+clear of the outline.
 
-=====  =============================================  ==============  ================================
-Edge   Pad centres, um                                Span, um        Block's M9 under the pad
-=====  =============================================  ==============  ================================
-West   x = 8.9, y = -6.1, 43.9, 93.9, 143.9, 193.9    x -1.1 to 18.9  VDD straps at 8.9 and 18.9, VSS
-                                                                      strap at 13.9
-South  y = -6.1, x = 8.9, 58.9, 108.9                 y -16.1 to 3.9  South ends of the straps, y 0 to
-                                                                      3.9
-=====  =============================================  ==============  ================================
+=====  ================================================  ================  ================================
+Edge   Pad centres, um                                   Span, um          Block's M9 under the pad
+=====  ================================================  ================  ================================
+West   VSS, x = -0.55, y = -6.1, 43.9, 93.9, 143.9,      x -10.55 to 9.45  West half of the VDD strap at
+       193.9                                                               9.45
+South  VSS, y = -6.1, x = -0.55, 49.45, 99.45            y -16.1 to 3.9    South ends of the straps, y 0 to
+                                                                           3.9
+North  VDD, y = 218.9, x = 24.45, 74.45, 124.45          y 208.9 to 228.9  North ends of the straps, y 208.9
+                                                                           to 213.84
+=====  ================================================  ================  ================================
 
-These are seven pads, since the one at (8.9, -6.1) lies on both edges.
-A west pad lies over VDD straps, and the abstract obstructs M9 over the
-whole outline, so the top must leave the seven sites without pads or give
-those pads no cut to M9 inside the outline. The block's figures count none
-of them. In the other orientations they move with the flip, to the west
-and north edges in MX, the east and south edges in MY, and the east and
-north edges in R180.
+These are ten pads, since the one at (-0.55, -6.1) lies on both the west
+and the south edge. A west pad lies over a VDD strap and a north pad over
+VSS straps, and the abstract obstructs M9 over the whole outline, so the
+top must leave the ten sites without pads or give those pads no cut to M9
+inside the outline. The block's figures count none of them. In the other
+orientations they move with the flip. The VSS pads cross the west and
+north edges in MX, the east and south edges in MY, and the east and north
+edges in R180, and the VDD pads cross the south edge in MX and R180 and
+the north edge in MY.
 
 11 Views
 ========

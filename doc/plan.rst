@@ -905,10 +905,11 @@ outline``) for 56% on the final database. It takes the synthesized cell
 area times the growth from synthesis to the final database that the first
 full pass measured (1.114 in R10, whose final cell area was 12,430 um2),
 and fits whole sites (0.054 um) and rows (0.27 um) at 1.6:1. The outline
-was drawn after R10 and first built in R13, as given below.
+was drawn after R10, first built in R13 and kept up to release 1.0.1, as
+given below.
 
 =========================  ==================================================
-Quantity                   Derivation, built outline
+Quantity                   Derivation, R13 outline
 =========================  ==================================================
 Macro area                 3 x 2,793.0 + 4 x 351.1 + 3 x 61.7 = 9,969 um2
 Final cell area            Synthesized area x 1.114, about 12,430 um2
@@ -925,10 +926,40 @@ Utilization, R13           12,418.5 / (32,149 - 9,969) = 55.99%
 =========================  ==================================================
 
 Sign-off's ``utilisation_pct`` counts cells, taps and macros over the whole
-core, so it reads about 70% on the same database. The run records give both
-figures. The die stays within the goal of 33,000 um2 that sign-off's limits
-set for it. The bump lattice of section 7.6 is fitted to this die, so a
-new outline needs a new lattice phase.
+core, so it reads about 70% on the same database.
+
+For release 1.1 the cell area fell because of the five RTL cuts of
+section 4.11 (budget rows 1 to 5) and because synthesis now uses the
+kit's ``xp`` logic cells (row 6). The outline of release 1.1 is sized for
+56% on the final database from an expected final cell area of 10,000 um2,
+which comes from the placement trial of release 1.1 and the growth after
+placement that R31 measured. The taps of the floorplan database come on
+top of it, and the core fits whole sites and rows at 1.6:1 as before. The
+derivation is given below.
+
+=========================  ==================================================
+Quantity                   Derivation, release 1.1 outline
+=========================  ==================================================
+Macro area                 3 x 2,793.0 + 4 x 351.1 + 3 x 61.7 = 9,969 um2
+Final cell area            10,000 um2 (est.)
+Taps                       3,157 cells, 92.1 um2 (floorplan database)
+Room for cells at 56%      (10,000 + 92.1) / 0.56 = 18,022 um2 (est.)
+Core area                  18,022 + 9,969 = 27,991 um2 (est.)
+Core width                 (27,991 / 1.6)^0.5 = 132.27 um, taken as 2,450
+                           sites = 132.30 um
+Core height                1.6 x 132.30 = 211.68 um, 784 rows
+Core                       132.30 x 211.68 um = 28,005 um2
+Margin                     1.08 um (four rows) on every side
+Die                        134.46 x 213.84 um = 28,753 um2
+Utilization                10,092 / (28,005 - 9,969) = 55.95% (est.)
+``utilisation_pct``        (10,092 + 9,969) / 28,005 = 71.63% (est.)
+=========================  ==================================================
+
+The utilization of this outline is measured on the final database of a
+full run, and the run records give both figures. The die stays within the
+goal of 33,000 um2 that sign-off's limits set for it. The bump lattice of
+section 7.6 is fitted to this die, so a new outline needs a new lattice
+phase.
 
 7.2 Macro placement
 -------------------
@@ -936,7 +967,7 @@ new outline needs a new lattice phase.
 The 256x256 macros obstruct M1 to M4 only, so M5 to M7 route over them. Every
 SRAM has its pins on its west edge in R0 and on its east edge in MY, and
 the macros are placed in those two orientations only. The buffer regions
-form a C around a central hub column 141.75 - 2 x (33.25 + 2) = 71.25 um
+form a C around a central hub column 132.30 - 2 x (33.25 + 2) = 61.80 um
 wide, which runs the full height of the core. Each macro keeps a 2 um halo,
 and the channel at its pin edge carries a soft blockage (6 um deep at the
 buffer regions, 3 um at the others), so that the placer leaves it to the
@@ -957,22 +988,23 @@ follows:
 
 Each y is rounded down to the M4 pitch (0.048 um, in die coordinates), so
 that the pins lie on tracks. The placement that the rule makes on the
-built outline is given in the table below, in um from the core's
-lower-left corner, as it stands in R13's final database.
+outline of release 1.1 is given in the table below, in um from the core's
+lower-left corner, as it stands in the floorplan database of that
+outline.
 
 ================  ===========  ================  ==================  =========
 Macro             Orientation  x                 y                   Pins face
 ================  ===========  ================  ==================  =========
-Region 0          MY           0 to 33.25        142.776 to 226.776  East
-Region 2          MY           0 to 33.25        54.792 to 138.792   East
-Region 1          R0           108.50 to 141.75  142.776 to 226.776  West
+Region 0          MY           0 to 33.25        127.656 to 211.656  East
+Region 2          MY           0 to 33.25        39.672 to 123.672   East
+Region 1          R0           99.05 to 132.30   127.656 to 211.656  West
 Code table 0      R0           52.25 to 60.61    15.96 to 57.96      West
 Code table 1      MY           60.61 to 68.97    15.96 to 57.96      East
-Symbol list 0     R0           62.515 to 70.875  184.776 to 226.776  West
-Symbol list 1     MY           70.875 to 79.235  184.776 to 226.776  East
-FSE table 0       R0           136.24 to 141.75  69.96 to 81.16      West
-FSE table 1       R0           136.24 to 141.75  83.16 to 94.36      West
-FSE table 2       R0           136.24 to 141.75  96.36 to 107.56     West
+Symbol list 0     R0           57.79 to 66.15    169.656 to 211.656  West
+Symbol list 1     MY           66.15 to 74.51    169.656 to 211.656  East
+FSE table 0       R0           126.79 to 132.30  69.96 to 81.16      West
+FSE table 1       R0           126.79 to 132.30  83.16 to 94.36      West
+FSE table 2       R0           126.79 to 132.30  96.36 to 107.56     West
 ================  ===========  ================  ==================  =========
 
 The code tables and the symbol lists each stand back to back, so that each
@@ -1062,9 +1094,9 @@ east edges use M4 and M6, and pins on the south edge use M5 and M7.
 =====  ============================================  =====  ==================================
 Edge   Ports                                         Pins   Region, um from the die's corner
 =====  ============================================  =====  ==================================
-West   ``s_axis_lit_`` (39), ``s_axis_seq_`` (67)    106    y 2 to 53.88, below region 2
+West   ``s_axis_lit_`` (39), ``s_axis_seq_`` (67)    106    y 2 to 38.76, below region 2
 East   ``m_axis_out_`` (291), ``m_axis_sts_`` (35)   326    y 2 to 69.08, below the FSE tables
-South  ``scan_`` (50), ``jtag_`` (5), ``clk``,       57     ``clk`` at x 71.96, ``scan_`` west
+South  ``scan_`` (50), ``jtag_`` (5), ``clk``,       57     ``clk`` at x 67.23, ``scan_`` west
        ``rst_n``                                            of it and the rest east, each 4 um
                                                             clear of ``clk`` and of the corners
 North  None                                          0
@@ -1072,7 +1104,7 @@ North  None                                          0
 
 ``flow/floorplan.tcl`` derives the regions from the macro placement of
 section 7.2, and the pin placer puts the pins within them. The east region
-leaves 0.21 um for each pin and the west region 0.49 um, against an M4
+leaves 0.21 um for each pin and the west region 0.35 um, against an M4
 pitch of 0.048 um. The output and status pins sit next to the drain's
 output register in the east strip, and the input pins next to ingress in
 the south-west zone.
@@ -1098,14 +1130,14 @@ M9     Vertical    Power mesh, straps under the bump pads        10.0
 
 The M9 straps of each rail run under that rail's columns of pads, two to a
 pad, and the columns of the two rails alternate every 25 um. The M8 and M9
-straps run out to the die edge, because the north row of VDD pads reaches
-1.0 um past the core, and each pad must lie wholly over its two straps. The
-M8 extension adds no crossing and is kept so that both mesh layers end at
-the outline. Neighbouring instances stand at least 6.09 um apart, and
-strap ends facing across that gap carry the same rail. The macros join
-the grid through their M4 pins and the M5 straps above them. Macros narrower
-than 20 um get their own M5 straps, each rail every 1.08 um, joined to the
-M6 straps.
+straps run out to the die edge, because the east column of VDD pads
+reaches 1.07 um past the core, and the mesh must lie under the whole of
+every pad. The M9 extension adds no crossing and is kept so that both mesh
+layers end at the outline. Neighbouring instances stand at least 1.10 um
+apart, and strap ends facing across that gap carry the same rail. The
+macros join the grid through their M4 pins and the M5 straps above them.
+Macros narrower than 20 um get their own M5 straps, each rail every
+1.08 um, joined to the M6 straps.
 
 The FSE tables draw the densest current of the block, 2.5 mW each in a
 column 5.51 um wide, so each must lie under an M7 strap of each rail. With
@@ -1119,16 +1151,16 @@ least (R16).
 
 Each rail has bumps on a 50 um square lattice, with VSS offset from VDD by
 25 um in x and in y. A bump pad is 20 um square and lies wholly over the die.
-The lattice's phase puts the VDD pad centres at x = 33.9 + 50i and
+The lattice's phase puts the VDD pad centres at x = 24.45 + 50i and
 y = 18.9 + 50j um from the die's lower-left corner, and the VSS pad centres
-at x = 58.9 + 50i and y = 43.9 + 50j um. The table below gives the pads that
-fit on the 143.91 by 228.96 um die.
+at x = 49.45 + 50i and y = 43.9 + 50j um. The table below gives the pads that
+fit on the 134.46 by 213.84 um die.
 
 ====  =======  ====  ====  ===================================
 Rail  Columns  Rows  Pads  Column nearest the east edge, um
 ====  =======  ====  ====  ===================================
-VDD   3        5     15    133.9 (10.0 from the edge)
-VSS   2        4     8     108.9 (35.0 from the edge)
+VDD   3        4     12    124.45 (10.0 from the edge)
+VSS   2        4     8     99.45 (35.0 from the edge)
 ====  =======  ====  ====  ===================================
 
 A pad column of each rail then lies within 35 um of the FSE tables on the
@@ -1155,16 +1187,18 @@ Total              10               10.8
 =================  =====  ========  =========
 
 The phase holds for the outline of section 7.1 only. The east column of
-VDD pads ends 10 nm inside the die and the north row 60 nm inside, so the
-flow's pad count (15 VDD and 8 VSS) changes with any change of the
-outline, and ``make power-sources`` must be run again then.
+VDD pads ends 10 nm inside the die, so a die narrower by more than 10 nm
+loses it. The north row of VSS pads ends 9.94 um inside the die, and a
+die 15.06 um taller gains a fifth row of VDD pads. The flow's pad count
+(12 VDD and 8 VSS) therefore changes with the outline, and ``make
+power-sources`` must be run again then.
 
 The phase also sets terms that the chip's integrator must accept, which
 *Arbroath-EVL integration notes* give in sections 4 and 10: the pads and
 straps, the orientations and the origin of each, the placement step of
-four instances, the VSS pads of a continuous chip lattice that cross the
-block's west and south edges, and the drop that the top may add between
-the bumps and the block's M9 straps.
+four instances, the pads of a continuous chip lattice that cross the
+block's west, south and north edges, and the drop that the top may add
+between the bumps and the block's M9 straps.
 
 8 Verification
 ==============

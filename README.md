@@ -85,11 +85,18 @@ The RTL is frozen at commit dc4061d, whose `rtl/` tree the
 continuous-integration run of that commit placed and R10 routed. Coverage
 runs in continuous integration from here on, and an RTL change from now on
 names in its commit the report, review finding or failing test that calls
-for it.
+for it. Release 1.1 lifts the freeze for changes that save area, each
+named by its row of the area budget (plan, section 4.11).
 
 | Commit | RTL change | Reason |
 |---|---|---|
 | 876fd19 | `evl_ver_arbiter` reports idle only when no read is granted in the same cycle | the corrupt run's halt phase hung on the frozen RTL (R12) |
+| 27861a2 | the drain's output stage holds the port register alone, with no skid register | area budget row 2 |
+| 9e46f1e | the start rows of the Huffman streams are derived from their lengths and no longer stored in the region descriptor | area budget row 4 |
+| 6f6d298 | the buffer registers only the requested 64-bit part of a verify read | area budget row 5 |
+| 9577084 | dec_hdr reads through the row reader of Huffman lane 0 | area budget row 3 |
+| ecf0199 | seq_dec builds its three tables with one builder and one count bank | area budget row 1 |
+| 2514349 | `stream_rows` written out stream by stream, and lane 0's header ownership through a wire | the four-state check's Icarus run stopped at elaboration on the two constructs |
 
 ## Tools
 
