@@ -107,8 +107,8 @@ reason = "single-bit controls and the status handshake, each through an evl_sync
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_mbist.u_link.status_word"]
-reason = "the BIST status word is held from its toggle until the TAP side acknowledges it, and is read only when the synchronized toggle differs from the acknowledge; the fresh flag reaches the TAP only through its bit of the word"
+from   = ["u_mbist.u_link.status_word", "u_mbist.u_link.fresh"]
+reason = "the BIST status word is held from its toggle until the TAP side acknowledges it, and is read only when the synchronized toggle differs from the acknowledge; the fresh flag equals bit 18 of the word at every cycle (same reset value, same load), so synthesis keeps one of the two registers and either may then feed the TAP"
 
 [[crossing]]
 scheme = "reset"
