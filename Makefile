@@ -19,11 +19,12 @@ all: place image
 # Cells barred, by stage
 # ==============================================================================
 
-# The platform's list bars every xp cell, which the kit's pin access no
-# longer needs (plan, section 4.11), so the list is written out here. The
-# hold buffers stay with hold repair, the xp filler with the fill step and
-# the clock gates with the RTL. DFFHQx4 has no scan twin. SLVT stays out of
-# synthesis so that only timing repair brings it in.
+# The platform's list bars the kit's xp and x1p cells, and the list is
+# written out here without them: every pin of those cells has access points
+# and the router ends clean with them (plan, section 4.11). The hold buffers
+# stay with hold repair, the xp filler with the fill step and the clock
+# gates with the RTL. DFFHQx4 has no scan twin. SLVT stays out of synthesis
+# so that only timing repair brings it in.
 DONT_USE_KIT   = ICG* DFFHQx4_ASAP7_75t_* HB*xp*_ASAP7* FILLERxp5_ASAP7*
 DONT_USE_SYNTH = $(DONT_USE_KIT) SDF* *_ASAP7_75t_SL
 DONT_USE_PLACE = $(DONT_USE_KIT)

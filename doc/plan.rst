@@ -209,10 +209,13 @@ so a row is read up to four times. The workload block takes about 370 reads,
 which keeps the port busy on about 11% of the verify cycles, and the sequence
 decoder has the highest priority at the port. The header decoder reads
 through the row reader of Huffman lane 0, so the port has ``LANES + 1``
-clients. The two users of that reader never read at the same time, because
-the lanes start only once the symbol lists are ready, and the header
-decoder's last range (the weight stream, or the direct tree) is used up with
-its last weight, before the lists are built. No unit may add a stall per
+clients. The two users of that reader never read at the same time. The
+header decoder hands the reader to the lanes when its symbol lists are
+ready, by which time its last range (the weight stream, or the direct tree)
+is used up, and it takes the reader back only at the next block's start.
+Every verification ends with the halt, which returns the header decoder to
+idle before the next ``ver_start``, so a block never starts with the reader
+still held by the lanes. No unit may add a stall per
 sequence, because one cycle per sequence costs 1,024 cycles. Overlapping the
 header and FSE description parses with the table builds adds to the margin.
 
@@ -413,8 +416,11 @@ The output stage holds the port register alone, with no skid register.
 While the port register holds a beat that is not taken, the realigner
 refuses a row that would complete the next beat. The drain then drops the
 reads behind that row and reads again from it, so no beat is lost or
-repeated. ``m_axis_out_tready`` therefore reaches the realigner and the
-piece walker in the same cycle.
+repeated. The read again costs three cycles in which the port stays empty,
+once for each refused beat, and the backpressure run measures the nearest
+report bound with it. ``m_axis_out_tready`` therefore reaches the
+realigner and the piece walker in the same cycle, and its path is timed
+against the port budget of section 9.2.
 
 The repeat-offset rule of the interface is applied in the drain, in block
 order. The drain offers a report word with ``report_valid`` and
@@ -1444,7 +1450,10 @@ and hold checks, which section 9.3 covers.
 9.2 Port budgets
 ----------------
 
-Every stream port is registered next to its pin. Port delays count from the
+Every stream data port is registered next to its pin. The ``tready``
+inputs reach logic in the same cycle: the status stream's enables the
+status counters in config, and the output stream's reaches the drain's
+realigner and piece walker (section 4.7). Port delays count from the
 mean clock arrival at the registers, and the port registers sit within 30 ps
 of that mean. The budgets and what they leave inside the block are given in
 the table below.
