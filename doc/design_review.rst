@@ -168,4 +168,22 @@ C4    7.5 and 9.5, mesh   Serious: a one-for-one swap of R21's hold   9.5 gives 
                           access. The M8 extension had no reason,     cell, and the integration notes give the
                           and the integration notes gave the old      straps' new ends
                           strap ends
+C5    2 to 4.10, 7 and    Serious: m_axis_out_tready now reaches the  9.2 says that the tready inputs reach       R32: setup +2.1 ps at SS
+      9.2, area cuts and  realigner's held row and the piece walker   logic in the same cycle and are timed on    with the worst path into
+      outline of release  without a skid register, with no timing     the port budget; 4.7 gives the cost of a    the held row, 55.88%,
+      1.1                 figure, and 9.2 said every stream port is   refused beat; section 3 gives the halt as   every zone under 65%
+                          registered. Serious: 55.5% to 56% on the    the reason for the reader's exclusivity;    (east strip 64.7%), VSS
+                          new core leaves a window of 90 um2 of       4.11 gives the synthesis, pin access and    drop 2.26%, 0 router
+                          final area. Serious: the zone screens were  routing figures of the xp and x1p5 cells;   violations, bench 16 of
+                          set on the old outline, and the south-west  7.3 gives the zones of R32; the             16 with the backpressure
+                          and hub middle were expected over 65%.      integration notes and the IR drop report    run's bounds
+                          Minor: three cycles lost for each refused   give R32's figures throughout
+                          output beat; the shared reader's
+                          exclusivity rests on the halt, not on the
+                          weights ending; the verify part select
+                          adds logic after the macro read; figures
+                          of sections 3 and 4.10 had no record; the
+                          x1p5 cells and pin access were not stated;
+                          no drop figure for the new lattice; the
+                          integration notes mixed the two outlines
 ====  ==================  ==========================================  ==========================================  ========================

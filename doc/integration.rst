@@ -24,11 +24,11 @@ regions, two ``fakeram7_256x32`` code tables, two ``fakeram7_256x32``
 symbol lists and three ``fakeram7_64x21`` FSE tables.
 
 Figures that come from a run name it. The tables of section 12, which a
-script writes from the views, come from run R29, the signed-off pass of
-the head (zone screens at placement, hold repair by endpoint kind). The
-figures that name run R24 describe release 1.0, whose pass R25 built the
-same final database as R24 (same SHA-256); R29 did not measure them
-again.
+script writes from the views, come from run R32, the first full pass of
+release 1.1 (five RTL cuts, the kit's xp cells, the outline of 134.46 by
+213.84 um). Figures that name an earlier run describe the outline of
+143.91 by 228.96 um of releases 1.0 and 1.0.1, and R32 did not measure
+them again.
 
 2 Outline
 =========
@@ -159,10 +159,11 @@ Port          Period                   Modes
 
 Each clock has its own tree inside the block. The insertion delay from the
 pin to the registers, and the mean arrival at the registers, are given for
-both corners in section 12. After the clock tree of run R24, on placement
-parasitics (``make cts-report``), the 805 stream port registers sit at
-most 34.0 ps from the mean arrival at SS and 27.5 ps at FF, the worst at
-``u_ingress.u_seq_skid.pin_data[52]``. The port budgets of the mode SDCs
+both corners in section 12. After the clock tree of run R32, on placement
+parasitics (``make cts-report``), the 814 stream port registers sit at
+most 57.9 ps from the mean arrival at SS and 51.7 ps at FF, the worst at
+``u_ingress.u_lit_skid.ready_q``. On the routed design of R32, sign-off
+measures 25.3 ps of skew at the port registers. The port budgets of the mode SDCs
 count from the mean arrival, and sign-off times every port register on the
 routed design against them. A top that clocks its own registers on these
 interfaces at the block's clock pin arrival plus that mean sees the block's
@@ -453,5 +454,5 @@ so the macros must be merged in by name at the top. The power of one block
 at the workload's activity is given in *Arbroath-EVL IR drop report*,
 section 4 (sign-off's figure, an estimate for the same reason), and four
 instances draw four times that. The cell counts of
-the specification are estimates, and the block holds 95,086 standard cells
-without taps, fill and decap in run R29 (96,897 in run R24).
+the specification are estimates, and the block holds 93,259 standard cells
+without taps, fill and decap in run R32 (95,086 in run R29).

@@ -61,7 +61,7 @@ with the DEF of the run's final database (``IR_DEF``). The generator takes
 the DEF only from the sign-off folder or from beside the database whose
 hash the run recorded, and stops on a missing file, an empty file or a line
 that it cannot parse. The tables and maps below give the figures of run
-R29.
+R32, on the outline of release 1.1.
 
 4 Power
 =======
@@ -90,12 +90,13 @@ The drop of each rail over the outline is shown in the two maps below.
    :start-after: .. part maps
    :end-before: .. end maps
 
-In run R29 both rails meet the limit, VSS with the smaller margin. Both are
-worst at the FSE table macros on the east edge, where the three tables draw
-their power from a strip 5.5 um wide. VSS has two pad columns against
-VDD's three, so the west strip of the block, with two buffer macros and
-clock buffers, lies about 50 um from the nearest VSS pad centres and reads
-more drop on VSS than on VDD.
+In run R32 both rails meet the limit, VSS with the smaller margin (1.2 mV
+left at 1.25 times the power, against 2.4 mV in R29). Both are worst at
+the FSE table macros on the east edge, where the three tables draw their
+power from a strip 5.5 um wide. The nearest VSS pad column stands 35 um
+west of the tables, against 10 um for VDD, and VSS has two pad columns
+against VDD's three. A phase that put a VSS column at the east edge would
+move the margin to VDD.
 
 6 Worst cells and macro pins
 ============================
@@ -104,8 +105,9 @@ more drop on VSS than on VDD.
    :start-after: .. part worst
    :end-before: .. end worst
 
-In run R29 the worst cells of VDD stand beside the FSE tables, and those of
-VSS by clock buffers in the south-west corner. Tap and filler cells are listed
+In run R32 the worst cells of VDD stand by a clock delay buffer in the hub
+south and by a macro clock buffer at the north edge, and those of VSS by a
+macro clock buffer beside the FSE tables. Tap and filler cells are listed
 with the others, because their terminals sit on the same rails.
 
 7 Drop by grid level
@@ -124,10 +126,10 @@ pins into one terminal.
    :start-after: .. part levels
    :end-before: .. end levels
 
-In run R29 M6 is the largest single level at the worst VDD macro, and the
-pad and the M8 and M9 mesh at the worst VSS macro, with M6 next; the mesh,
-M7 and M5 take most of the rest. At the worst cells the M1 and M2 rails
-take about half of the drop on VDD and two fifths on VSS.
+In run R32 M5 and M6 are the largest levels at the worst VDD macro, and M6
+and the pad and the M8 and M9 mesh at the worst VSS macro. At the worst
+cells the via stack from M5 to M2 and the M1 and M2 rails take most of the
+drop, about three fifths on VDD and three quarters on VSS.
 
 8 Estimates and the block's share
 =================================

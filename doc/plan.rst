@@ -650,6 +650,41 @@ and within the verify group the sequence and literal sides both start at
 the same time and build their tables together, so their builders are not
 shared either.
 
+Release 1.1 takes rows 1 to 6, and rows 7 and 8 are left, since the first
+six bring the final cell area under the goal. The table below gives the
+area at each stage of R31 (release 1.0.1) and R32 (the five RTL cuts and the
+``xp`` cells on the redrawn outline of section 7.1). The synthesized figure
+is Yosys's chip area less the macros, with the buffers that the floorplan
+removes, and the final figure is sign-off's.
+
+=================================  ==========  ==========  ==========
+Stage, cell area in um2            R31         R32         Change
+=================================  ==========  ==========  ==========
+Synthesis                           10,897.3     8,482.4     -22.2%
+Placement                           11,720.9     9,521.9     -18.8%
+Final database                      12,208.6     9,986.1     -18.2%
+Flip-flops                            12,247      10,926     -10.8%
+=================================  ==========  ==========  ==========
+
+Synthesis of the same RTL with the stock list and with the ``xp`` cells
+gave 10,412.6 and 8,510.5 um2, so the ``xp`` cells took 18.3% off the
+synthesized area and the five cuts 4.4%. The smaller cells come in every
+logic family that synthesis uses, and about three quarters of the
+synthesized cells are ``xp`` cells (``OAI21``, ``NOR2``, ``AOI21``,
+``NAND2`` and ``INV`` first). The list keeps barring the hold buffers (hold
+repair takes ``HB1xp67`` itself), the ``xp`` filler, the clock gates and
+``DFFHQx4``. The platform's list also bars the ``x1p5`` cells
+(``NAND2x1p5``, ``NOR2x1p5``), which repair may now use for upsizing.
+
+The stock list bars these cells for their pin access. Each family was
+judged by the router's pin access and by detailed routing of R32, in
+which they make up most of the logic. Pin access found access points on
+every pin (0 of 331,121 standard-cell pins without one, at global
+routing), and detailed routing ended with 0 violations after eight
+iterations, in 57 minutes against R31's 47 (39,859 violations after the
+first iteration, against 34,644). Setup and slew are judged by sign-off
+on R32 (section 9). No family was barred on these results.
+
 5 Clocks, resets and modes
 ==========================
 
@@ -1047,25 +1082,26 @@ once the outline is redrawn. The zone figures add to 9,360 um2 (est.), 4%
 above the 9,000 um2 of the outline, and the trial placement settles both.
 
 The placer is not bound to the zones, so they are measured, with the
-zones scaled to the outline of 141.75 by 226.80 um. ``make
-check-floorplan`` holds every zone to 65% on the placed database, in
-continuous integration, and the own check ``check-floorplan-final`` of
-``make signoff`` holds it to the same on the final database. The table
-below gives the densities without the zone screens of the next paragraph
-(R26, which repeats R24's placement, and R24's final database) and with
-them (R29, whose placement is R28's).
+zones scaled to the present outline. ``make check-floorplan`` holds every
+zone to 65% on the placed database, in continuous integration, and the own
+check ``check-floorplan-final`` of ``make signoff`` holds it to the same on
+the final database. The table below gives the densities on the outline of
+141.75 by 226.80 um without the zone screens of the next paragraph (R26,
+which repeats R24's placement, and R24's final database) and with them
+(R29, whose placement is R28's), and on the outline of release 1.1 with
+the same screens (R32).
 
-============  ==========  ==========  ==========  ==========  ==========  =======
-Zone          Plan, est.  Placed,     Final,      Placed,     Final,      Limit
-                          no screens  no screens  screens     screens
-                          (R26)       (R24)       (R29)       (R29)
-============  ==========  ==========  ==========  ==========  ==========  =======
-South-west    50%         59.5%       64.9%       57.9%       61.9%       65.0%
-Hub south     57%         57.6%       60.3%       58.5%       60.7%       65.0%
-Hub middle    51%         64.1%       67.6%       59.8%       62.8%       65.0%
-Hub north     71%         48.6%       50.3%       50.3%       51.9%       65.0%
-East strip    66%         58.9%       61.7%       60.4%       62.7%       65.0%
-============  ==========  ==========  ==========  ==========  ==========  =======
+============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  =======
+Zone          Plan, est.  Placed,     Final,      Placed,     Final,      Placed,     Final,      Limit
+                          no screens  no screens  screens     screens     release     release
+                          (R26)       (R24)       (R29)       (R29)       1.1 (R32)   1.1 (R32)
+============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  =======
+South-west    50%         59.5%       64.9%       57.9%       61.9%       58.9%       64.1%       65.0%
+Hub south     57%         57.6%       60.3%       58.5%       60.7%       57.2%       59.8%       65.0%
+Hub middle    51%         64.1%       67.6%       59.8%       62.8%       60.3%       63.8%       65.0%
+Hub north     71%         48.6%       50.3%       50.3%       51.9%       44.3%       45.7%       65.0%
+East strip    66%         58.9%       61.7%       60.4%       62.7%       62.0%       64.7%       65.0%
+============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  =======
 
 Without screens the hub middle ends over 65%: 67.2% in R13 and 67.6% in
 R24. The placer draws the buffer's 256-bit write and read registers there,
@@ -1090,6 +1126,14 @@ them, and fails unless it finds each of them. The screens, their values
 and the reasons are in ``flow/zones.tcl``. Setup slack at placement stays
 as it was (+11.5 ps against +11.2 ps at SS on placement parasitics), and
 global routing shows no overflow. The symbol lists stay in the hub north.
+
+On the outline of release 1.1 the cuts of section 4.11 left the
+south-west and the hub middle nearly as full as before, on a smaller
+area, and the east strip gained the most. Every zone stays under 65% on
+R32's final database, with 0.3 points left in the east strip and 0.9 in
+the south-west. The screens keep their values, because a stronger screen
+on the hub middle or the south-west would push their cells into the east
+strip, the fullest zone, as the hub middle's screen did to the other zones in R27.
 
 7.4 Pins
 --------

@@ -12,7 +12,7 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of R29, drawn by `make image-final`.
+The picture is the routed design of R32, drawn by `make image-final`.
 
 **Release 1.0.1 is commit 0a79e3f, signed off by R31.** R31, one `make
 signoff NUM_CORES=12` from a clean checkout of 0a79e3f
@@ -21,8 +21,18 @@ passed` (signoff 1.6d) with the committed views equal to the rebuilt ones
 (`rebuilt` 13 of 13) and every own check passing (7 of 7), and `make
 signoff` exited 0. `signoff run --release` on its build then ended
 `SIGNOFF PASS arbroath_evl: 31 passed`, with an empty list of open items.
-Its sign-off figures equal R30's, and `runs/signoff.csv` is unchanged.
-The open items below give what stays open, with its figure and cause.
+
+**The head is the candidate for release 1.1, not yet signed off.** It
+takes the cell area from 12,208.6 um2 to 9,986.1 um2 (-18.2%) with five
+RTL cuts and the kit's `xp` cells, on a die of 134.46 by 213.84 um
+(28,752.9 um2, from 32,949.6). R32, one `make signoff NUM_CORES=12` from a
+clean checkout of 344b725 (`runs/r32_area_pass.rst`), passed 28 sign-off
+checks and 7 of 7 own checks. It failed `rebuilt`, because the committed
+views were still those of release 1.0.1, and `crossings`, on a register
+that synthesis renamed. The views of R32 and the crossing entry are now
+committed, and `crossings` passes on R32's build; a clean pass of the head
+must show `SIGNOFF PASS` before release 1.1 is made. The targets below
+give R32's figures, and the open items what stays open.
 
 ## Releases
 
@@ -48,36 +58,37 @@ figure measured, with the run that measured it. Runs are recorded in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,366 cycles | R31 | met |
-| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R31 | met |
-| Line and branch coverage | 90% | 95.5% of lines, 93.3% of branches | R31 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | R14, R31 | met |
-| Sign-off's comparison of the final netlist with the RTL | every register matched | 7 of 7 items passed: 13,246 of 13,350 registers' next states, every clock, reset, output and macro input proved, no difference in 64 random runs. On R25's netlist the same check failed in R22x's full run and in R24's release run, both beside a running flow, and passed in five other runs (`runs/r24_closing_pass.rst`, section 6) | R31 | met in R29, R30, R31 and R31's release run; unstable on R25's netlist |
-| Setup slack, four modes, SS and FF, routed | 0 or better | +15.8 ps at SS (func, mbist), +268 ps at FF; scan modes +3.77 ns | R31 | met |
-| Hold slack, four modes, SS and FF, routed | 0 or better | +8.8 ps at SS, +5.9 ps at FF (paths at the SRAMs are estimates, typical-only SRAM views) | R31 | met |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over; worst slew 0.311 ns at FF (limit 0.32), worst load 11.8 fF (limit 23.0) | R31 | met |
-| Clock-domain crossings | every crossing listed | 11 of 11 items | R31 | met |
-| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R31 | met |
-| Utilization, cells over core less macros, final | 56% | 55.52% (12,315.0 um2 with taps; sign-off's figure 69.31%); R28 read 56.02% at global route before the hold repair by endpoint kind | R31 | met |
-| Placed cells, planned size corrected by unit | about 91,400 placed, 95,200 final (first estimate 52,000) | 95,086 final cells | R19, R31 | met |
-| SLVT share of cells | at most 35% | 0.76% | R31 | met |
-| Hold buffers | under 8% of cell area | 1,911 buffers (1,790 `HB1xp67`), 0.92% | R31 | met |
-| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.56% on VDD and 2.12% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.95% and 2.65% at 1.25 times | R31 | met |
-| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R31 | met |
-| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 507 to 508, 47 lockups, longest link 23.7 um | R31 | met |
-| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R31 | met |
-| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R31 | met |
-| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R31 | met |
-| Hand-off views read back at a top | port slacks of the models beside the flat run | VIEWS PASS: the abstract placed at a small top with every lattice pad over two M9 straps; models minus flat at SS: inputs -16.5 to +8.2 ps setup and -3.4 to +2.9 ps hold, outputs -4.2 to 0.0 ps setup and 0.0 to +3.6 ps hold; at FF within 4 ps | R31 | met |
+| Sign-off cell area, release 1.1 | 10,377 um2 (15% under R30's 12,208.6) | 9,986.1 um2, 93,259 cells | R32 | met |
+| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,368 cycles | R32 | met |
+| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R32 | met |
+| Line and branch coverage | 90% | 95.6% of lines, 93.5% of branches | R32 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20, survivors listed in `runs/r32_area_pass.rst` | R32 | met |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | 7 of 7 items passed | R32 | met; gave two verdicts on R25's netlist (open items) |
+| Setup slack, four modes, SS and FF, routed | 0 or better | +2.1 ps at SS (func, mbist), +278 ps at FF; scan modes +3.74 ns | R32 | met, with 2.1 ps of margin (R31: +15.8 ps) |
+| Hold slack, four modes, SS and FF, routed | 0 or better | +6.8 ps at SS, +6.2 ps at FF (paths at the SRAMs are estimates, typical-only SRAM views) | R32 | met |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over (electrical 25 of 25) | R32 | met |
+| Clock-domain crossings | every crossing listed | 11 of 11 items on R32's build with the fresh flag listed (8 of 11 in R32's own run) | R32 | met after the listing |
+| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R32 | met |
+| Utilization, cells over core less macros, final | 56%, no lower than 55.5% | 55.88% (10,078.1 um2 with taps; sign-off's figure 71.58%) | R32 | met |
+| Outline | 1.6:1, taller than wide, the same pin edges | core 132.30 x 211.68 um, die 134.46 x 213.84 um (28,752.9 um2, goal 33,000) | R32 | met |
+| SLVT share of cells | at most 35% | 0.98% | R32 | met |
+| Hold buffers | under 8% of cell area | 2,131 buffers (1,982 `HB1xp67`), 1.25% | R32 | met |
+| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.29% on VDD and 2.26% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.61% and 2.82% at 1.25 times | R32 | met, VSS with 1.2 mV left at 1.25 times |
+| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R32 | met |
+| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 452 to 453, 35 lockups, longest link 28.4 um | R32 | met |
+| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R32 | met |
+| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R32 | met |
+| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R32 | met |
+| Hand-off views read back at a top | port slacks of the models beside the flat run | VIEWS PASS; models minus flat at SS: inputs +2.7 to +9.0 ps, outputs -3.4 to +2.9 ps; at FF within 8.3 ps | R32 | met |
+| Committed views equal to the built ones | `rebuilt` passes | 5 of 13 in R32, whose commit held release 1.0.1's views; R32's views are committed since | R32 | open until a clean pass of the head |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
-| Zone density, every zone of the plan, final database | 65% | 62.8% at most (hub middle); 67.6% in R24 without the zone screens | R31 | met |
-| Continuous integration wall time | 20 min | 19 min 24 s at commit 0a79e3f and 21 min 35 s at commit 4de2ec1, each in a clean clone with an empty HOME; at 0a79e3f single-threaded analysis runs and at 4de2ec1 a three-job bench run (its first 8 minutes) ran beside it; 23 min 8 s on a quiet machine at commit b233cdc | CI of 0a79e3f, 4de2ec1 and b233cdc | open: met once, not with margin |
+| Zone density, every zone of the plan, final database | 65% | 64.7% at most (east strip), 64.1% in the south-west | R32 | met, with 0.3 points of margin |
+| Continuous integration wall time | 20 min | 19 min 24 s at commit 0a79e3f and 21 min 35 s at commit 4de2ec1, each in a clean clone with an empty HOME; 23 min 8 s on a quiet machine at commit b233cdc | CI of 0a79e3f, 4de2ec1 and b233cdc | open: met once, not with margin |
 
-The R31 figures come from sign-off's run of R31 with `--record`
-(`runs/signoff.csv`, unchanged since R29) and the own checks of the same
-`make signoff` (`runs/r31_release_pass.rst`), at commit 0a79e3f, the
-release. R29 and R30 gave the same figures for the same design and
-flow.
+The R32 figures come from sign-off's run of R32 with `--record`
+(`runs/signoff.csv`) and the own checks of the same `make signoff`
+(`runs/r32_area_pass.rst`), at commit 344b725. Release 1.0.1's figures
+are in `runs/r31_release_pass.rst`.
 
 ## RTL freeze
 
@@ -150,25 +161,34 @@ make from committed files.
 
 ## Open items
 
-- Release 1.1 must bring sign-off's cell area from 12,208.6 um2 to
-  10,377 um2 or less on a smaller outline, at the same function and
-  clock. The plan's section 4.11 splits R30's area by kind and unit and
-  budgets the changes; no change has landed yet.
+- Release 1.1 is not yet made. R32 met the area goal and every limit, but
+  its own run failed `rebuilt` and `crossings` (section 2 of its record).
+  A clean `make signoff` of the head and `signoff run --release` on its
+  build must both end `SIGNOFF PASS`. Rows 7 and 8 of the area budget
+  (clock-tree leaves, clock gates) were not taken.
+- R32 meets its limits with thin margins: setup +2.1 ps at SS, VSS drop
+  2.26% against 2.4% (1.2 mV left at 1.25 times), the east strip at 64.7%
+  against 65%, and utilization 55.88% in a window of 55.5% to 56%. A
+  lattice phase with a VSS column at the east edge would move drop margin
+  from VDD (1.29%) to VSS; it changes the views and was not tried.
+- Mutant 105 (the shared builder's `walk_valid` not cleared by `clear`)
+  survives the locked testbench, and the case was not analysed further.
 - Sign-off's `rtl` check gave two verdicts on one netlist: on the
   netlist of R22x, R24 and R25 (one database) it passed in the full runs
   of R24 and R25, in R25's release run and in two runs of `--only rtl -j 1`
   (one with patience 0.2), and failed with the same 1,373 unproved points
   in the two runs made beside a running flow (R22x's full run, R24's
   release run). The cause inside the command was not traced; patience does
-  not explain it. On the present netlist it passed in R29, R30, R31 and
-  R31's release run.
-- Hold margin is +8.8 ps at SS and +5.9 ps at FF; paths at the SRAMs are
+  not explain it. It passed in R29, R30, R31, R31's release run and R32.
+- Hold margin is +6.8 ps at SS and +6.2 ps at FF (R32); paths at the SRAMs are
   timed on typical-only SRAM views, so their figures are estimates.
 - The hold repair by endpoint kind gives a scan input fed by a chain
   element 10 ps after global routing. In R23's comparison of R21's
   databases one scan input lost 15.5 ps between global routing and the
-  extracted design; the ECO stage repairs such a miss, and in R29, R30
-  and R31 it found none to repair.
+  extracted design; the ECO stage repairs such a miss. In R29, R30 and R31
+  it found none; in R32 it repaired one scan input (-15.0 ps) and a setup
+  miss of -20.1 ps on the extracted design, to +2.1 ps, short of its 10 ps
+  margin.
 - CI took 19 min 24 s at 0a79e3f and 21 min 35 s at 4de2ec1, against the
   20 min aimed at, with other runs beside both; 23 min 8 s on a quiet
   machine at b233cdc, and 40 to 69 minutes earlier. The flow to
