@@ -90,6 +90,25 @@ Mutants, all / control              26 / 18 of 20   27 of 30 /
                                     of 30           16 of 20
 ==================================  ==============  ==============
 
+The table below splits the final cell area by kind, with the rules of
+the plan's section 4.11 (the flow's cells by instance name, the rest by
+master; logic includes the lockup latches, clock gates and ties). The
+repair buffers grew from 3,315 to 5,082. The ``xp`` cells drive less, and
+repair mends slew and capacitance, but the new buffers were not split by
+cause.
+
+======================  ==============  ==============  =========
+Kind                    R31, um2        R32, um2        Change
+======================  ==============  ==============  =========
+Flip-flops              4,467.7         3,985.5         -482.2
+Logic                   6,899.3         5,077.6         -1,821.7
+Clock tree              372.4           329.1           -43.3
+Timing repair buffers   320.6           432.1           +111.5
+Hold buffers            113.2           126.5           +13.3
+Port buffers            35.4            35.4            0
+Total                   12,208.6        9,986.1         -2,222.5
+======================  ==============  ==============  =========
+
 The worst setup path at SS runs from ``u_drain.step2[32]`` to
 ``u_drain.u_realign.held[207]``, the realigner's held row, whose enable
 now follows ``m_axis_out_tready`` (section 4.7 of the plan).
