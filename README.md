@@ -83,7 +83,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | Committed views equal to the built ones | `rebuilt` passes | 5 of 13 in R32, whose commit held release 1.0.1's views; R32's views are committed since | R32 | open until a clean pass of the head |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 | Zone density, every zone of the plan, final database | 65% | 64.7% at most (east strip), 64.1% in the south-west | R32 | met, with 0.3 points of margin |
-| Continuous integration wall time | 20 min | 19 min 24 s at commit 0a79e3f and 21 min 35 s at commit 4de2ec1, each in a clean clone with an empty HOME; 23 min 8 s on a quiet machine at commit b233cdc | CI of 0a79e3f, 4de2ec1 and b233cdc | open: met once, not with margin |
+| Continuous integration wall time | 20 min | 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc | CI of 16e8ca4, 0a79e3f and b233cdc | open: met once, not with margin |
 
 The R32 figures come from sign-off's run of R32 with `--record`
 (`runs/signoff.csv`) and the own checks of the same `make signoff`
@@ -189,7 +189,8 @@ make from committed files.
   it found none; in R32 it repaired one scan input (-15.0 ps) and a setup
   miss of -20.1 ps on the extracted design, to +2.1 ps, short of its 10 ps
   margin.
-- CI took 19 min 24 s at 0a79e3f and 21 min 35 s at 4de2ec1, against the
+- CI took 23 min 0 s at 16e8ca4 beside a full flow run, 19 min 24 s at
+  0a79e3f and 21 min 35 s at 4de2ec1, against the
   20 min aimed at, with other runs beside both; 23 min 8 s on a quiet
   machine at b233cdc, and 40 to 69 minutes earlier. The flow to
   placement, most of it timing-driven global placement, sets the time;
