@@ -76,6 +76,7 @@ R29   Closing pass, routed, SIGNOFF PASS  GDS        +15.8    0        +5.9     
 R30   Clean pass of the head, routed      GDS        +15.8    0        +5.9      0         0    12,208.6
 R31   Release 1.0.1, clean pass, routed   GDS        +15.8    0        +5.9      0         0    12,208.6
 R32   Release 1.1 candidate, routed       GDS        +2.1     0        +6.2      0         0    9,986.1
+R33   Release 1.1, clean pass, routed     GDS        +2.1     0        +6.2      0         0    9,986.1
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 R21 was first started at commit 8eabe5f and stopped during synthesis,

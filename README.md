@@ -14,6 +14,20 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 
 The picture is the routed design of R32, drawn by `make image-final`.
 
+**Release 1.1 is commit b9935a4, signed off by R33.** It takes the cell
+area from 12,208.6 um2 to 9,986.1 um2 (-18.2%, goal 10,377) with five RTL
+cuts and the kit's `xp` cells, on a die of 134.46 by 213.84 um (28,752.9
+um2, from 32,949.6). R33, one `make signoff NUM_CORES=12` from a clean
+checkout of b9935a4 (`runs/r33_release_pass.rst`), ended `SIGNOFF PASS
+arbroath_evl: 30 passed` with `rebuilt` 13 of 13 and 7 of 7 own checks,
+and `make signoff` exited 0. `signoff run --release` on its build ended
+`SIGNOFF PASS arbroath_evl: 31 passed`, with an empty list of open items.
+Its figures equal those of R32 (`runs/r32_area_pass.rst`), the first pass
+of the same design, whose own run failed `rebuilt` and `crossings` before
+its views and a crossing entry were committed. The commits after b9935a4
+change documents and run records only. The open items below give what
+stays open.
+
 **Release 1.0.1 is commit 0a79e3f, signed off by R31.** R31, one `make
 signoff NUM_CORES=12` from a clean checkout of 0a79e3f
 (`runs/r31_release_pass.rst`), ended `SIGNOFF PASS arbroath_evl: 30
@@ -21,18 +35,6 @@ passed` (signoff 1.6d) with the committed views equal to the rebuilt ones
 (`rebuilt` 13 of 13) and every own check passing (7 of 7), and `make
 signoff` exited 0. `signoff run --release` on its build then ended
 `SIGNOFF PASS arbroath_evl: 31 passed`, with an empty list of open items.
-
-**The head is the candidate for release 1.1, not yet signed off.** It
-takes the cell area from 12,208.6 um2 to 9,986.1 um2 (-18.2%) with five
-RTL cuts and the kit's `xp` cells, on a die of 134.46 by 213.84 um
-(28,752.9 um2, from 32,949.6). R32, one `make signoff NUM_CORES=12` from a
-clean checkout of 344b725 (`runs/r32_area_pass.rst`), passed 28 sign-off
-checks and 7 of 7 own checks. It failed `rebuilt`, because the committed
-views were still those of release 1.0.1, and `crossings`, on a register
-that synthesis renamed. The views of R32 and the crossing entry are now
-committed, and `crossings` passes on R32's build; a clean pass of the head
-must show `SIGNOFF PASS` before release 1.1 is made. The targets below
-give R32's figures, and the open items what stays open.
 
 ## Releases
 
@@ -43,8 +45,28 @@ and what it changed.
 |---|---|---|---|
 | 1.0 | de5c0e5 | R25 | First release |
 | 1.0.1 | 0a79e3f | R31 | The floorplan screens two zones during global placement, so that every zone of the plan ends under 65% (the hub middle at 62.8%, from 67.6%); hold after global routing is repaired by endpoint kind, which took utilization from 56.02% (R28) to 55.52%; the text views are committed in `views/` and compared with the rebuilt ones by sign-off; the TAP register description is a view |
+| 1.1 | b9935a4 | R33 | Cell area 18.2% smaller: five RTL cuts (area budget rows 1 to 5), the kit's `xp` logic cells in synthesis and repair (row 6), the core redrawn at 132.30 x 211.68 um for 56%, a bump lattice of 12 VDD and 8 VSS pads for the new die, the BIST link's `fresh` flag listed with the status word's crossing |
 
-Either release is rebuilt from its own commit: check the commit out into
+The table below compares release 1.0.1 with release 1.1 on their clean
+passes.
+
+| Figure | 1.0.1 (R31) | 1.1 (R33) |
+|---|---|---|
+| Cell area, sign-off | 12,208.6 um2 | 9,986.1 um2 |
+| Flip-flops, logic | 4,467.7 um2, 6,899.3 um2 | 3,985.5 um2, 5,077.6 um2 |
+| Clock tree, repair buffers, hold buffers | 372.4, 320.6, 113.2 um2 | 329.1, 432.1, 126.5 um2 |
+| Cells | 95,086 | 93,259 |
+| Die | 143.91 x 228.96 um, 32,949.6 um2 | 134.46 x 213.84 um, 28,752.9 um2 |
+| Utilization, project's figure | 55.52% | 55.88% |
+| Setup slack, SS / FF | +15.8 / +268 ps | +2.1 / +278 ps |
+| Hold slack, SS / FF | +8.8 / +5.9 ps | +6.8 / +6.2 ps |
+| Static IR drop, VDD / VSS | 1.56% / 2.12% | 1.29% / 2.26% |
+| Power at the workload | 53.6 mW | 50.6 mW |
+| Wire length | 559,583 um | 503,572 um |
+| Detailed route | 47 min | 52 min (58 in R32) |
+| CI wall time | 19 min 24 s (0a79e3f) | 23 min 0 s (16e8ca4, a flow run beside) |
+
+Each release is rebuilt from its own commit: check the commit out into
 a clean folder with an empty `build/`, and run `make signoff
 NUM_CORES=12` (about 2 h 20 min on 15 cores), then `signoff run
 signoff/arbroath_evl.toml --release --out build/signoff/release -j 12`
@@ -67,7 +89,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | Setup slack, four modes, SS and FF, routed | 0 or better | +2.1 ps at SS (func, mbist), +278 ps at FF; scan modes +3.74 ns | R32 | met, with 2.1 ps of margin (R31: +15.8 ps) |
 | Hold slack, four modes, SS and FF, routed | 0 or better | +6.8 ps at SS, +6.2 ps at FF (paths at the SRAMs are estimates, typical-only SRAM views) | R32 | met |
 | Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over (electrical 25 of 25) | R32 | met |
-| Clock-domain crossings | every crossing listed | 11 of 11 items on R32's build with the fresh flag listed (8 of 11 in R32's own run) | R32 | met after the listing |
+| Clock-domain crossings | every crossing listed | 11 of 11 items in R33 (8 of 11 in R32's own run, before the fresh flag was listed) | R33 | met |
 | Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R32 | met |
 | Utilization, cells over core less macros, final | 56%, no lower than 55.5% | 55.88% (10,078.1 um2 with taps; sign-off's figure 71.58%) | R32 | met |
 | Outline | 1.6:1, taller than wide, the same pin edges | core 132.30 x 211.68 um, die 134.46 x 213.84 um (28,752.9 um2, goal 33,000) | R32 | met |
@@ -80,15 +102,17 @@ figure measured, with the run that measured it. Runs are recorded in
 | Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R32 | met |
 | Four-state check of control outputs after reset | none unknown | pass, 401 samples | R32 | met |
 | Hand-off views read back at a top | port slacks of the models beside the flat run | VIEWS PASS; models minus flat at SS: inputs +2.7 to +9.0 ps, outputs -3.4 to +2.9 ps; at FF within 8.3 ps | R32 | met |
-| Committed views equal to the built ones | `rebuilt` passes | 5 of 13 in R32, whose commit held release 1.0.1's views; R32's views are committed since | R32 | open until a clean pass of the head |
+| Committed views equal to the built ones | `rebuilt` passes | 13 of 13 in R33 (5 of 13 in R32, whose commit held release 1.0.1's views) | R33 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 | Zone density, every zone of the plan, final database | 65% | 64.7% at most (east strip), 64.1% in the south-west | R32 | met, with 0.3 points of margin |
 | Continuous integration wall time | 20 min | 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc | CI of 16e8ca4, 0a79e3f and b233cdc | open: met once, not with margin |
 
 The R32 figures come from sign-off's run of R32 with `--record`
 (`runs/signoff.csv`) and the own checks of the same `make signoff`
-(`runs/r32_area_pass.rst`), at commit 344b725. Release 1.0.1's figures
-are in `runs/r31_release_pass.rst`.
+(`runs/r32_area_pass.rst`), at commit 344b725. R33, the clean pass of
+release 1.1 at b9935a4, gave the same 115 figures but the simulator's run
+time and left `runs/signoff.csv` unchanged. Release 1.0.1's figures are in
+`runs/r31_release_pass.rst`.
 
 ## RTL freeze
 
@@ -161,12 +185,9 @@ make from committed files.
 
 ## Open items
 
-- Release 1.1 is not yet made. R32 met the area goal and every limit, but
-  its own run failed `rebuilt` and `crossings` (section 2 of its record).
-  A clean `make signoff` of the head and `signoff run --release` on its
-  build must both end `SIGNOFF PASS`. Rows 7 and 8 of the area budget
-  (clock-tree leaves, clock gates) were not taken.
-- R32 meets its limits with thin margins: setup +2.1 ps at SS, VSS drop
+- Rows 7 and 8 of the area budget (clock-tree leaves, clock gates) were
+  not taken, since rows 1 to 6 met the goal.
+- Release 1.1 meets its limits with thin margins (R32, R33): setup +2.1 ps at SS, VSS drop
   2.26% against 2.4% (1.2 mV left at 1.25 times), the east strip at 64.7%
   against 65%, and utilization 55.88% in a window of 55.5% to 56%. A
   lattice phase with a VSS column at the east edge would move drop margin
