@@ -68,6 +68,5 @@ IR drop, VDD / VSS                  1.56% / 2.12%   1.29% / 2.26%
 Power, mW                           53.6            50.6
 Wire length, um                     559,583         503,572
 Detailed route                      47 min          52 min
-CI wall time                        19 min 24 s     23 min 0 s, a
-                                                    flow run beside
+CI wall time                        19 min 24 s     21 min 8 s
 ==================================  ==============  ==============

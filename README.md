@@ -64,7 +64,7 @@ passes.
 | Power at the workload | 53.6 mW | 50.6 mW |
 | Wire length | 559,583 um | 503,572 um |
 | Detailed route | 47 min | 52 min (58 in R32) |
-| CI wall time | 19 min 24 s (0a79e3f) | 23 min 0 s (16e8ca4, a flow run beside) |
+| CI wall time | 19 min 24 s (0a79e3f) | 21 min 8 s (007a8dc, quiet machine) |
 
 Each release is rebuilt from its own commit: check the commit out into
 a clean folder with an empty `build/`, and run `make signoff
@@ -105,7 +105,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | Committed views equal to the built ones | `rebuilt` passes | 13 of 13 in R33 (5 of 13 in R32, whose commit held release 1.0.1's views) | R33 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 | Zone density, every zone of the plan, final database | 65% | 64.7% at most (east strip), 64.1% in the south-west | R32 | met, with 0.3 points of margin |
-| Continuous integration wall time | 20 min | 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc | CI of 16e8ca4, 0a79e3f and b233cdc | open: met once, not with margin |
+| Continuous integration wall time | 20 min | 21 min 8 s at commit 007a8dc on a quiet machine (9 of 9 passed, the flow to placement 17 min 35 s); 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc | CI of 007a8dc, 16e8ca4, 0a79e3f and b233cdc | open: met once, not with margin |
 
 The R32 figures come from sign-off's run of R32 with `--record`
 (`runs/signoff.csv`) and the own checks of the same `make signoff`
@@ -210,7 +210,8 @@ make from committed files.
   it found none; in R32 it repaired one scan input (-15.0 ps) and a setup
   miss of -20.1 ps on the extracted design, to +2.1 ps, short of its 10 ps
   margin.
-- CI took 23 min 0 s at 16e8ca4 beside a full flow run, 19 min 24 s at
+- CI took 21 min 8 s at 007a8dc on a quiet machine, 23 min 0 s at 16e8ca4
+  beside a full flow run, 19 min 24 s at
   0a79e3f and 21 min 35 s at 4de2ec1, against the
   20 min aimed at, with other runs beside both; 23 min 8 s on a quiet
   machine at b233cdc, and 40 to 69 minutes earlier. The flow to
