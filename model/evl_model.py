@@ -37,8 +37,6 @@ Readings of the interface where it is silent (to be written into it):
     its own outcome (REJECT and OVERFLOW included), low bits 0.
   * INJECT is taken by the next block whose fill outcome is PASS.
   * OVERFLOW blocks still get full piece lengths and rows in the figures.
-  * A block whose n + match-length total exceeds 128 KiB breaks no listed
-    rule but is not valid Zstandard; the generator never makes one.
 """
 
 import zlib

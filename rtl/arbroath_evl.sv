@@ -111,6 +111,7 @@ module arbroath_evl
   logic [63:0]        cfg_data;
   logic               cfg_ready;
   logic               enable;
+  logic               enable_set;
 
   // Engine status
   logic               ingress_idle;
@@ -189,6 +190,7 @@ module arbroath_evl
     .s_axis_seq_tready (s_axis_seq_tready),
     .enable            (enable),
     .bist_hold         (bist_hold),
+    .enable_set        (enable_set),
     .cfg_valid         (cfg_valid),
     .cfg_data          (cfg_data),
     .cfg_ready         (cfg_ready),
@@ -217,6 +219,7 @@ module arbroath_evl
     .report_word       (report_word),
     .report_ready      (report_ready),
     .enable            (enable),
+    .enable_set        (enable_set),
     .inject_req        (inject_req),
     .inject_ack        (inject_ack),
     .regions_empty     (regions_empty),

@@ -20,6 +20,7 @@ module evl_config
 
   // Register outputs and state inputs
   output logic         enable,
+  input  logic         enable_set,
   output logic         inject_req,
   input  logic         inject_ack,
   input  logic         regions_empty,
@@ -102,6 +103,8 @@ module evl_config
     end else begin
       if (cfg_take && cfg_write && cfg_addr == ADDR_CONTROL)
         enable <= cfg_wdata[0];
+      else if (enable_set)
+        enable <= 1'b1;
       if (cfg_take && cfg_write && cfg_addr == ADDR_INJECT)
         inject_req <= cfg_wdata[0];
       else if (inject_ack)

@@ -24,6 +24,7 @@ module evl_ingress
   // Hold controls
   input  logic         enable,
   input  logic         bist_hold,
+  output logic         enable_set,
 
   // Configuration packets to config
   output logic         cfg_valid,
@@ -99,6 +100,26 @@ module evl_ingress
                       | (s_axis_seq_tvalid & ~s_axis_seq_tready
                          & (s_axis_seq_tdata[63:60] == TYPE_CONFIG));
 
+  // ENABLE hold time-out
+  // Only a configuration packet can set ENABLE again, and none can pass a
+  // held start, so a start held by ENABLE alone for 4,096 cycles sets it.
+  logic        enable_holds;
+  logic [11:0] enable_hold_count;
+
+  assign enable_holds = s_axis_seq_tvalid & ~s_axis_seq_tready & seq_at_start
+                      & (s_axis_seq_tdata[63:60] != TYPE_CONFIG)
+                      & ~enable & ~bist_hold & (cfg_pending == 3'd0);
+  assign enable_set   = enable_holds & (enable_hold_count == 12'hFFF);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      enable_hold_count <= '0;
+    else if (!enable_holds)
+      enable_hold_count <= '0;
+    else
+      enable_hold_count <= enable_hold_count + 12'd1;
+  end
+
   evl_ingress_skid #(
     .WIDTH (64)
   ) u_seq_skid (
@@ -143,6 +164,8 @@ module evl_ingress
   logic [4:0]  weight_beats_q;
   logic [4:0]  count_beats_q;
   logic [29:0] ll_sum;
+  logic [17:0] block_size;
+  logic [18:0] size_next;
   logic [3:0]  reason;
 
   logic [3:0]  beat_type;
@@ -196,7 +219,11 @@ module evl_ingress
                        && (seq_data[46:30] < 17'd3 || seq_data[29:0] == 30'd0))
                     ? REASON_MATCH : 4'd0;
 
-  assign end_reason = lowest(reason, (ll_sum > 30'(block_literals)) ? REASON_LL_SUM : 4'd0);
+  // Decoded block size, saturating at all ones
+  assign size_next = 19'(block_size) + 19'(seq_data[46:30]);
+
+  assign end_reason = lowest(reason, (ll_sum > 30'(block_literals) || block_size > 18'd131072)
+                                     ? REASON_LL_SUM : 4'd0);
 
   // Parser actions
   always_comb begin
@@ -262,6 +289,7 @@ module evl_ingress
       weight_beats_q <= '0;
       count_beats_q  <= '0;
       ll_sum         <= '0;
+      block_size     <= '0;
       reason         <= '0;
     end else begin
       case (seq_state)
@@ -269,6 +297,7 @@ module evl_ingress
           if (seq_pop) begin
             beat_index <= 13'd1;
             ll_sum     <= '0;
+            block_size <= 18'(desc_lit_count);
             if (beat_type == TYPE_CONFIG) begin
               if (!seq_last)
                 seq_state <= SEQ_SKIP;
@@ -298,8 +327,10 @@ module evl_ingress
         SEQ_BLOCK: begin
           if (seq_pop) begin
             beat_index <= beat_index + 13'd1;
-            if (fwd_kind == ITEM_SEQ)
-              ll_sum <= ll_sum + 30'(seq_data[63:47]);
+            if (fwd_kind == ITEM_SEQ) begin
+              ll_sum     <= ll_sum + 30'(seq_data[63:47]);
+              block_size <= size_next[18] ? '1 : size_next[17:0];
+            end
             reason <= lowest(reason, seq_reason);
             if (seq_last) begin
               if (!is_last_beat)
