@@ -124,6 +124,8 @@ module evl_fse_build (
   logic [6:0]       table_size;
   logic             count_take;
   logic             table_checked;
+  logic             beat_bad;
+  logic             slots_bad;
   logic [4:0]       beats_summed;
 
   assign count_ready = active & (beat < (tree_fse_q ? 5'd18 : 5'd16));
@@ -150,6 +152,7 @@ module evl_fse_build (
   end
 
   assign table_checked = (beat_table == TABLE_WEIGHT) | seq_q;
+  assign beat_bad      = (beat_range_bad | beat_fill_bad) & table_checked;
   assign table_size    = 7'd1 << table_log(beat_table, ll_log6_q, ml_log6_q, weight_log6_q);
 
   // Slot checks and magnitudes
@@ -298,6 +301,7 @@ module evl_fse_build (
       beat          <= '0;
       beats_summed  <= '0;
       table_sum     <= '0;
+      slots_bad     <= 1'b0;
       counts_bad    <= 1'b0;
       ll_log6_q     <= 1'b0;
       ml_log6_q     <= 1'b0;
@@ -312,6 +316,7 @@ module evl_fse_build (
         beat          <= '0;
         beats_summed  <= '0;
         table_sum     <= '0;
+        slots_bad     <= 1'b0;
         counts_bad    <= 1'b0;
         ll_log6_q     <= ll_log6;
         ml_log6_q     <= ml_log6;
@@ -322,11 +327,18 @@ module evl_fse_build (
           low_count[t] <= '0;
       end
 
-      // Tables of a block without sequences are sent but not checked
+      // Tables of a block without sequences are sent but not checked. A bad
+      // slot is held until its table's last beat, so that a table cut short
+      // by tlast is not judged.
       if (count_take) begin
         beat <= beat + 5'd1;
-        if ((beat_range_bad || beat_fill_bad) && table_checked)
-          counts_bad <= 1'b1;
+        if (beat_final) begin
+          slots_bad <= 1'b0;
+          if (slots_bad || beat_bad)
+            counts_bad <= 1'b1;
+        end else if (beat_bad) begin
+          slots_bad <= 1'b1;
+        end
       end
 
       if (partial_valid) begin

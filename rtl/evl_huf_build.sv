@@ -95,6 +95,7 @@ module evl_huf_build (
   logic [4:0]  beat;
   logic [3:0]  last_beat;
   logic [3:0]  last_weight;
+  logic        weight_high;
   logic        stall;
 
   assign stall = pk_valid & ~pk_ready;
@@ -383,6 +384,7 @@ module evl_huf_build (
       weight_log       <= 3'd5;
       beat             <= '0;
       last_beat        <= '0;
+      weight_high      <= 1'b0;
       weights_bad      <= 1'b0;
       weight_absent    <= 1'b0;
       tree_long        <= 1'b0;
@@ -411,6 +413,7 @@ module evl_huf_build (
             weight_log    <= weight_log6 ? 3'd6 : 3'd5;
             beat          <= '0;
             last_beat     <= highest[7:4];
+            weight_high   <= 1'b0;
             weights_bad   <= 1'b0;
             weight_absent <= 1'b0;
             tree_long     <= 1'b0;
@@ -433,7 +436,7 @@ module evl_huf_build (
             state <= HB_FLUSH;
           end
           if (quarter_valid && beat_high)
-            weights_bad <= 1'b1;
+            weight_high <= 1'b1;
         end
 
         HB_SETTLE: begin
@@ -453,8 +456,10 @@ module evl_huf_build (
 
         HB_CHECK: begin
           max_bits <= sum_log;
-          // The longest code must be L bits long, so weight 1 must be in use
-          if (!sum_single || sum_log > 4'd11 || sum_log == 4'd0 || used < 9'd2
+          // The longest code must be L bits long, so weight 1 must be in use.
+          // Only a complete table reaches this state, so a weight above 11
+          // is held until here.
+          if (weight_high || !sum_single || sum_log > 4'd11 || sum_log == 4'd0 || used < 9'd2
               || hist[1] == 9'd0
               || last_weight == 4'd0 || (!tree_fse_q && highest_q > 8'd128)
               || (tree_fse_q && highest_q < 8'd2))
