@@ -366,6 +366,7 @@ module arbroath_evl
     .clk               (clk),
     .bist_clk          (bist_clk),
     .rst               (rst),
+    .trst_n            (jtag_trst_n),
     .tap_run           (mbist_run),
     .tap_checker       (mbist_checker),
     .tap_write         (mbist_write),

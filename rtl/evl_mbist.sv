@@ -8,6 +8,7 @@ module evl_mbist
   input  logic          clk,
   input  logic          bist_clk,
   input  logic          rst,
+  input  logic          trst_n,
 
   // TAP, jtag_tck domain
   input  logic          tap_run,
@@ -73,6 +74,7 @@ module evl_mbist
   evl_mbist_link u_link (
     .clk           (clk),
     .rst           (rst),
+    .trst_n        (trst_n),
     .tap_run       (tap_run),
     .tap_checker   (tap_checker),
     .tap_write     (tap_write),
@@ -147,6 +149,7 @@ module evl_mbist
         cmd_active <= 1'b0;
       end else begin
         case (state)
+          // CHECKERBOARD is read only here, qualified by the new request
           BIST_IDLE: begin
             done           <= 1'b0;
             checkerboard_q <= checkerboard;

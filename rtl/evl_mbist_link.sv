@@ -5,6 +5,7 @@
 module evl_mbist_link (
   input  logic        clk,
   input  logic        rst,
+  input  logic        trst_n,
 
   // TAP, jtag_tck domain
   input  logic        tap_run,
@@ -22,6 +23,7 @@ module evl_mbist_link (
   input  logic [13:0] macro_fail
 );
 
+  logic       tap_reset;
   logic       run_sync;
   logic       write_sync;
   logic       ack_sync;
@@ -32,9 +34,7 @@ module evl_mbist_link (
   logic       write_event;
   logic       armed;
   logic       fresh;
-  logic       fresh_sent;
   logic       send;
-  logic       send_fresh;
 
   // ==========================================================================
   // Synchronizers
@@ -45,13 +45,6 @@ module evl_mbist_link (
     .rst      (rst),
     .async_in (tap_run),
     .sync_out (run_sync)
-  );
-
-  evl_sync u_checker_sync (
-    .clk      (clk),
-    .rst      (rst),
-    .async_in (tap_checker),
-    .sync_out (checkerboard)
   );
 
   evl_sync u_write_sync (
@@ -112,29 +105,47 @@ module evl_mbist_link (
 
   assign run_request = armed && run_sync;
 
+  // CHECKERBOARD is not synchronized. It changes on the tck edge that
+  // changes RUN and is held until the next MBIST_CTRL update, and the
+  // controller takes it only in the first cycle of a run request, when RUN
+  // has passed its synchronizer and the bit has been stable for at least a
+  // clk period.
+  assign checkerboard = tap_checker;
+
   // ==========================================================================
   // Status towards the TAP
   // ==========================================================================
+
+  // The TAP side of the handshake is reset only by jtag_trst_n, so the core
+  // side is reset with it and not by rst. A word pending at a core reset
+  // then stays stable until the TAP acknowledges it.
+  evl_reset_sync u_tap_reset_sync (
+    .clk   (clk),
+    .rst_n (trst_n),
+    .rst   (tap_reset)
+  );
 
   // Words are sent one at a time, each after the TAP has acknowledged the
   // previous one, so status_word is stable whenever the TAP samples it. The
   // first word after a core reset is marked fresh, which the TAP turns into
   // ABORTED if a run was in progress.
-  assign send       = settled && (ack_sync == status_toggle);
-  assign send_fresh = fresh && !fresh_sent;
+  assign send = settled && !tap_reset && (ack_sync == status_toggle);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (tap_reset) begin
       status_word   <= 19'h4_0000;
       status_toggle <= 1'b0;
-      fresh         <= 1'b1;
-      fresh_sent    <= 1'b0;
     end else if (send) begin
-      status_word   <= {send_fresh, armed, running, macro_fail, done && !(|macro_fail), done};
+      status_word   <= {fresh, armed, running, macro_fail, done && !(|macro_fail), done};
       status_toggle <= !status_toggle;
-      fresh         <= send_fresh;
-      fresh_sent    <= send_fresh;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fresh <= 1'b1;
+    else if (send)
+      fresh <= 1'b0;
   end
 
 endmodule

@@ -102,13 +102,18 @@ reason = "the status kind in bits 31:28 is 1 to 3, and every status word is a pa
 # Crossings between tck and clk, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist.u_link.status_toggle", "u_tap.mbist_checker", "u_tap.mbist_run", "u_tap.mbist_write", "u_tap.u_status.status_ack"]
-reason = "single-bit controls and the status handshake, each through an evl_sync of two stages"
+from   = ["u_tap.mbist_run", "u_tap.mbist_write", "u_mbist.u_link.status_toggle", "u_tap.u_status.status_ack"]
+reason = "RUN, the MBIST_CTRL write flag and the status toggle and acknowledge, each through an evl_sync of two stages"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_mbist.u_link.status_word", "u_mbist.u_link.fresh"]
-reason = "the BIST status word is held from its toggle until the TAP side acknowledges it, and is read only when the synchronized toggle differs from the acknowledge; the fresh flag equals bit 18 of the word at every cycle (same reset value, same load), so synthesis keeps one of the two registers and either may then feed the TAP"
+from   = ["u_tap.mbist_checker"]
+reason = "CHECKERBOARD changes on the tck edge that changes RUN and the TAP holds it until the next MBIST_CTRL update. The controller loads it into checkerboard_q only in the first cycle of a run request, after RUN has passed u_run_sync, so it has been stable for at least one clk period"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.u_link.status_word"]
+reason = "the BIST status word is held from its toggle until the TAP side acknowledges it, through a core reset too, and is read only when the synchronized toggle differs from the acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -121,6 +126,12 @@ scheme = "reset"
 from   = ["jtag_trst_n"]
 to     = ["u_tap.u_status.u_toggle_sync.stage1", "u_tap.u_status.u_toggle_sync.sync_out"]
 reason = "the TAP reset clears the status toggle synchronizer with the rest of the TAP"
+
+[[crossing]]
+scheme = "reset"
+from   = ["jtag_trst_n"]
+to     = ["u_mbist.u_link.u_tap_reset_sync.stage1_n", "u_mbist.u_link.u_tap_reset_sync.stage2_n"]
+reason = "the TAP reset also resets the core side of the status handshake, asserted asynchronously and released in the clk domain through evl_reset_sync"
 
 [[crossing]]
 scheme = "other"
