@@ -93,7 +93,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# jtag_trst_n resets the TAP asynchronously and must settle within half a
-# tck period. Its hold check is dropped for the same reason.
+# jtag_trst_n resets the TAP and, through its own evl_reset_sync, the core
+# side of the BIST status handshake. It must settle within half a tck period,
+# and its hold check is dropped for the same reason.
 set_max_delay 20000 -ignore_clock_latency -from [get_ports jtag_trst_n]
 set_false_path -hold -from [get_ports jtag_trst_n]

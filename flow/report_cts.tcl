@@ -41,7 +41,7 @@ set middle_of {}
 set by_branch {}
 foreach pin [all_registers -clock_pins -clock clk] {
   set name [get_full_name $pin]
-  if {[string match u_reset_sync* $name]} {
+  if {[string match *reset_sync* $name]} {
     continue
   }
   lassign [arrivals $pin] early late

@@ -1,5 +1,5 @@
 // ============================================================================
-// evl_reset_sync.sv  Core reset, asserted at once, released after two clocks
+// evl_reset_sync.sv  Reset synchronizer, asserted at once, released after two clocks
 // ============================================================================
 
 module evl_reset_sync (
