@@ -79,7 +79,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/vectors"
+      "tests/cases/vectors",
+      "tests/cases/rules/vectors"
     ],
     "plusargs": [
       "+test=workload",

@@ -2,7 +2,7 @@
 # checks.mk  Final checks and the sign-off run
 # ==============================================================================
 
-.PHONY: signoff own-checks check-cells check-floorplan-final check-scan-final check-shift check-xcheck check-macro-pins
+.PHONY: signoff own-checks check-cells check-floorplan-final check-scan-final check-shift check-xcheck check-macro-pins check-cdc
 
 CHECK_DB      = $(BUILD)/6_final.odb
 CHECK_NETLIST = $(BUILD)/6_final.v
@@ -13,7 +13,7 @@ SIGNOFF_CORES = $(NUM_CORES)
 
 # check-views (flow/views.mk) writes the hand-off views first, and compares
 # their models with the timing of the sign-off run, so it follows that run
-OWN_CHECKS = check-cells check-floorplan-final check-scan-final check-shift check-xcheck check-macro-pins check-views
+OWN_CHECKS = check-cells check-floorplan-final check-scan-final check-shift check-xcheck check-macro-pins check-cdc check-views
 
 # ==============================================================================
 # Own checks
@@ -52,6 +52,10 @@ check-shift:
 # Control outputs known after reset, from an unknown start
 check-xcheck:
 	$(call own_check,bash tests/xcheck/run.sh $(CHECKS_DIR)/xcheck,^XCHECK PASS)
+
+# BIST crossings with the checkerboard bit late and a core reset mid-handshake
+check-cdc:
+	$(call own_check,bash tests/cdc/run.sh $(CHECKS_DIR)/cdc,^CDC PASS$$)
 
 # Setup and hold at every macro input on sign-off's parasitics, SS and FF
 check-macro-pins:
