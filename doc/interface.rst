@@ -231,11 +231,12 @@ Outcome  Name           Meaning
 4        OFFSET_FAIL    Flagged block after a failure in the same frame
 =======  =============  ===================================================
 
-The reject reasons are given below. Where a block breaks several rules, the
-lowest reason number found is reported. Checks 3, 4 and 9 use only tables
-that were received in full, checks 7 to 9 use at most the descriptor's
-number of sequence beats, and literals beyond the literal count are not
-examined. Count slots beyond a table's symbols and weights above ``h`` are
+A block that breaks a rule is reported REJECT even when it would also
+overflow. The reject reasons are given below. Where a block breaks several
+rules, the lowest reason number found is reported. Checks 3, 4 and 9 use
+only tables that were received in full, checks 7 to 9 use at most the
+descriptor's number of sequence beats, and literals beyond the literal
+count are not examined. Count slots beyond a table's symbols and weights above ``h`` are
 not checked, and with a sequence count of 0 the literal-length,
 match-length and offset counts are not checked.
 
@@ -277,8 +278,10 @@ an output packet as committed only when its PASS word transfers, and must
 discard an uncommitted packet after a core reset.
 
 A configuration answer is sent once its packet has been parsed, and
-answers keep the order of their packets. The order between a configuration
-answer and the block reports around it is free. Where a block report and a configuration answer are ready in the same
+answers keep the order of their packets. A packet is parsed only once the
+packets before it on the sequence stream have been taken, so an answer has
+no bound of its own and can wait behind a block packet. The order between a
+configuration answer and the block reports around it is free. Where a block report and a configuration answer are ready in the same
 cycle, the block report goes first. The reset report goes before every
 other word after a core reset.
 
@@ -306,36 +309,49 @@ Each block report is given within a bound after the block's start point.
 The start point is the later of two cycles: the one in which the last beat
 of the block's packets is accepted, on either input stream, and the one in
 which the block report before it transfers. After a core reset, the cycle
-in which the reset is released stands for the report before. Cycles in
-which the output or status stream holds a beat that the consumer does not
-take are not counted, nor is the cycle in which a configuration answer
-transfers. Because the start point is an accepted beat, the bounds hold
-whatever the upstream's pace, and a block held by ENABLE at 0 or by BIST
-starts only once its beats are taken.
+in which the reset is released, the second rising edge of ``clk`` after
+``rst_n`` rises, stands for the report before. Cycles in which the output
+or status stream holds a beat that the consumer does not take are not
+counted, nor are the three cycles after each such output beat in which the
+output stream stays empty while the drain reads again, nor is the cycle in
+which a configuration answer transfers. Because the start point is an
+accepted beat, the bounds hold whatever the upstream's pace, and a block
+held by ENABLE at 0 or by BIST starts only once its beats are taken.
 
-The bounds are given in the table below, where ``n`` and ``s`` are the
-descriptor's literal and sequence counts and ``b`` is the number of beats of
-the block's output packet.
+The bounds are given in the table below, where ``n``, ``s`` and ``h`` are
+the descriptor's literal count, sequence count and highest literal symbol,
+``b`` is the number of beats of the block's output packet, and ``t`` is 0
+for a direct tree and ``4h`` for an FSE-compressed tree.
 
 =================================================  ============================
 Report                                             Bound, cycles
 =================================================  ============================
-REJECT, OVERFLOW                                   200
-PASS                                               1,600 + 3s + n/2 + b
-FAIL with the region as written, OFFSET_FAIL       1,600 + 3s + n/2
+REJECT, OVERFLOW                                   1,000
+PASS                                               1,600 + 3s + n/2 + b + t
+FAIL with the region as written, OFFSET_FAIL       1,600 + 3s + n/2 + t
 FAIL, malformed weight table description           200
 FAIL, other region content that differs            No bound
 =================================================  ============================
 
-REJECT and OVERFLOW are decided while the block fills, so their bound only
-covers the end of fill and the report. The bound of a verified block is the
-sum of the stage budgets in section 3 of the *Arbroath-EVL plan* at
-``LANES = 2``, with the two sides of verify added instead of overlapped:
-about 900 cycles of header, tree and table parses, table builds, symbol
-lists and CRC combine, three cycles a sequence, one literal a cycle in each
-of two lanes and one cycle a drained beat. The other 700 cycles cover the
-end of fill after the last beat, the report and contention at the region's
-read port. More lanes only shorten the literal side.
+REJECT and OVERFLOW are decided when fill ends, once every fill unit has
+finished. A block with short packets can deliver its last beat before the
+Huffman code pass, the four FSE table builds, the weight encoding and the
+tree rows are done, up to about 900 cycles with ``h = 255`` and
+FSE-compressed weights. Their bound, counted from the start point like the
+others, covers that and the report.
+
+The bound of a verified block is the sum of the stage budgets in section 3
+of the *Arbroath-EVL plan* at ``LANES = 2``, with the two sides of verify
+added instead of overlapped: about 900 cycles of header, tree and table
+parses, table builds, symbol lists and CRC combine with a direct tree,
+three cycles a sequence, one literal a cycle in each of two lanes and one
+cycle a drained beat. The other 700 cycles cover the end of fill after the
+last beat, the report and contention at the region's read port. An
+FSE-compressed tree costs about 6.5 cycles for each symbol up to ``h`` (the
+code pass and weight encoding in fill, the weight decode and symbol lists
+in verify) and about 400 for its weight table on both sides, and ``t``
+covers what this adds to the direct tree's share. More lanes only shorten
+the literal side.
 
 A FAIL with the region as written comes from the figure compare, as after
 INJECT. A block whose region holds content other than what the encoder
@@ -369,13 +385,17 @@ Address  Name           Access  Function
 7        STATE          RO      Bit 0 all regions empty, bit 1 BIST active, bits 4:2 region 0 to 2 in use
 =======  =============  ======  =====================================================
 
-While ENABLE is 0 the sequence stream accepts configuration packets and
-holds a block descriptor with ``tready`` low, and the literal stream holds
-its next packet. A region is in use from the start of its fill until its
+While ENABLE is 0 the sequence stream answers configuration packets and
+holds any other packet start with ``tready`` low (a block descriptor or a
+packet of unknown type), and the literal stream holds the literal packet of
+the block whose descriptor is held. A block whose descriptor was taken
+before completes. A region is in use from the start of its fill until its
 block report has been taken. INJECT inverts bit 0 of the decoded literal CRC of the next
 block that starts verification (the next block whose fill completed
-without overflow or rejection), which makes that block FAIL. Counters count
-reports at the cycle they transfer.
+without overflow or rejection), which makes that block FAIL. A read of
+INJECT returns its value at some cycle between the acceptance of the packet
+and its answer, as a counter read does. Counters count reports at the cycle
+they transfer.
 
 7 Reset
 =======
@@ -428,9 +448,13 @@ every region empty, and runs March C- on all 14 macros (at ``LANES = 4``)
 in parallel, with a solid background or, with CHECKERBOARD set, a
 checkerboard. BIST takes the macros only when every region is empty, and
 gives them back when RUN is cleared. From RUN being set until it is
-cleared, the sequence stream behaves as with ENABLE 0 (configuration
-packets are answered, a block descriptor is held) and the literal stream
-holds its next packet.
+cleared, the sequence stream holds the first packet start that is not a
+configuration packet, a packet of unknown type included, and the literal
+stream holds the literal packet of the block whose descriptor is held.
+Configuration packets ahead of the held start are answered, and those
+behind it only once RUN is cleared. A packet start can still be taken
+until half a ``jtag_tck`` period and four ``clk`` cycles after the falling
+edge of ``jtag_tck`` in Update-DR that sets RUN, and is held from then on.
 
 MBIST_STATUS is given below. It is captured in Capture-DR.
 
@@ -449,5 +473,7 @@ lengths). At ``LANES`` below 4 the bits of absent macros read 0.
 
 After a core reset RUN is ignored until the TAP has written it 0 and then
 1, so a run is never restarted by a reset alone. A TAP reset counts as
-writing 0. A core reset during a run sets ABORTED and clears DONE, PASS and
-FAIL, so MBIST_STATUS then reads ``17'h00004``. A new run clears ABORTED.
+writing 0. A run lasts from RUN being set until DONE, the wait for the
+regions included. A core reset during a run sets ABORTED and clears DONE,
+PASS and FAIL, so MBIST_STATUS then reads ``17'h00004``. A new run clears
+ABORTED.

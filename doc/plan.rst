@@ -197,7 +197,8 @@ Fill                    Table builds 300, then 1,024 sequences with the 512     
                         literal beats alongside, then the header rows
 Verify, sequence side   Header parse 20, FSE description parse 130, table build             3,372
                         130, sequences 1,024 x 3, end checks 20
-Verify, literal side    Tree parse and weight decode 300, symbol lists 260,                 1,112
+Verify, literal side    Tree parse 50, weight table build 190, weight decode                1,302
+                        2 a weight (about 250), symbol lists 260,
                         symbols 512 a lane, CRC combine 40
 Drain                   At most 256 rows at one a cycle, then the report                      270
 ======================  ==========================================================  =============
@@ -221,7 +222,7 @@ header and FSE description parses with the table builds adds to the margin.
 
 At 3,372 cycles an engine takes 8 KB of source data every 3.97 us, about
 2.07 GB/s (est.), against 1.93 GB/s at the limit. At ``LANES = 2`` the literal
-side grows to 300 + 260 + 1,024 + 40 = 1,624 cycles, and fill takes about
+side grows to 490 + 260 + 1,024 + 40 = 1,814 cycles, and fill takes about
 1,790 cycles because the lanes start once the tree is written (about cycle
 710) and take two cycles a beat. The lane count therefore changes the area
 and not the interval. The workload run
@@ -270,10 +271,11 @@ holds some of the macros.
 -----------------
 
 Each of the three regions is FREE, FILL, VERIFY or DRAIN, and regions pass
-through the states in that order. The fill group takes the oldest free
-region, and verify and drain take regions in fill order. A region becomes
-FREE when the drain's block report has been accepted by the status
-arbiter. A block whose descriptor outcome is not PASS (overflow or reject)
+through the states in that order. The fill group takes the regions in
+turn, region 0 first after a core reset and then regions 1 and 2, which is
+always the oldest free region, and verify and drain take regions in fill
+order. A region becomes FREE when the drain's block report has been
+accepted by the status arbiter. A block whose descriptor outcome is not PASS (overflow or reject)
 passes from FILL to DRAIN without verification. The buffer keeps each
 region's descriptor in flip-flops from ``fill_done`` until the region is
 freed.
@@ -448,9 +450,10 @@ output bytes, so that the testbench can compare them with the model's.
   to 3 and the rest for stream 4. Each stream is written from its last
   literal to its first, then the end mark and zero bits up to the byte.
 - Every FSE encoder, for the sequences and for the Huffman weights, starts
-  the last symbol that it codes in that symbol's first state, the lowest
-  table position that holds it. The FSE-compressed weights use two
-  interleaved states in the order of the format's decoder.
+  in the lowest table position of the first symbol that it codes, which is
+  the last in block order. The FSE-compressed weights use two interleaved
+  states in the order of the format's decoder, so each state starts on the
+  first weight that it codes.
 - FSE table descriptions take the short form of a value wherever it
   applies, code runs of zero counts with the repeat flags, and end at the
   count that completes the table.

@@ -62,11 +62,14 @@ Instruction                 IDCODE                  IDCODE
 Instruction shift register  ``0101``                Unchanged until Capture-IR
 Data shift register         0                       Unchanged until Capture-DR
 MBIST_CTRL                  RUN 0, CHECKERBOARD 0   RUN 0, CHECKERBOARD 0
-MBIST_STATUS                0                       Unchanged
+MBIST_STATUS                0, then reloaded        Unchanged
 TDO                         0                       0
 ==========================  ======================  ============================
 
-Both resets count as a write of 0 to MBIST_CTRL. A running BIST therefore
+A read of MBIST_STATUS after either reset shows the core's last result,
+with DONE, PASS and FAIL all 0 when no run has finished since the last core
+reset. ``jtag_trst_n`` clears ABORTED, and a reset by TMS leaves it. Both
+resets count as a write of 0 to MBIST_CTRL. A running BIST therefore
 stops, the macros return to functional use and the input streams reopen.
 Functional traffic is otherwise unaffected. While the controller stays in
 Test-Logic-Reset, MBIST_CTRL is held at 0. The core reset ``rst_n`` leaves
@@ -102,15 +105,16 @@ Bit   Field         Reset  Function
 
 After a core reset, RUN counts only once it has been written 0 and then 1,
 so a reset never starts a run by itself. A TAP reset counts as the write
-of 0. CHECKERBOARD is taken when a run starts.
+of 0. A write of RUN 1 while RUN is 1 starts no run, so a new run needs RUN
+written 0 and then 1. CHECKERBOARD is taken when a run starts.
 
 2.5 MBIST_STATUS
 ----------------
 
 MBIST_STATUS captures in Capture-DR. Bits shifted in are ignored. Its
 fields are given in the table below. The status crosses from ``clk`` to
-``jtag_tck`` through a handshake, so a change in the core shows a few
-``jtag_tck`` periods later.
+``jtag_tck`` through a handshake, so a change in the core shows in
+MBIST_STATUS at most six ``jtag_tck`` periods later.
 
 =======  ============  =====  =====================================================
 Bits     Field         Reset  Meaning
@@ -134,10 +138,10 @@ Bits     Field         Reset  Meaning
 16       FAIL[13]      0      FSE table, match lengths
 =======  ============  =====  =====================================================
 
-The reset values are those after ``jtag_trst_n``. A fail bit is sticky in
-its SRAM wrapper from the first wrong read of a run until the next run
-starts. A core reset clears DONE, PASS and every fail bit, and sets ABORTED
-when it stops a run.
+The reset column gives the values while ``jtag_trst_n`` is low. A fail bit
+is sticky in its SRAM wrapper from the first wrong read of a run until the
+next run starts. A core reset clears DONE, PASS and every fail bit, and sets
+ABORTED when it stops a run.
 
 3 Memory BIST
 =============
@@ -164,7 +168,7 @@ Total                           2,560
 
 With the solid background every bit of a word is written 0. With the
 checkerboard, bit ``i`` of the word at address ``a`` is written
-``a[0] ^ i[0]``. A run takes 2,560 cycles and a few more for the pipeline,
+``a[0] ^ i[0]``. DONE is set 2,565 cycles after BIST takes the macros,
 about 3.0 us at 850 MHz, and both backgrounds take about 6.0 us. A complete
 test is one run with each background, because a bridge between neighbouring
 bits shows only under the checkerboard.
@@ -180,10 +184,13 @@ below run both backgrounds.
    high. IDCODE is selected. Shifting 32 bits reads ``32'h1EB7_1001``.
 2. Load the instruction ``1000`` (MBIST_CTRL). Shift ``2'b00`` and pass
    Update-DR, which writes RUN 0.
-3. Shift ``2'b01`` (RUN 1, solid background) and pass Update-DR. The block
-   stops accepting blocks, both input streams hold their next packet, and
-   the sequence stream still answers configuration packets as with ENABLE 0.
-   Once ingress is idle and every region is empty, BIST takes the macros.
+3. Shift ``2'b01`` (RUN 1, solid background) and pass Update-DR. The
+   sequence stream holds the first packet start that is not a configuration
+   packet, a packet of unknown type included, and the literal stream holds
+   the literal packet of the block whose descriptor is held. Configuration
+   packets ahead of the held start are answered, and those behind it only
+   once RUN is cleared. Once ingress is idle and every region is empty, BIST
+   takes the macros.
 4. Load the instruction ``1001`` (MBIST_STATUS) and read 17 bits, waiting
    some ``jtag_tck`` cycles in Run-Test/Idle between reads, until DONE is 1.
    The status word is given in section 3.3.
@@ -203,7 +210,10 @@ Bit ``k`` of the fail field is bit ``k + 3`` of the word.
 ===========================================  ======================  ========================
 Case                                         MBIST_STATUS            Fields
 ===========================================  ======================  ========================
-After ``jtag_trst_n``                        ``17'h00000``           All 0
+After ``jtag_trst_n``, no run finished       ``17'h00000``           All 0
+since the last core reset
+After ``jtag_trst_n``, a run finished        As after that run       ABORTED 0
+before it
 Run in progress, no wrong read yet           ``17'h00000``           DONE 0
 Run finished, every macro passed             ``17'h00003``           DONE 1, PASS 1
 Run finished, buffer region 0 failed         ``17'h00009``           DONE 1, FAIL[0]
@@ -212,6 +222,7 @@ Run finished, FSE table of match lengths     ``17'h10001``           DONE 1, FAI
 failed
 Run finished, macro ``k`` failed             ``1 | 1 << (k + 3)``    DONE 1, FAIL[k]
 Core reset during a run                      ``17'h00004``           ABORTED 1
+Run stopped by a TAP reset                   Fail bits found so far  DONE 0, PASS 0, ABORTED 0
 ===========================================  ======================  ========================
 
 A fail bit can show before DONE, as soon as the word after the wrong read
