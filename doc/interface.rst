@@ -234,10 +234,12 @@ Outcome  Name           Meaning
 A block that breaks a rule is reported REJECT even when it would also
 overflow. The reject reasons are given below. Where a block breaks several
 rules, the lowest reason number found is reported. Checks 3, 4 and 9 use
-only tables that were received in full, checks 7 to 9 use at most the
+only tables that were received in full. Check 3 as a whole, its rules on
+``h`` included, applies only to a weight table received in full, so a
+weight table cut by ``tlast`` gives reason 5. Checks 7 to 9 use at most the
 descriptor's number of sequence beats, and literals beyond the literal
-count are not examined. Count slots beyond a table's symbols and weights above ``h`` are
-not checked, and with a sequence count of 0 the literal-length,
+count are not examined. Count slots beyond a table's symbols and weights
+above ``h`` are not checked, and with a sequence count of 0 the literal-length,
 match-length and offset counts are not checked.
 
 ======  ===========================================================
@@ -389,8 +391,10 @@ While ENABLE is 0 the sequence stream answers configuration packets and
 holds any other packet start with ``tready`` low (a block descriptor or a
 packet of unknown type), and the literal stream holds the literal packet of
 the block whose descriptor is held. A block whose descriptor was taken
-before completes. A region is in use from the start of its fill until its
-block report has been taken. INJECT inverts bit 0 of the decoded literal CRC of the next
+before completes. A packet start that ENABLE alone has held for 4,096
+consecutive cycles sets ENABLE to 1 and is then taken, so no legal input
+holds the stream for good. A region is in use from the start of its fill
+until its block report has been taken. INJECT inverts bit 0 of the decoded literal CRC of the next
 block that starts verification (the next block whose fill completed
 without overflow or rejection), which makes that block FAIL. A read of
 INJECT returns its value at some cycle between the acceptance of the packet
@@ -452,9 +456,10 @@ cleared, the sequence stream holds the first packet start that is not a
 configuration packet, a packet of unknown type included, and the literal
 stream holds the literal packet of the block whose descriptor is held.
 Configuration packets ahead of the held start are answered, and those
-behind it only once RUN is cleared. A packet start can still be taken
-until half a ``jtag_tck`` period and four ``clk`` cycles after the falling
-edge of ``jtag_tck`` in Update-DR that sets RUN, and is held from then on.
+behind it only once RUN is cleared. Only the TAP releases this hold, which
+has no time limit. A packet start can still be taken until half a
+``jtag_tck`` period and four ``clk`` cycles after the falling edge of
+``jtag_tck`` in Update-DR that sets RUN, and is held from then on.
 
 MBIST_STATUS is given below. It is captured in Capture-DR.
 

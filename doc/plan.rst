@@ -247,7 +247,7 @@ group has its own ``evl_clock_gate`` at the top level.
 Group             Clock branch                  Units
 ================  ============================  ==========================================
 Free running      ``clk``                       ingress, config, buffer, TAP core side,
-                                                reset synchronizer
+                                                reset synchronizers
 Fill              fill gate                     huf_build, huf_enc, fse_build, seq_enc,
                                                 hdr_write (``evl_fill_group``)
 Verify            verify gate                   dec_hdr, huf_dec, seq_dec, verify
@@ -706,9 +706,16 @@ Clock      Port          Period                  Modes
                                                  mbist
 =========  ============  ======================  ==============================
 
-``tck`` is asynchronous to ``clk``. Every crossing between them goes through
-``evl_sync``, and a value wider than one bit crosses as data qualified by a
-synchronized flag. The SDC bounds each crossing to one ``clk`` period with
+``tck`` is asynchronous to ``clk``. RUN, the MBIST_CTRL write flag, the
+status toggle and its acknowledge each cross through an ``evl_sync`` of two
+stages. CHECKERBOARD crosses as data qualified by RUN, which changes on the
+same ``tck`` edge, and the controller reads it only in the first cycle of a
+run request. The BIST status word crosses as data qualified by the toggle.
+The core side holds each word from its toggle until the TAP side
+acknowledges it, a core reset included, because that side of the handshake
+is reset with the TAP (``jtag_trst_n`` through an ``evl_reset_sync`` in the
+``clk`` domain) and not by the core reset. After a core reset the first word
+sent is marked fresh. The SDC bounds each crossing to one ``clk`` period with
 ``set_max_delay -ignore_clock_latency`` and removes its hold check, so that
 the data settles before the flag has passed the two synchronizer stages.
 
@@ -745,16 +752,18 @@ balanced with ``clk``.
 ----------
 
 ``rst_n`` is the core reset. It is asserted asynchronously and released
-through ``evl_reset_sync`` after two rising edges of ``clk``. The two
-flip-flops of ``evl_reset_sync`` are the only ones in the core with an
-asynchronous reset, and they stay off the scan chains. Every other core
-register resets synchronously from the synchronized reset, because the ASAP7
-scan flip-flop has no asynchronous reset. The synchronized reset also holds
+through ``evl_reset_sync`` after two rising edges of ``clk``. The flip-flops
+of the two ``evl_reset_sync`` instances, for ``rst_n`` and ``jtag_trst_n``,
+are the only ones in the core with an asynchronous reset, and they stay off
+the scan chains. Every other core register resets synchronously from the
+synchronized reset, because the ASAP7 scan flip-flop has no asynchronous
+reset. The synchronized reset also holds
 every ``tready`` and ``tvalid`` low, so no port takes or offers a transfer
 while the logic behind it is in reset.
 
 ``jtag_trst_n`` is the TAP reset. It resets the TAP's ``tck`` registers
-asynchronously and touches nothing else. Five ``tck`` cycles with
+asynchronously and, through its ``evl_reset_sync``, the ``clk`` side of the
+BIST status handshake, and touches nothing else. Five ``tck`` cycles with
 ``jtag_tms`` high have the same effect. Each reset acts alone, as the table
 below gives.
 
@@ -820,9 +829,10 @@ func. It differs in that BIST drives the macros through the collars.
 --------
 
 Every ``clk`` flip-flop is a scan flip-flop on one of 24 chains, except the
-two of ``evl_reset_sync``. The TAP's ``tck`` registers stay off the chains so
-that the test setup holds during shift, and the tap_reset and bist runs cover
-them. The clock gates are transparent in both scan modes (section 5.2).
+four of the two ``evl_reset_sync`` instances. The TAP's ``tck`` registers
+stay off the chains so that the test setup holds during shift, and the
+tap_reset and bist runs cover them. The clock gates are transparent in both
+scan modes (section 5.2).
 
 Scan insertion swaps the flip-flops for scan flip-flops after the floorplan
 and stitches the chains by position after global placement. The placed scan
@@ -860,9 +870,11 @@ of each. A run goes through the steps below.
 
 1. The TAP writes MBIST_CTRL with RUN set and the background chosen. RUN
    reaches ``clk`` through ``evl_sync``.
-2. Both input streams hold the next block at its packet start, while the
-   sequence stream still takes configuration packets as with ENABLE 0. The
-   block waits until ingress is idle and every region is FREE.
+2. The sequence stream holds the first packet start that is not a
+   configuration packet, and the literal stream the literal packet of that
+   block, until RUN is cleared. Configuration packets ahead of the held
+   start are still answered. The block waits until ingress is idle and
+   every region is FREE.
 3. BIST takes the macros, enables every clock gate and runs the six March
    elements.
 4. DONE is set, with PASS if no wrapper's sticky fail bit is set.

@@ -12,8 +12,9 @@ Arbroath-EVL test description
 Arbroath-EVL is tested through three means. A TAP compatible with IEEE
 1149.1 gives access to an identification register and to the memory BIST
 controller, which runs March C- at speed on every SRAM macro of the block.
-Every flip-flop on the core clock except the two of the reset synchronizer
-is a scan flip-flop on one of 24 chains. The block has no boundary scan.
+Every flip-flop on the core clock except the four of the two reset
+synchronizers is a scan flip-flop on one of 24 chains. The block has no
+boundary scan.
 
 The TAP runs on ``jtag_tck`` at 25 MHz and the BIST on ``clk`` at 850 MHz.
 Scan shift and capture run ``clk`` at 100 MHz. The block is built with
@@ -113,8 +114,9 @@ written 0 and then 1. CHECKERBOARD is taken when a run starts.
 
 MBIST_STATUS captures in Capture-DR. Bits shifted in are ignored. Its
 fields are given in the table below. The status crosses from ``clk`` to
-``jtag_tck`` through a handshake, so a change in the core shows in
-MBIST_STATUS at most six ``jtag_tck`` periods later.
+``jtag_tck`` through a handshake that a core reset does not interrupt, so a
+change in the core shows in MBIST_STATUS at most six ``jtag_tck`` periods
+later.
 
 =======  ============  =====  =====================================================
 Bits     Field         Reset  Meaning
@@ -240,9 +242,9 @@ buffer region 1, which reads ``17'h00011`` under the checkerboard and
 ----------
 
 Every ``clk`` flip-flop is a scan flip-flop (``SDFHx1`` to ``SDFHx3``) on
-one of 24 chains from ``scan_in[i]`` to ``scan_out[i]``, except the two
-flip-flops of the reset synchronizer. The TAP's ``jtag_tck`` registers are
-on no chain. A chain passes to another top-level branch of the core clock
+one of 24 chains from ``scan_in[i]`` to ``scan_out[i]``, except the four
+flip-flops of the two reset synchronizers. The TAP's ``jtag_tck`` registers
+are on no chain. A chain passes to another top-level branch of the core clock
 tree (the free-running branch and the fill, verify, drain and BIST gates)
 through a lockup latch (``DLLx1``), which is transparent while its clock is
 low and adds no shift cycle. The two stages of each synchronizer are
@@ -271,8 +273,8 @@ The tester holds the pins given in the table below through the whole test.
 Pin              Value  Reason
 ===============  =====  ======================================================
 ``scan_mode``    1      Every clock gate is transparent
-``rst_n``        1      The reset synchronizer is on no chain and must stay
-                        released
+``rst_n``        1      The core reset synchronizer is on no chain and must
+                        stay released
 ``jtag_trst_n``  0      The TAP holds MBIST_CTRL at 0, so that the
                         synchronizers on the chains capture known values
 ===============  =====  ======================================================
