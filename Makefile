@@ -260,6 +260,8 @@ check-vectors:
 	rm -rf build/vectors
 	python3 tests/cases/gen.py --out build/vectors > /dev/null
 	diff -r build/vectors tests/cases/vectors
+	python3 tests/cases/rules/gen_rules.py --out build/vectors/rules > /dev/null
+	diff -r build/vectors/rules tests/cases/rules/vectors
 
 clean:
 	rm -rf $(BUILD)

@@ -82,6 +82,16 @@ patch   = "tests/faults/xcheck_status_reset.patch"
 command = "bash tests/xcheck/run.sh"
 says    = "XCHECK FAIL"
 
+[[fault]]
+patch   = "tests/faults/cdc_checker_sync.patch"
+command = "bash tests/cdc/run.sh"
+says    = "CDC FAIL"
+
+[[fault]]
+patch   = "tests/faults/cdc_status_reset.patch"
+command = "bash tests/cdc/run.sh"
+says    = "CDC FAIL"
+
 # Scan, added by the flow
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }

@@ -11,6 +11,7 @@ their expected results come from the reference model (model/evl_model.py).
 Every set has a fixed seed, so a rerun writes identical files.
 """
 
+import argparse
 import importlib.util
 import json
 import os
@@ -187,7 +188,9 @@ def write_set(outdir, name, specs):
 
 
 def main():
-    out = os.path.join(HERE, "vectors")
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=os.path.join(HERE, "vectors"))
+    out = parser.parse_args().out
     for name, fn in SETS:
         write_set(out, name, fn())
 
