@@ -175,9 +175,10 @@ status word with reason 1 and tag 0.
 The two input streams are independent. The upstream must send a block's
 descriptor, weights and counts without waiting for any literal beat of that
 block to be accepted, because the literal lanes wait for the code tables,
-which are ready about 300 cycles after the weights. Literal beats of a block
-may be presented before its block packet, and wait: the core takes no literal
-beat of a block before it has accepted that block's descriptor.
+which are ready up to ``700 + h`` cycles after the last weight beat is
+accepted. Literal beats of a block may be presented before its block packet,
+and wait: the core takes no literal beat of a block before it has accepted
+that block's descriptor.
 
 A rejected block's packets are discarded up to their ``tlast``, and an early
 ``tlast`` ends a packet. A block of literal count 0 has no literal packet,
@@ -331,7 +332,7 @@ Report                                             Bound, cycles
 REJECT, OVERFLOW                                   1,000
 PASS                                               1,600 + 3s + n/2 + b + t
 FAIL with the region as written, OFFSET_FAIL       1,600 + 3s + n/2 + t
-FAIL, malformed weight table description           200
+FAIL, malformed weight table description           1,100
 FAIL, other region content that differs            No bound
 =================================================  ============================
 
@@ -340,14 +341,16 @@ finished. A block with short packets can deliver its last beat before the
 Huffman code pass, the four FSE table builds, the weight encoding and the
 tree rows are done, up to about 900 cycles with ``h = 255`` and
 FSE-compressed weights. Their bound, counted from the start point like the
-others, covers that and the report.
+others, covers that and the report. A malformed weight table description
+is found in verify, which starts only when fill ends, and its bound adds
+100 cycles to theirs for the header reads and the parse up to the fault.
 
 The bound of a verified block is the sum of the stage budgets in section 3
 of the *Arbroath-EVL plan* at ``LANES = 2``, with the two sides of verify
-added instead of overlapped: about 900 cycles of header, tree and table
+added instead of overlapped: about 1,000 cycles of header, tree and table
 parses, table builds, symbol lists and CRC combine with a direct tree,
 three cycles a sequence, one literal a cycle in each of two lanes and one
-cycle a drained beat. The other 700 cycles cover the end of fill after the
+cycle a drained beat. The other 600 cycles cover the end of fill after the
 last beat, the report and contention at the region's read port. An
 FSE-compressed tree costs about 6.5 cycles for each symbol up to ``h`` (the
 code pass and weight encoding in fill, the weight decode and symbol lists
@@ -362,8 +365,8 @@ time depends on where the difference lies, and it is bounded in one case.
 When the Huffman tree description is FSE-compressed and its FSE table
 description is malformed (an accuracy above 6, counts for symbols beyond weight 11, or
 counts that run past the end of the tree description), the block is
-reported within 200 cycles. The description is parsed first, ahead of any
-table built from it, and the parse stops at the fault.
+reported within the bound of the table above. The description is parsed
+first, ahead of any table built from it, and the parse stops at the fault.
 
 6 Configuration registers
 =========================
@@ -391,9 +394,12 @@ While ENABLE is 0 the sequence stream answers configuration packets and
 holds any other packet start with ``tready`` low (a block descriptor or a
 packet of unknown type), and the literal stream holds the literal packet of
 the block whose descriptor is held. A block whose descriptor was taken
-before completes. A packet start that ENABLE alone has held for 4,096
-consecutive cycles sets ENABLE to 1 and is then taken, so no legal input
-holds the stream for good. A region is in use from the start of its fill
+before completes. A write of ENABLE 0 holds the packet starts presented
+from the second cycle after its beat is accepted. A start presented in the
+first cycle after it may still be taken, so an upstream that must hold the
+next block presents it no earlier than the second cycle. A packet start
+that ENABLE alone has held for 4,096 consecutive cycles sets ENABLE to 1
+and is then taken, so no legal input holds the stream for good. A region is in use from the start of its fill
 until its block report has been taken. INJECT inverts bit 0 of the decoded literal CRC of the next
 block that starts verification (the next block whose fill completed
 without overflow or rejection), which makes that block FAIL. A read of

@@ -148,7 +148,8 @@ it, and advances that power by x^32 for each beat. Each decoder lane runs an
 ordinary CRC over its stream, and verify multiplies each lane's result by
 x^(8m), where m literals follow the stream, and adds the four. The initial
 value and the final inversion add a term that depends only on the literal
-count. The combine takes about 40 cycles.
+count. The combine multiplies one bit a cycle, three 32-bit products in
+turn, and takes 98 cycles.
 
 2.5 Ingress checks
 ------------------
@@ -197,9 +198,9 @@ Fill                    Table builds 300, then 1,024 sequences with the 512     
                         literal beats alongside, then the header rows
 Verify, sequence side   Header parse 20, FSE description parse 130, table build             3,372
                         130, sequences 1,024 x 3, end checks 20
-Verify, literal side    Tree parse 50, weight table build 190, weight decode                1,302
+Verify, literal side    Tree parse 50, weight table build 190, weight decode                1,360
                         2 a weight (about 250), symbol lists 260,
-                        symbols 512 a lane, CRC combine 40
+                        symbols 512 a lane, CRC combine 98
 Drain                   At most 256 rows at one a cycle, then the report                      270
 ======================  ==========================================================  =============
 
@@ -222,7 +223,7 @@ header and FSE description parses with the table builds adds to the margin.
 
 At 3,372 cycles an engine takes 8 KB of source data every 3.97 us, about
 2.07 GB/s (est.), against 1.93 GB/s at the limit. At ``LANES = 2`` the literal
-side grows to 490 + 260 + 1,024 + 40 = 1,814 cycles, and fill takes about
+side grows to 490 + 260 + 1,024 + 98 = 1,872 cycles, and fill takes about
 1,790 cycles because the lanes start once the tree is written (about cycle
 710) and take two cycles a beat. The lane count therefore changes the area
 and not the interval. The workload run
@@ -419,10 +420,11 @@ While the port register holds a beat that is not taken, the realigner
 refuses a row that would complete the next beat. The drain then drops the
 reads behind that row and reads again from it, so no beat is lost or
 repeated. The read again costs three cycles in which the port stays empty,
-once for each refused beat, and the backpressure run measures the nearest
-report bound with it. ``m_axis_out_tready`` therefore reaches the
-realigner and the piece walker in the same cycle, and its path is timed
-against the port budget of section 9.2.
+once for each refused beat. The report bounds of the interface leave these
+cycles out, and the testbench counts them, so the backpressure run holds
+each report to its bound with the cost included. ``m_axis_out_tready``
+therefore reaches the realigner and the piece walker in the same cycle, and
+its path is timed against the port budget of section 9.2.
 
 The repeat-offset rule of the interface is applied in the drain, in block
 order. The drain offers a report word with ``report_valid`` and
@@ -1451,9 +1453,11 @@ description from the block's expected output with each bit of row 1
 inverted in turn, following RFC 8878, section 4.1.1. Each inversion that
 leaves the description malformed in the sense of the interface (34 of them)
 is armed as the region flip, and the block is sent alone and must be
-reported FAIL within the 200-cycle bound. A clean block follows. Without
-that bound a parse that misses a malformed description still fails the
-block, later, when the table built from it is checked. The bist run checks
+reported FAIL within 200 cycles. These blocks deliver their last literal
+beat after fill has built its tables, so the testbench holds them to less
+than the interface's bound. A clean block follows. Without that bound a
+parse that misses a malformed description still fails the block, later,
+when the table built from it is checked. The bist run checks
 the RUN rule twice, once after an even and once after an odd number of
 MBIST_CTRL writes, so that a write indication left over from before the core
 reset cannot start a run in either case.

@@ -80,8 +80,8 @@ module evl_ingress
   logic        seq_empty;
 
   // While held, only a configuration beat waiting at a packet start passes.
-  // A configuration packet still on its way to config also holds the next
-  // packet start, so that a write of ENABLE applies to the packet after it.
+  // A configuration packet on its way to config holds the packet starts from
+  // the second cycle after its beat, because tready is registered.
   logic [2:0] cfg_pending;
   logic       cfg_start_taken;
 
