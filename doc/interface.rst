@@ -399,8 +399,13 @@ from the second cycle after its beat is accepted. A start presented in the
 first cycle after it may still be taken, so an upstream that must hold the
 next block presents it no earlier than the second cycle. A packet start
 that ENABLE alone has held for 4,096 consecutive cycles sets ENABLE to 1
-and is then taken, so no legal input holds the stream for good. A region is in use from the start of its fill
-until its block report has been taken. INJECT inverts bit 0 of the decoded literal CRC of the next
+and is then taken, so no legal input holds the stream for good. Cycles in
+which BIST holds the stream, or in which a configuration packet taken
+before the start has not yet been parsed, do not count. A configuration
+packet is parsed once fewer than two answers wait for the status stream,
+so a consumer that holds ``m_axis_sts_tready`` low can stop the count. A
+region is in use from the start of its fill until its block report has
+been taken. INJECT inverts bit 0 of the decoded literal CRC of the next
 block that starts verification (the next block whose fill completed
 without overflow or rejection), which makes that block FAIL. A read of
 INJECT returns its value at some cycle between the acceptance of the packet
