@@ -120,10 +120,12 @@ eco: route
 	$(MAKE) --no-print-directory $(BUILD)/5_4_eco.odb
 
 # The stage times sign-off's functional mode, in which the scan enables are
-# held at 0. The scan-in paths keep their hold checks there, while setup into
-# the scan enables, which the flow's SDC times at the functional period, is
-# left to the shift period of the scan modes. Its margins are small, so that
-# only what sign-off would miss is changed and rerouted.
+# held at 0, and frees scan_en with the minimum delay of the capture mode,
+# which times it into the scan enables with its 4 ns budget. The scan-in
+# paths keep their hold checks there, and the split of slow scan-enable nets
+# is checked for hold. Setup into the scan enables is left to the capture
+# mode, where the 10 ns period leaves it several ns of slack. The margins are
+# small, so that only what sign-off would miss is changed and rerouted.
 ECO = EVL_ECO_SDC=$(PROJECT_ROOT)/constraints/func.sdc EVL_ECO_SETUP_MARGIN=0 EVL_ECO_HOLD_MARGIN=1 \
   EVL_ECO_SPLIT_LOADS=32 EVL_ECO_SPLIT_BUFFER=BUFx6f_ASAP7_75t_L
 

@@ -18,9 +18,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ==============================================================================
 
-# Capture. scan_mode stays free, because OpenSTA passes no clock edge through
-# an ASAP7 ICG whose SE is held at 1 and the gated groups would go untimed.
-set_case_analysis 0 [get_ports scan_en]
+# Capture, with scan_en and scan_mode free. scan_en changes within its
+# budget after a clock edge, so its paths into the scan enables are timed
+# here. scan_mode stays free because OpenSTA passes no clock edge through an
+# ASAP7 ICG whose SE is held at 1.
 
 # ==============================================================================
 # Derates
@@ -47,7 +48,7 @@ set_load 10 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # Scan pins
-set scan_inputs [get_ports {scan_in[*] scan_mode}]
+set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
 set_input_delay  {*}$outside -max 4000 $scan_inputs
 set_input_delay  {*}$outside -min 0    $scan_inputs
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]

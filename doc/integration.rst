@@ -217,7 +217,8 @@ arrivals of the ``.clocks`` views count from the block's clock pin with no
 driver, so at a top whose tree drives the pin, the register arrival is the
 tree's latency to the pin plus that figure.
 In func and mbist the scan ports get the stream budgets, and in the scan
-modes the streams keep theirs. ``scan_en`` and ``scan_mode`` are static in
+modes the streams keep theirs. ``scan_en`` has the scan budget in the
+capture mode and is static in the others, and ``scan_mode`` is static in
 each mode. ``rst_n`` must settle within one period of ``clk`` and
 ``jtag_trst_n`` within half a period of ``jtag_tck``.
 

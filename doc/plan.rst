@@ -814,7 +814,7 @@ Mode              ``clk``     ``tck``     ``scan_en``  ``scan_mode``
 func              1.176 ns    40 ns       0            0
 mbist             1.176 ns    40 ns       0            0
 scan_shift        10 ns       40 ns       1            Free
-scan_capture      10 ns       40 ns       0            Free
+scan_capture      10 ns       40 ns       Free         Free
 ================  ==========  ==========  ===========  =============
 
 The tester holds ``scan_mode`` at 1 in both scan modes, but the scan-mode SDCs

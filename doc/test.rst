@@ -285,15 +285,21 @@ A test pattern is applied as follows.
    every chain by one element. A load of the longest chain takes as many
    cycles as it has elements, and the next load unloads the previous
    response at the same time.
-2. ``scan_en`` falls with ``clk`` low.
+2. ``scan_en`` falls after the last shift edge, within its budget.
 3. One or more capture pulses of ``clk`` at 100 MHz follow with ``scan_en``
    at 0.
-4. ``scan_en`` rises with ``clk`` low, and the next shift begins.
+4. ``scan_en`` rises after the last capture edge, within its budget, and
+   the next shift begins.
 
 Scan inputs are sampled, and scan outputs change, on the rising edge of
 ``clk``. The budgets of the specification for scan are 4 ns outside the block
-on ``scan_in`` and on ``scan_out``, counted from the mean clock arrival at
-the registers. ``scan_en`` and ``scan_mode`` are held constant in the timing
-of each scan mode, so their changes must fall between clock pulses. The scan
-shift check of the flow flushes a pattern through every chain of the final
-netlist with these settings.
+on ``scan_in``, ``scan_en``, ``scan_mode`` and ``scan_out``, counted from the
+mean clock arrival at the registers, with a minimum of 0. A change of
+``scan_en`` may thus come at most 4 ns after a rising edge of ``clk``. The
+capture mode times the paths from ``scan_en`` to the scan enable of every
+chain element with this budget, for setup at the next rising edge and for
+hold at the edge itself. The shift mode holds ``scan_en`` at 1, and the
+functional and BIST modes hold it at 0. The ECO stage repairs the hold of
+these paths as the capture mode times it, since its edits of the
+scan-enable tree can shorten them. The scan shift check of the flow flushes
+a pattern through every chain of the final netlist with these settings.

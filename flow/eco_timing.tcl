@@ -21,6 +21,13 @@ proc read_parasitics {spef} {
   set ::clock_tree_built 1
   read_sdc $::env(EVL_ECO_SDC)
   set_propagated_clock [all_clocks]
+
+  # scan_en is held at 0 in the functional mode, while scan_capture.sdc times
+  # its hold into the scan enables, which the split of slow nets changes.
+  # It is freed here with that mode's minimum delay, and only a minimum, as
+  # the capture mode leaves over 5 ns of setup slack on these paths.
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
