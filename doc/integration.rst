@@ -381,14 +381,14 @@ View                            Content                                         
 ``arbroath_evl.tap``            TAP registers: instruction length and capture,    Present
                                 codes, data register lengths and Capture-DR
                                 values, written from the TAP's RTL
-``func.sdc``, ``mbist.sdc``,    Sign-off constraints of each mode                 The committed file below line one
-``scan_shift.sdc``,
-``scan_capture.sdc``
+``func_slow.sdc`` and the       Constraints of each mode at sign-off's slow,      Read alone by OpenSTA on the netlist;
+other 11 mode SDCs              typical and fast corner, with each port delay     every port delay against sign-off's
+                                as a plain number
 ==============================  ================================================  ==========================================
 
 A release carries the text views in ``views/``: the abstract, the four
 timing models, both ``.clocks`` views, the chain and TAP descriptions and
-the four mode SDCs. ``make release-views`` copies them there from the
+the twelve mode SDCs. ``make release-views`` copies them there from the
 build, and sign-off's rebuilt check compares each committed view with the
 one that ``make signoff`` builds before its sign-off run (timing models
 within 1% or 0.5 ps, the rest equal). The GDS, the SPEF and both netlists
@@ -396,11 +396,27 @@ within 1% or 0.5 ps, the rest equal). The GDS, the SPEF and both netlists
 Each generated view says in its first lines that it is generated and by
 which script, and holds no date or build path.
 
-The mode SDCs count the port budgets from the mean clock arrival with the
-procedures of the sign-off tool (``at_mean_arrival``), which they source, so
-they serve to time the block itself on its netlist and parasitics. A top
-that times the block through its models uses the arrival in the
-``.clocks`` views instead (section 8).
+``flow/mode_sdc.tcl`` writes one mode SDC for each of the four modes and
+sign-off's three corners, named by mode and corner (``func_slow.sdc``,
+``func_typical.sdc``, ``func_fast.sdc``, ``mbist_slow.sdc`` and so on). Each
+is the committed SDC of its mode with the same clocks, case analysis,
+derates, drivers, loads and exceptions. The committed SDCs place every port
+budget on the clock arrival at the register nearest the mean arrival, by
+procedures of the sign-off tool that they source. The delivered files hold
+the result instead, as plain numbers in ps that count from the clock edge at
+the clock port, for a timer with propagated clocks. An input delay is the
+budget plus the derated arrival at that register, and an output delay is
+the budget less it, late for ``-max`` and early for ``-min``. The falling
+edge's arrival serves the TDI and TMS budgets. So the files read in any SDC
+reader on their own, and time the block on its netlist and parasitics with
+the budgets that sign-off timed.
+
+The generator repeats sign-off's timing session at each corner, one session
+a mode and corner, on parasitics that it extracts with the kit's via
+resistance, as sign-off does. The delivered SPEF has no via resistance, so
+on it the block's own clock arrivals differ slightly from those that the
+port delays hold. A top that times the block through its models uses the
+arrival in the ``.clocks`` views instead (section 8).
 
 The timing models are written by ``write_timing_model``, which sets the
 5% derates of the SDC aside while it computes the arcs and keeps one delay
@@ -439,6 +455,14 @@ The views check fails on a missing or unrelated pin, on a port with no
 arc, on a port whose model slack misses its budget, and on a port whose
 model slack reads more than 10 ps better than sign-off's flat slack, for
 setup and hold at inputs and outputs alike.
+
+For the mode SDCs, the check loads each of sign-off's timing sessions again
+from sign-off's own layout, parasitics and constraints as read, and first
+confirms that the arrival at every reference pin equals sign-off's record
+within 0.01 ps. OpenSTA then reads each delivered file alone on the
+delivered netlist. The check fails on a file that cannot be read so, on a
+delay from a reference pin, and on a port delay of either side that the
+other lacks or that differs from sign-off's by more than 0.01 ps.
 
 12 Figures of the views
 =======================
