@@ -35,7 +35,12 @@ module evl_tap_status (
   logic        run_pending;
   logic [13:0] fail;
 
-  evl_sync u_toggle_sync (
+  // The stages clear asynchronously, because jtag_trst_n may come with tck
+  // stopped and also resets the core side of the handshake. A stale toggle
+  // would otherwise capture a word that is changing.
+  evl_sync #(
+    .ASYNC_RESET (1'b1)
+  ) u_toggle_sync (
     .clk      (tck),
     .rst      (!trst_n),
     .async_in (status_toggle),
