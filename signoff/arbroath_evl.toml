@@ -123,7 +123,7 @@ reason = "CHECKERBOARD changes on the tck edge that changes RUN and the TAP hold
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.u_link.status_word"]
-reason = "the BIST status word is held from its toggle until the TAP side acknowledges it, through a core reset too, and is read only when the synchronized toggle differs from the acknowledge"
+reason = "the BIST status word is held from its toggle until the TAP side acknowledges it, through a core reset too, and is read only when the synchronized toggle differs from the acknowledge. A TAP reset clears both sides, the toggle synchronizer asynchronously, so no stale toggle reads a word that the reset is changing"
 
 [[crossing]]
 scheme = "reset"
@@ -135,7 +135,7 @@ reason = "the core reset is asserted asynchronously and released through evl_res
 scheme = "reset"
 from   = ["jtag_trst_n"]
 to     = ["u_tap.u_status.u_toggle_sync.stage1", "u_tap.u_status.u_toggle_sync.sync_out"]
-reason = "the TAP reset clears the status toggle synchronizer with the rest of the TAP"
+reason = "the TAP reset clears the status toggle synchronizer asynchronously with the rest of the TAP, because it may come while tck is stopped"
 
 [[crossing]]
 scheme = "reset"
