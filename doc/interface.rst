@@ -397,14 +397,18 @@ the block whose descriptor is held. A block whose descriptor was taken
 before completes. A write of ENABLE 0 holds the packet starts presented
 from the second cycle after its beat is accepted. A start presented in the
 first cycle after it may still be taken, so an upstream that must hold the
-next block presents it no earlier than the second cycle. A packet start
-that ENABLE alone has held for 4,096 consecutive cycles sets ENABLE to 1
-and is then taken, so no legal input holds the stream for good. Cycles in
+next block presents it no earlier than the second cycle. ENABLE never
+holds the stream for good. The block counts the consecutive cycles in which
+ENABLE is 0 and a packet start other than a configuration packet waits,
+including those in which a full input buffer holds it as well. A cycle in
 which BIST holds the stream, or in which a configuration packet taken
-before the start has not yet been parsed, do not count. A configuration
-packet is parsed once fewer than two answers wait for the status stream,
-so a consumer that holds ``m_axis_sts_tready`` low can stop the count. A
-region is in use from the start of its fill until its block report has
+before the start has not yet been parsed, restarts the count from zero.
+The 4,096th cycle of the count sets ENABLE to 1, and the start is taken
+two cycles later, so a start presented with ENABLE already 0 is taken in
+the 4,098th cycle that it is presented. A configuration packet is parsed
+once fewer than two answers wait for the status stream, so a consumer that
+holds ``m_axis_sts_tready`` low can hold the count at zero. A region is in
+use from the start of its fill until its block report has
 been taken. INJECT inverts bit 0 of the decoded literal CRC of the next
 block that starts verification (the next block whose fill completed
 without overflow or rejection), which makes that block FAIL. A read of
@@ -432,9 +436,13 @@ the first cycle after the release may be accepted and starts a new packet.
 7.2 TAP reset
 -------------
 
-``jtag_trst_n`` resets the TAP alone, as does five ``tck`` cycles with
-``jtag_tms`` high. It clears MBIST_CTRL, so a running BIST stops and
-functional operation resumes. Functional traffic is otherwise unaffected.
+``jtag_trst_n`` resets the TAP and both sides of the BIST status
+crossing, and clears ABORTED. It must be pulsed at power-up, because
+nothing else initializes them. Five ``tck`` cycles with ``jtag_tms`` high
+reset the TAP controller, the instruction and MBIST_CTRL, and leave
+MBIST_STATUS, ABORTED included, as it is. Either reset clears MBIST_CTRL,
+so a running BIST stops and functional operation resumes. Functional
+traffic is otherwise unaffected.
 
 8 Test access port
 ==================
@@ -468,9 +476,12 @@ configuration packet, a packet of unknown type included, and the literal
 stream holds the literal packet of the block whose descriptor is held.
 Configuration packets ahead of the held start are answered, and those
 behind it only once RUN is cleared. Only the TAP releases this hold, which
-has no time limit. A packet start can still be taken until half a
-``jtag_tck`` period and four ``clk`` cycles after the falling edge of
-``jtag_tck`` in Update-DR that sets RUN, and is held from then on.
+has no time limit. RUN is set on the rising edge of ``jtag_tck`` that
+leaves Update-DR, half a period after its falling edge there. A packet
+start can still be taken up to the sixth rising edge of ``clk`` after that
+edge, and is held from then on. The bound allows one ``clk`` period for
+RUN to reach its synchronizer, the limit that the SDC sets, and one cycle
+for the first stage to resolve to the old value.
 
 MBIST_STATUS is given below. It is captured in Capture-DR.
 
@@ -488,8 +499,13 @@ symbol lists 0 to 3 and FSE tables 0 to 2 (literal lengths, offsets, match
 lengths). At ``LANES`` below 4 the bits of absent macros read 0.
 
 After a core reset RUN is ignored until the TAP has written it 0 and then
-1, so a run is never restarted by a reset alone. A TAP reset counts as
-writing 0. A run lasts from RUN being set until DONE, the wait for the
-regions included. A core reset during a run sets ABORTED and clears DONE,
+1, so a run is never restarted by a reset alone. A TAP reset counts as the
+write of 0 only if it begins after the third rising edge of ``clk`` after
+``rst_n`` rises, one cycle after the release, since the core takes a write
+only when it sees the write begin after its synchronizers have settled.
+Test-Logic-Reset holds the write, so a TAP reset in progress at that edge
+does not count, as at power-up whichever reset is released first. After
+power-up the first run therefore needs RUN written 0 and then 1. A run
+lasts from RUN being set until DONE, the wait for the regions included. A core reset during a run sets ABORTED and clears DONE,
 PASS and FAIL, so MBIST_STATUS then reads ``17'h00004``. A new run clears
 ABORTED.

@@ -716,10 +716,14 @@ run request. The BIST status word crosses as data qualified by the toggle.
 The core side holds each word from its toggle until the TAP side
 acknowledges it, a core reset included, because that side of the handshake
 is reset with the TAP (``jtag_trst_n`` through an ``evl_reset_sync`` in the
-``clk`` domain) and not by the core reset. After a core reset the first word
-sent is marked fresh. The SDC bounds each crossing to one ``clk`` period with
-``set_max_delay -ignore_clock_latency`` and removes its hold check, so that
-the data settles before the flag has passed the two synchronizer stages.
+``clk`` domain) and not by the core reset. On the ``tck`` side the toggle's
+``evl_sync`` clears asynchronously with ``jtag_trst_n``, because that reset
+may come with ``tck`` stopped and clears the ``clk`` side at once, and a
+stale toggle would then capture a word that is changing. After a core reset
+the first word sent is marked fresh. The SDC bounds each crossing to one
+``clk`` period with ``set_max_delay -ignore_clock_latency`` and removes its
+hold check, so that the data settles before the flag has passed the two
+synchronizer stages.
 
 5.2 Clock branches and gates
 ----------------------------
@@ -764,10 +768,13 @@ every ``tready`` and ``tvalid`` low, so no port takes or offers a transfer
 while the logic behind it is in reset.
 
 ``jtag_trst_n`` is the TAP reset. It resets the TAP's ``tck`` registers
-asynchronously and, through its ``evl_reset_sync``, the ``clk`` side of the
-BIST status handshake, and touches nothing else. Five ``tck`` cycles with
-``jtag_tms`` high have the same effect. Each reset acts alone, as the table
-below gives.
+asynchronously, the toggle synchronizer and ABORTED included, and, through
+its ``evl_reset_sync``, the ``clk`` side of the BIST status handshake, and
+touches nothing else. It is pulsed at power-up, since nothing else
+initializes the status path. A reset by TMS, five ``tck`` cycles with
+``jtag_tms`` high, resets only the TAP controller, the instruction and
+MBIST_CTRL, and leaves MBIST_STATUS, ABORTED included, and the handshake as
+they are. Each reset acts alone, as the table below gives.
 
 ===============================  ==================================  ===============================
 Affected                         Core reset (``rst_n``)              TAP reset (``jtag_trst_n``)
@@ -779,7 +786,8 @@ Configuration registers,         Reset values                        Unaffected
 counters
 Frame failure record             Cleared                             Unaffected
 Memory BIST                      Run aborted, ABORTED set            MBIST_CTRL cleared, run stopped,
-                                                                     macros returned
+                                                                     macros returned, ABORTED cleared
+BIST status handshake            Kept                                Reset on both sides
 TAP registers                    Kept                                Reset, IDCODE selected
 ===============================  ==================================  ===============================
 

@@ -51,9 +51,10 @@ Code       Instruction     Length  Data register
 2.2 Resets
 ----------
 
-``jtag_trst_n`` is asynchronous and active low. It resets the TAP alone, as
-five rising edges of ``jtag_tck`` with ``jtag_tms`` high do. The effect of
-each reset is given in the table below.
+``jtag_trst_n`` is asynchronous and active low. It resets the TAP and the
+core side of the status handshake. Five rising edges of ``jtag_tck`` with
+``jtag_tms`` high reset only part of the TAP. The effect of each
+reset is given in the table below.
 
 ==========================  ======================  ============================
 Register                    ``jtag_trst_n`` low     Test-Logic-Reset by TMS
@@ -70,9 +71,8 @@ TDO                         0                       0
 A read of MBIST_STATUS after either reset shows the core's last result,
 with DONE, PASS and FAIL all 0 when no run has finished since the last core
 reset. ``jtag_trst_n`` clears ABORTED, and a reset by TMS leaves it. Both
-resets count as a write of 0 to MBIST_CTRL. A running BIST therefore
-stops, the macros return to functional use and the input streams reopen.
-Functional traffic is otherwise unaffected. While the controller stays in
+resets clear MBIST_CTRL, so a running BIST stops, the macros return to
+functional use and the input streams reopen. Functional traffic is otherwise unaffected. While the controller stays in
 Test-Logic-Reset, MBIST_CTRL is held at 0. The core reset ``rst_n`` leaves
 the TAP as it is.
 
@@ -106,8 +106,11 @@ Bit   Field         Reset  Function
 
 After a core reset, RUN counts only once it has been written 0 and then 1,
 so a reset never starts a run by itself. A TAP reset counts as the write
-of 0. A write of RUN 1 while RUN is 1 starts no run, so a new run needs RUN
-written 0 and then 1. CHECKERBOARD is taken when a run starts.
+of 0 only if it begins late enough after the core reset's release
+(*Arbroath-EVL interface*, section 8.2). One that spans the release, as at
+power-up, does not, so the TAP writes RUN 0 before the first run after
+power-up. A write of RUN 1 while RUN is 1 starts no run, so a new run needs
+RUN written 0 and then 1. CHECKERBOARD is taken when a run starts.
 
 2.5 MBIST_STATUS
 ----------------
