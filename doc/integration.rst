@@ -184,14 +184,18 @@ Input streams                    ``tready`` low, open packets end        Unaffec
 Output and status streams        ``tvalid`` low, open packets end        Unaffected
 Blocks in flight                 Dropped, with no report                 Unaffected
 Configuration and counters       Reset values                            Unaffected
-Memory BIST                      Run aborted, ABORTED set                Run stopped, macros returned
+Memory BIST                      Run aborted, ABORTED set                Run stopped, macros returned,
+                                                                         ABORTED cleared
+BIST status handshake            Kept, a pending word held               Reset on both sides
 TAP registers                    Kept                                    Reset, IDCODE selected
 ===============================  ======================================  ==================================
 
 ``rst_n`` is released inside the block through a two-stage synchronizer,
 so it may rise at any time. It is also the AXI4-Stream reset of the
 upstream and of the consumer, and the first status word after it is the
-reset report. ``jtag_trst_n`` is released while ``jtag_tck`` is idle.
+reset report. ``jtag_trst_n`` must be pulsed at power-up, because nothing
+else initializes the TAP and the status crossing, and it is released while
+``jtag_tck`` is idle.
 
 8 Port budgets
 ==============
