@@ -92,6 +92,11 @@ patch   = "tests/faults/cdc_status_reset.patch"
 command = "bash tests/cdc/run.sh"
 says    = "CDC FAIL"
 
+[[fault]]
+patch   = "tests/faults/cdc_toggle_reset.patch"
+command = "bash tests/cdc/run.sh"
+says    = "CDC FAIL"
+
 # Scan, added by the flow
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
