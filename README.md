@@ -121,7 +121,8 @@ continuous-integration run of that commit placed and R10 routed. Coverage
 runs in continuous integration from here on, and an RTL change from now on
 names in its commit the report, review finding or failing test that calls
 for it. Release 1.1 lifts the freeze for changes that save area, each
-named by its row of the area budget (plan, section 4.11).
+named by its row of the area budget (plan, section 4.11). The repairs after
+release 1.1 each come with a test that fails on b9935a4.
 
 | Commit | RTL change | Reason |
 |---|---|---|
@@ -132,6 +133,10 @@ named by its row of the area budget (plan, section 4.11).
 | 9577084 | dec_hdr reads through the row reader of Huffman lane 0 | area budget row 3 |
 | ecf0199 | seq_dec builds its three tables with one builder and one count bank | area budget row 1 |
 | 2514349 | `stream_rows` written out stream by stream, and lane 0's header ownership through a wire | the four-state check's Icarus run stopped at elaboration on the two constructs |
+| 2b65c87 | ingress: a packet start held by ENABLE 0 alone for 4,096 cycles sets ENABLE, and reason 7 checks the decoded block size | a descriptor presented while ENABLE was 0 held the sequence stream until a core reset; a block of 131,073 bytes passed |
+| 720225b | huf_build and fse_build judge weights and counts only on tables received in full | a table cut by `tlast` gave reason 3 or 4 instead of 5 |
+| 9a3aaf9 | CHECKERBOARD crosses as data qualified by RUN, and the core side of the BIST status handshake is reset by `jtag_trst_n` through a second `evl_reset_sync` | RUN and CHECKERBOARD through separate synchronizers; a core reset reloaded the status word while the TAP could capture it |
+| fa933ee | the TAP side's toggle synchronizer clears asynchronously with `jtag_trst_n` | a TAP reset with `jtag_tck` stopped let a stale toggle capture a changing word (design review C6) |
 
 ## Tools
 
@@ -157,10 +162,11 @@ missing.
 | `make check-vectors` | The committed vectors against the generator |
 | `python3 model/check_frames.py tests/cases/vectors` | Every passing block through the zstd tool |
 | `bash tests/xcheck/run.sh` | The four-state check |
-| `make own-checks`, or `make check-cells`, `make check-floorplan-final`, `make check-scan-final`, `make check-shift`, `make check-xcheck`, `make check-macro-pins` | The own checks on the final database and netlist, with a summary. `CHECK_DB`, `CHECK_NETLIST` and `CHECK_CHAINS` point them at other inputs, and `SIGNOFF_DIR` at the sign-off run whose parasitics the macro pin check reads |
-| `make views` | The hand-off views of the final design in `build/arbroath_evl/views/`, then their check. The views are the GDS, the LEF abstract, the netlist with and without physical cells, the SPEF, a Liberty model at SS and one at FF with their min models and clock arrival, the chain and TAP register descriptions and the SDC of each mode. `make view-files` writes them without running the flow, and `VIEWS_DB` and `VIEWS_GDS` point it at other inputs |
+| `bash tests/cdc/run.sh` | The BIST crossing bench (Verilator): CHECKERBOARD against RUN with one clk of skew, the status word held across a core reset, and TAP resets with `jtag_tck` stopped, ending `CDC PASS` |
+| `make own-checks`, or `make check-cells`, `make check-floorplan-final`, `make check-scan-final`, `make check-shift`, `make check-xcheck`, `make check-cdc`, `make check-macro-pins` | The own checks on the final database and netlist, with a summary. `CHECK_DB`, `CHECK_NETLIST` and `CHECK_CHAINS` point them at other inputs, and `SIGNOFF_DIR` at the sign-off run whose parasitics the macro pin check reads |
+| `make views` | The hand-off views of the final design in `build/arbroath_evl/views/`, then their check. The views are the GDS, the LEF abstract, the netlist with and without physical cells, the SPEF, a Liberty model at SS and one at FF with their min models and clock arrival, the chain and TAP register descriptions and the SDC of each mode at SS, TT and FF, with every port delay as a number. `make view-files` writes them without running the flow, and `VIEWS_DB` and `VIEWS_GDS` point it at other inputs |
 | `make release-views` | Copies the committed views (all but the GDS, the SPEF and the two netlists) from the build into `views/` |
-| `make check-views` | The views read back at a small top, with the models' port slacks beside those of the sign-off run in `build/signoff/full` (`VIEWS_SIGNOFF` points it at another) |
+| `make check-views` | The views read back at a small top, with the models' port slacks beside those of the sign-off run in `build/signoff/full` (`VIEWS_SIGNOFF` points it at another), and every port delay of the mode SDCs against sign-off's timing sessions |
 | `make ir-report RUN=R21` | Every table and drop map of `doc/ir.rst` (`doc/ir_figures.rst`, `doc/img/ir_VDD.png` and `ir_VSS.png`) from the sign-off folder `SIGNOFF_DIR` and its run's DEF, `IR_DEF` (default `build/arbroath_evl/6_final.def`) |
 | `make signoff` | The design to GDS, its views, the sign-off run with `--record` into `build/signoff/full` (whose rebuilt check compares `views/` with the views just built), every own check with the views' read-back check, and a summary |
 | `signoff run signoff/arbroath_evl.toml --only lock,design,bench` | The testbench on the RTL |
@@ -174,13 +180,13 @@ make from committed files.
 |---|---|
 | `doc/` | The plan (`plan.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), and for the integrator the integration notes (`integration.rst`), the test description (`test.rst`) and the IR drop report (`ir.rst`) |
 | `rtl/` | SystemVerilog, one module a file; `arbroath_evl` is the top, `LANES = 2` |
-| `tb/` | The self-checking testbench and the SRAM models, which the specification's lock holds, and `tb/pending`, the list of open items that sign-off reads (empty) |
+| `tb/` | The self-checking testbench, the SRAM models and the TAP driver (the last two held by the specification's lock), and `tb/pending`, the list of open items that sign-off reads (empty) |
 | `model/` | The Python reference model and its zstd cross-check |
-| `tests/` | The vector generator and sets, the four-state check, the scan checks, planted faults |
+| `tests/` | The vector generator and sets (`tests/cases/rules/` for the block size and cut-table rules), the four-state check, the BIST crossing bench (`tests/cdc/`), the scan checks, the views check, planted faults |
 | `constraints/` | One SDC for each mode, and the flow's own |
 | `flow/`, `Makefile` | The flow's Tcl library and settings |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `views/` | The committed hand-off views, generated by `make views` and copied by `make release-views`: LEF abstract, Liberty at SS and FF with min models and clock arrival, chain and TAP descriptions, the SDC of each mode |
+| `views/` | The committed hand-off views, generated by `make views` and copied by `make release-views`: LEF abstract, Liberty at SS and FF with min models and clock arrival, chain and TAP descriptions, the SDC of each mode at each sign-off corner |
 | `runs/` | The run table and the records of the runs that decided something |
 
 ## Open items
