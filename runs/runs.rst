@@ -77,6 +77,8 @@ R30   Clean pass of the head, routed      GDS        +15.8    0        +5.9     
 R31   Release 1.0.1, clean pass, routed   GDS        +15.8    0        +5.9      0         0    12,208.6
 R32   Release 1.1 candidate, routed       GDS        +2.1     0        +6.2      0         0    9,986.1
 R33   Release 1.1, clean pass, routed     GDS        +2.1     0        +6.2      0         0    9,986.1
+R34   Repairs, stopped in the ECO route   ECO        -6.2     -0.01    -9.7      0         0    \-
+R35   Repairs of release 1.1, routed      GDS        +4.0     0        +1.9      0         0    10,027.8
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 R21 was first started at commit 8eabe5f and stopped during synthesis,
@@ -87,6 +89,10 @@ database that had lost the router's patches, so the routing and DRC
 checks failed there; DRC counts the router's violations at detailed
 routing. R21c ran routing, drc and lvs on the routed database with its
 patches, and all three passed.
+
+R34's row gives the ECO stage's own worst on extracted parasitics before
+its repair, like R18, since its ECO route was stopped. R35's row gives
+sign-off's worst.
 
 Each run that decided something has a record in this folder
 (``rNN_*.rst``).

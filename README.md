@@ -12,7 +12,22 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of R32, drawn by `make image-final`.
+The picture is the routed design of R35, drawn by `make image-final`.
+
+**The head holds the repairs after release 1.1 and is not signed off.**
+Seven repairs, each with a test that fails on release 1.1, change the
+ingress (a packet start held by ENABLE 0 alone for 4,096 cycles sets
+ENABLE, and reason 7 checks the decoded block size), the table checks on
+tables cut by `tlast`, the BIST crossings (CHECKERBOARD qualified by RUN,
+the status handshake held across a core reset and reset with the TAP), the
+capture mode, which now times `scan_en` into the scan enables, and the mode
+SDCs, which are now delivered with plain port delays at SS, TT and FF. R35
+laid them out at fa933ee (`runs/r35_repairs_pass.rst`): sign-off passed 29
+of 30 checks, all but `rebuilt`, whose views were then committed, and 7 of
+8 own checks. The check of cells fails at 56.11% utilization against the
+specification's 56%, because the repairs add 41.7 um2 on release 1.1's
+core; the miss stands in `tb/pending`, and a new outline and a clean pass
+are still to come.
 
 **Release 1.1 is commit b9935a4, signed off by R33.** It takes the cell
 area from 12,208.6 um2 to 9,986.1 um2 (-18.2%, goal 10,377) with five RTL
@@ -80,39 +95,41 @@ figure measured, with the run that measured it. Runs are recorded in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off cell area, release 1.1 | 10,377 um2 (15% under R30's 12,208.6) | 9,986.1 um2, 93,259 cells | R32 | met |
-| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,368 cycles | R32 | met |
-| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within the interface's timing bounds | R32 | met |
-| Line and branch coverage | 90% | 95.6% of lines, 93.5% of branches | R32 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20, survivors listed in `runs/r32_area_pass.rst` | R32 | met |
-| Sign-off's comparison of the final netlist with the RTL | every register matched | 7 of 7 items passed | R32 | met; gave two verdicts on R25's netlist (open items) |
-| Setup slack, four modes, SS and FF, routed | 0 or better | +2.1 ps at SS (func, mbist), +278 ps at FF; scan modes +3.74 ns | R32 | met, with 2.1 ps of margin (R31: +15.8 ps) |
-| Hold slack, four modes, SS and FF, routed | 0 or better | +6.8 ps at SS, +6.2 ps at FF (paths at the SRAMs are estimates, typical-only SRAM views) | R32 | met |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over (electrical 25 of 25) | R32 | met |
-| Clock-domain crossings | every crossing listed | 11 of 11 items in R33 (8 of 11 in R32's own run, before the fresh flag was listed) | R33 | met |
-| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R32 | met |
-| Utilization, cells over core less macros, final | 56%, no lower than 55.5% | 55.88% (10,078.1 um2 with taps; sign-off's figure 71.58%) | R32 | met |
-| Outline | 1.6:1, taller than wide, the same pin edges | core 132.30 x 211.68 um, die 134.46 x 213.84 um (28,752.9 um2, goal 33,000) | R32 | met |
-| SLVT share of cells | at most 35% | 0.98% | R32 | met |
-| Hold buffers | under 8% of cell area | 2,131 buffers (1,982 `HB1xp67`), 1.25% | R32 | met |
-| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.29% on VDD and 2.26% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.61% and 2.82% at 1.25 times | R32 | met, VSS with 1.2 mV left at 1.25 times |
-| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R32 | met |
-| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 452 to 453, 35 lockups, longest link 28.4 um | R32 | met |
-| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R32 | met |
-| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R32 | met |
-| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R32 | met |
-| Hand-off views read back at a top | port slacks of the models beside the flat run | VIEWS PASS; models minus flat at SS: inputs +2.7 to +9.0 ps, outputs -3.4 to +2.9 ps; at FF within 8.3 ps | R32 | met |
-| Committed views equal to the built ones | `rebuilt` passes | 13 of 13 in R33 (5 of 13 in R32, whose commit held release 1.0.1's views) | R33 | met |
+| Sign-off cell area, release 1.1 | 10,377 um2 (15% under R30's 12,208.6) | 10,027.8 um2, 93,743 cells (release 1.1: 9,986.1 um2) | R35 | met |
+| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,368 cycles | R35 | met |
+| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within release 1.1's bounds, which are tighter than the interface's (open items); with the repairs' tests the bench fails 2 of its 16 items on b9935a4 | R35 | met |
+| Line and branch coverage | 90% | 96.1% of lines, 93.9% of branches | R35 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20, survivors listed in `runs/r35_repairs_pass.rst` | R35 | met |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | 7 of 7 items passed | R35 | met; gave two verdicts on R25's netlist (open items) |
+| Setup slack, four modes, SS and FF, routed | 0 or better | +4.0 ps at SS (func, mbist), +258 ps at FF; scan modes +3.77 ns, `scan_en` into the scan enables +5,390.5 ps in capture mode | R35 | met, with 4.0 ps of margin (release 1.1: +2.1 ps) |
+| Hold slack, four modes, SS and FF, routed | 0 or better | +1.9 ps at SS, +4.8 ps at FF, worst at `scan_in[1]`; `scan_en` +64.9 ps at SS and +31.2 ps at FF (paths at the SRAMs are estimates, typical-only SRAM views) | R35 | met, with 1.9 ps of margin (release 1.1: +6.2 ps) |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over (electrical 25 of 25) | R35 | met |
+| Clock-domain crossings | every crossing listed | 13 of 13 items, with CHECKERBOARD qualified by RUN and a second reset synchronizer for `jtag_trst_n`; the crossing bench passes and catches its three planted faults | R35 | met |
+| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R35 | met |
+| Utilization, cells over core less macros, final | 56%, no lower than 55.5% | 56.11% (10,119.9 um2 with taps; sign-off's figure 71.73%); release 1.1: 55.88% | R35 | open: 0.11 points over, in `tb/pending` |
+| Outline | 1.6:1, taller than wide, the same pin edges | core 132.30 x 211.68 um, die 134.46 x 213.84 um (28,752.9 um2, goal 33,000) | R35 | met |
+| SLVT share of cells | at most 35% | 1.05% | R35 | met |
+| Hold buffers | under 8% of cell area | 1,958 buffers (1,857 `HB1xp67`), 1.14% | R35 | met |
+| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.29% on VDD and 2.26% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.61% and 2.82% at 1.25 times | R35 | met, VSS with 1.2 mV left at 1.25 times |
+| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R35 | met |
+| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 453 to 454, 41 lockups, longest link 27.2 um | R35 | met |
+| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R35 | met |
+| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R35 | met |
+| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R35 | met |
+| Hand-off views read back at a top | port slacks of the models beside the flat run, and the mode SDCs' port delays equal to sign-off's | VIEWS PASS; models minus flat at SS: inputs -29.1 to +8.6 ps, outputs -2.9 to +2.5 ps; at FF -6.7 to +4.0 ps; every SDC delay equal to sign-off's | R35 | met |
+| Committed views equal to the built ones | `rebuilt` passes | 21 of 21 on R35's build once its views were committed (1 of 10 in R35's own run, whose commit held release 1.1's views) | R35 | met on R35's build; a clean pass is still to run |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
-| Zone density, every zone of the plan, final database | 65% | 64.7% at most (east strip), 64.1% in the south-west | R32 | met, with 0.3 points of margin |
-| Continuous integration wall time | 20 min | 21 min 8 s at commit 007a8dc on a quiet machine (9 of 9 passed, the flow to placement 17 min 35 s); 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc | CI of 007a8dc, 16e8ca4, 0a79e3f and b233cdc | open: met once, not with margin |
+| Zone density, every zone of the plan, final database | 65% | 64.6% at most (east strip), 64.0% in the hub middle | R35 | met, with 0.4 points of margin |
+| Continuous integration wall time | 20 min | 21 min 8 s at commit 007a8dc on a quiet machine (9 of 9 passed, the flow to placement 17 min 35 s); 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc; 19 min 30 s at ad87c09 (10 of 10 passed, with the crossing bench) beside R35's detailed route | CI of ad87c09, 007a8dc, 16e8ca4, 0a79e3f and b233cdc | open: met twice, not with margin |
 
-The R32 figures come from sign-off's run of R32 with `--record`
+The R35 figures come from sign-off's run of R35 with `--record`
 (`runs/signoff.csv`) and the own checks of the same `make signoff`
-(`runs/r32_area_pass.rst`), at commit 344b725. R33, the clean pass of
-release 1.1 at b9935a4, gave the same 115 figures but the simulator's run
-time and left `runs/signoff.csv` unchanged. Release 1.0.1's figures are in
-`runs/r31_release_pass.rst`.
+(`runs/r35_repairs_pass.rst`), with the flow at commit fa933ee and the
+sign-off run and own checks at ad87c09, whose later commits touch no input
+of the flow. The `scan_en` slacks come from an OpenSTA session on
+sign-off's database and parasitics of R35. Release 1.1's figures are those
+of R32 (`runs/r32_area_pass.rst`), which R33 repeated, and release 1.0.1's
+are in `runs/r31_release_pass.rst`.
 
 ## RTL freeze
 
@@ -180,7 +197,7 @@ make from committed files.
 |---|---|
 | `doc/` | The plan (`plan.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), and for the integrator the integration notes (`integration.rst`), the test description (`test.rst`) and the IR drop report (`ir.rst`) |
 | `rtl/` | SystemVerilog, one module a file; `arbroath_evl` is the top, `LANES = 2` |
-| `tb/` | The self-checking testbench, the SRAM models and the TAP driver (the last two held by the specification's lock), and `tb/pending`, the list of open items that sign-off reads (empty) |
+| `tb/` | The self-checking testbench, the SRAM models and the TAP driver (the last two held by the specification's lock), and `tb/pending`, the list of open items that sign-off reads (one row, the utilization of R35) |
 | `model/` | The Python reference model and its zstd cross-check |
 | `tests/` | The vector generator and sets (`tests/cases/rules/` for the block size and cut-table rules), the four-state check, the BIST crossing bench (`tests/cdc/`), the scan checks, the views check, planted faults |
 | `constraints/` | One SDC for each mode, and the flow's own |
@@ -191,32 +208,55 @@ make from committed files.
 
 ## Open items
 
+- The repairs after release 1.1 are not signed off. R35's utilization is
+  56.11% against the specification's 56% (`tb/pending`): the repairs add
+  41.7 um2 of cells on release 1.1's core. Two more rows of core height
+  (0.54 um) give 55.89% at the same area; the outline, the bump phase and
+  the zones then need a new run, its views, a clean `make signoff` and
+  `signoff run --release`. No release is made of the head until then.
+- A fault of release 1.1 outside the repairs: after a finished run, a
+  write of RUN 1 while RUN is 1 leaves `run_pending` set in
+  `evl_tap_status`, so a core reset then reads ABORTED (`17'h00004`) with
+  no run in progress (design review C6). It has no test yet.
+- The testbench holds block reports to release 1.1's figures (200 cycles
+  for REJECT, OVERFLOW and a malformed weight description, no `t` term,
+  the re-read cycles after a refused output beat counted), which are
+  tighter than interface section 5.4. Every committed vector meets them.
+  A block with an FSE-compressed tree of `h` = 255 and short packets would
+  fail the bench while meeting the interface; no vector of that shape
+  exists. The bench's checks were not loosened.
+- Hold margin in R35 is +1.9 ps at SS, at `scan_in[1]` into
+  `u_huf_enc.crc_data[10]`, the input that the ECO stage repaired from
+  -1.9 ps with its 1 ps margin.
+- Two detailed routes of this design side by side exceed the machine's
+  48 GB: R34's ECO route was killed at 27 GB beside R35's.
 - Rows 7 and 8 of the area budget (clock-tree leaves, clock gates) were
   not taken, since rows 1 to 6 met the goal.
-- Release 1.1 meets its limits with thin margins (R32, R33): setup +2.1 ps at SS, VSS drop
+- Release 1.1 meets its limits with thin margins (R32, R33), and R35 has the same drop and zone figures: setup +2.1 ps at SS, VSS drop
   2.26% against 2.4% (1.2 mV left at 1.25 times), the east strip at 64.7%
   against 65%, and utilization 55.88% in a window of 55.5% to 56%. A
   lattice phase with a VSS column at the east edge would move drop margin
   from VDD (1.29%) to VSS; it changes the views and was not tried.
 - Mutant 105 (the shared builder's `walk_valid` not cleared by `clear`)
-  survives the locked testbench, and the case was not analysed further.
+  survives the testbench, and the case was not analysed further.
 - Sign-off's `rtl` check gave two verdicts on one netlist: on the
   netlist of R22x, R24 and R25 (one database) it passed in the full runs
   of R24 and R25, in R25's release run and in two runs of `--only rtl -j 1`
   (one with patience 0.2), and failed with the same 1,373 unproved points
   in the two runs made beside a running flow (R22x's full run, R24's
   release run). The cause inside the command was not traced; patience does
-  not explain it. It passed in R29, R30, R31, R31's release run and R32.
-- Hold margin is +6.8 ps at SS and +6.2 ps at FF (R32); paths at the SRAMs are
-  timed on typical-only SRAM views, so their figures are estimates.
+  not explain it. It passed in R29, R30, R31, R31's release run, R32 and R35.
+- Paths at the SRAMs are timed on typical-only SRAM views, so their hold
+  and setup figures are estimates.
 - The hold repair by endpoint kind gives a scan input fed by a chain
   element 10 ps after global routing. In R23's comparison of R21's
   databases one scan input lost 15.5 ps between global routing and the
   extracted design; the ECO stage repairs such a miss. In R29, R30 and R31
   it found none; in R32 it repaired one scan input (-15.0 ps) and a setup
   miss of -20.1 ps on the extracted design, to +2.1 ps, short of its 10 ps
-  margin.
-- CI took 21 min 8 s at 007a8dc on a quiet machine, 23 min 0 s at 16e8ca4
+  margin; in R35 one scan input (-1.9 ps) and a setup miss of -6.2 ps, to
+  +4.0 ps.
+- CI took 19 min 30 s at ad87c09 beside R35's detailed route, 21 min 8 s at 007a8dc on a quiet machine, 23 min 0 s at 16e8ca4
   beside a full flow run, 19 min 24 s at
   0a79e3f and 21 min 35 s at 4de2ec1, against the
   20 min aimed at, with other runs beside both; 23 min 8 s on a quiet
