@@ -15,13 +15,14 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 The picture is the routed design of R35, drawn by `make image-final`.
 
 **The head holds the repairs after release 1.1 and is not signed off.**
-Seven repairs, each with a test that fails on release 1.1, change the
-ingress (a packet start held by ENABLE 0 alone for 4,096 cycles sets
+Six RTL repairs, each with a test that fails on the RTL before it, change
+the ingress (a packet start held by ENABLE 0 alone for 4,096 cycles sets
 ENABLE, and reason 7 checks the decoded block size), the table checks on
 tables cut by `tlast`, the BIST crossings (CHECKERBOARD qualified by RUN,
-the status handshake held across a core reset and reset with the TAP), the
-capture mode, which now times `scan_en` into the scan enables, and the mode
-SDCs, which are now delivered with plain port delays at SS, TT and FF. R35
+the status handshake held across a core reset and reset with the TAP, its
+TAP side cleared without a clock). Two constraint repairs follow: the
+capture mode now times `scan_en` into the scan enables, and the mode SDCs
+are delivered with plain port delays at SS, TT and FF. R35
 laid them out at fa933ee (`runs/r35_repairs_pass.rst`): sign-off passed 29
 of 30 checks, all but `rebuilt`, whose views were then committed, and 7 of
 8 own checks. The check of cells fails at 56.11% utilization against the
