@@ -43,14 +43,16 @@ set site   0.054
 set row    0.27
 set core_area [expr {$synth_area * $growth / $target + $macro_area}]
 
-# Whole sites and rows, 1.6:1 within 0.5%, closest to the area needed
+# Whole sites and rows, 1.6:1 within 0.5%, the smallest core that gives
+# the area needed, so that the utilization ends at or under the target
 set best {}
 for {set rows 600} {$rows <= 1400} {incr rows} {
   set height [expr {$rows * $row}]
   set sites [expr {round($height / 1.6 / $site)}]
   set width [expr {$sites * $site}]
   if {abs($height / $width - 1.6) > 0.008} continue
-  set miss [expr {abs($width * $height - $core_area)}]
+  set miss [expr {$width * $height - $core_area}]
+  if {$miss < 0} continue
   if {$best eq "" || $miss < [lindex $best 0]} {
     set best [list $miss $width $height]
   }

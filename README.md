@@ -212,10 +212,11 @@ make from committed files.
 - The repairs after release 1.1 are not signed off. R35's utilization is
   56.11% against the specification's 56% (`tb/pending`): the repairs add
   41.7 um2 of cells on release 1.1's core. Two more rows of core height
-  (0.54 um) give 55.89% at the same area. `make outline` on R35 keeps
-  132.30 by 211.68 um, because it picks the core closest to the area that
-  56% needs (56.1%), not the smallest one at or above it. The outline, the
-  bump phase and the zones then need a new run, its views, a clean `make signoff` and
+  (0.54 um) give 55.89% at the same area. `make outline` picked the core
+  closest to the area that 56% needs, and on R35 kept 132.30 by 211.68 um
+  at 56.1%; it now picks the smallest core at or above that area, and on
+  R35 gives 132.462 by 211.95 um at 55.9%. The outline, the bump phase and
+  the zones then need a new run, its views, a clean `make signoff` and
   `signoff run --release`. No release is made of the head until then.
 - A fault of release 1.1 outside the repairs: after a finished run, a
   write of RUN 1 while RUN is 1 leaves `run_pending` set in
