@@ -79,9 +79,10 @@ the specification's 56%. Two more rows (0.54 um) of core height give
 55.89% at the same area, inside the plan's window of 55.5% to 56%, and
 need a new outline, a new bump phase check and a new run. ``make
 outline`` on R35's databases (growth 1.166 from synthesis to the final
-database) keeps 132.30 by 211.68 um at 56.1%, because it picks the core
-closest to the area that 56% needs rather than the smallest one at or
-above it. The miss stands in ``tb/pending``.
+database) kept 132.30 by 211.68 um at 56.1%, because it picked the core
+closest to the area that 56% needs. With the smallest core at or above
+that area (d9f39fa) it gives 132.462 by 211.95 um at 55.9%. The miss
+stands in ``tb/pending``.
 
 The views check compared every port delay of the twelve mode SDCs with
 sign-off's sessions and read each file in OpenSTA with ``source``
