@@ -50,12 +50,12 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_memories.tcl
 # Floorplan
 # ==============================================================================
 
-# Core sized for 56% of the area outside the macros on the final database,
-# from a final cell area of 10,000 um2 (placement trial of release 1.1 and
-# R31's growth after placement), in whole sites (0.054 um) and rows
-# (0.27 um) at 1.6:1
-export CORE_WIDTH_UM  = 132.300
-export CORE_HEIGHT_UM = 211.68
+# Core sized by make outline for 56% of the area outside the macros on the
+# final database, from R35's final cell area of 10,119.9 um2 with 0.5% allowed
+# for its spread between runs, in whole sites (0.054 um) and rows (0.27 um)
+# at 1.6:1
+export CORE_WIDTH_UM  = 132.624
+export CORE_HEIGHT_UM = 212.22
 export CORE_MARGIN_UM = 1.08
 
 export DIE_AREA  = 0 0 \

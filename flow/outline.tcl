@@ -38,10 +38,17 @@ foreach stage {6_final placed} {
   }
 }
 
-set target 0.56
+# The final cell area of one outline does not carry over exactly to the
+# next: a new outline moves the placement, and with it the clock tree and
+# the repairs. Growth from synthesis to the routed database was 1.164 in
+# R34 and 1.166 in R35 (0.2% apart, on nearly the same netlist and outline),
+# and the outline allows 0.5% of the final area for that spread, so that
+# the utilization ends under the target and not on it.
+set target    0.56
+set allowance 1.005
 set site   0.054
 set row    0.27
-set core_area [expr {$synth_area * $growth / $target + $macro_area}]
+set core_area [expr {$synth_area * $growth * $allowance / $target + $macro_area}]
 
 # Whole sites and rows, 1.6:1 within 0.5%, the smallest core that gives
 # the area needed, so that the utilization ends at or under the target
@@ -62,6 +69,7 @@ set util [expr {100.0 * $synth_area * $growth / ($width * $height - $macro_area)
 
 puts [format "Synthesized cell area     %10.1f um2" $synth_area]
 puts [format "Growth to final           %10.3f" $growth]
+puts [format "Allowance for spread      %10.3f" $allowance]
 puts [format "Macro area                %10.1f um2" $macro_area]
 puts [format "CORE_WIDTH_UM  = %.3f" $width]
 puts [format "CORE_HEIGHT_UM = %.2f" $height]
