@@ -35,8 +35,8 @@ them again.
 2 Outline
 =========
 
-The outline is a rectangle of 134.46 by 213.84 um with its origin at the
-lower-left corner. The core inside it is 132.30 by 211.68 um (1.6:1) with a
+The outline is a rectangle of 134.784 by 214.38 um with its origin at the
+lower-left corner. The core inside it is 132.624 by 212.22 um (1.6:1) with a
 margin of 1.08 um on every side. The block is delivered in R0, with the
 input streams on the west edge, the output and status streams on the east
 edge, and scan, TAP, clock and reset pins on the south edge. The north edge
@@ -64,7 +64,7 @@ South  ``scan_*`` (50), ``jtag_*`` (5), ``clk``, ``rst_n``     57     M5
 
 *Arbroath-EVL plan*, section 7.4, allows M6 on the west and east edges and
 M7 on the south edge as well, and the flow used neither. ``clk`` stands at
-the centre of the south edge (x = 67.23 um). The ports
+the centre of the south edge (x = 67.392 um). The ports
 ``m_axis_sts_tdata[31:30]`` and ``m_axis_sts_tlast`` are constant, as the
 status format fixes them, and have no timing arcs.
 
@@ -73,7 +73,7 @@ status format fixes them, and have no timing arcs.
 
 The block has one supply, VDD, and one ground, VSS, with no other rail and
 no power switch. Both are pins on M9 only, as straps 1.6 um wide that run
-the height of the outline (y = 0 to 213.84 um). Their centres are given in
+the height of the outline (y = 0 to 214.38 um). Their centres are given in
 the table below, in um from the lower-left corner of the outline.
 
 =====  ================================================  ======  ======
@@ -100,18 +100,18 @@ The straps follow from this phase. The M9 mesh alternates VDD and VSS
 every 5 um, and each rail's straps stand 5 um either side of its pad
 centres, so the VDD straps lie at 24.45 - 5 = 19.45 um and every 10 um
 from there, and the VSS straps at 49.45 - 5 = 44.45 um and every 10 um.
-Within the core (x = 1.08 to 133.38 um) VDD's first strap is at 9.45 um
+Within the core (x = 1.08 to 133.704 um) VDD's first strap is at 9.45 um
 and VSS's at 14.45 um. Every pad therefore lies over two straps of its own
 rail, and a strap of the other rail runs under its centre. The M8 mesh
 follows the y phase in the same way, with VDD at 3.9 um and VSS at 8.9 um
 and each every 10 um. Both meshes run out to the outline, because the east column
-of VDD pads reaches 1.07 um past the core.
+of VDD pads reaches 0.746 um past the core.
 
 A VDD pad and its nearest VSS pad stand 35.4 um apart on the diagonal,
 with 5 um between their corners in x and in y, so the chip's bump rules
 must allow that spacing between pads of different rails. The east column
-of VDD pads ends at x = 134.45 um, 10 nm inside the outline, and the north
-row of VSS pads at y = 203.90 um, 9.94 um inside. The phase therefore
+of VDD pads ends at x = 134.45 um, 0.334 um inside the outline, and the north
+row of VSS pads at y = 203.90 um, 10.48 um inside. The phase therefore
 holds for this outline only, and a changed outline changes the pad
 counts.
 
@@ -277,13 +277,13 @@ placement point), and (a, b) is the centre of any VDD bump of the chip.
 Orientation  DEF    Origin, um                 Pins moved
 ===========  =====  =========================  =================================
 R0           N      (a - 24.45, b - 18.9)      None
-MX           FS     (a - 24.45, b - 44.94)     South pins to the north edge
-MY           FN     (a - 10.01, b - 18.9)      West and east pins exchanged
-R180         S      (a - 10.01, b - 44.94)     Both
+MX           FS     (a - 24.45, b - 45.48)     South pins to the north edge
+MY           FN     (a - 10.334, b - 18.9)     West and east pins exchanged
+R180         S      (a - 10.334, b - 45.48)    Both
 ===========  =====  =========================  =================================
 
 The flipped offsets are the outline less the outermost pad centres
-(134.46 - 124.45 = 10.01 um and 213.84 - 168.9 = 44.94 um). The block is
+(134.784 - 124.45 = 10.334 um and 214.38 - 168.9 = 45.48 um). The block is
 not rotated by 90 degrees, because that would turn the M9 straps and the
 M4 and M5 pins across the preferred directions of their layers.
 
@@ -298,31 +298,31 @@ between the outlines.
 ==================================  ==========  =========  ==============================
 Neighbours                          Direction   Step, um   Gap, um
 ==================================  ==========  =========  ==============================
-Same orientation                    Across      150        15.54 (65.54 at 200)
-R0 west of MY, MX west of R180      Across      164.44     29.98
-MY west of R0, R180 west of MX      Across      135.56     1.10
-Same orientation                    Up          250        36.16
-MX below R0, R180 below MY          Up          226.04     12.20
-R0 below MX, MY below R180          Up          223.96     10.12
+Same orientation                    Across      150        15.22 (65.22 at 200)
+R0 west of MY, MX west of R180      Across      164.12     29.33
+MY west of R0, R180 west of MX      Across      135.88     1.10
+Same orientation                    Up          250        35.62
+MX below R0, R180 below MY          Up          226.58     12.20
+R0 below MX, MY below R180          Up          223.42     9.04
 ==================================  ==========  =========  ==============================
 
 Side by side in one orientation, the 326 east pins of one instance face
-the 106 west pins of the next, and at 150 um the gap of 15.54 um must
+the 106 west pins of the next, and at 150 um the gap of 15.22 um must
 carry the fan-out of both. With MY west of R0 the two west pin edges, with
 106 pins each, face each other across 1.10 um. With MX below R0 the two
 south pin edges face each other, and with R0 below MX the two north edges,
 which have no pins. The area that four instances take is given in the
-table below, against 115,012 um2 for four outlines.
+table below, against 115,580 um2 for four outlines.
 
 =======================  ================  ================  ==========  ==========
 Arrangement              Steps, um         Extent, um        Area, um2   Added
 =======================  ================  ================  ==========  ==========
-Row, one orientation     150               584.46 x 213.84   124,981     8.7%
-Row, one orientation     200               734.46 x 213.84   157,057     36.6%
-2 x 2, one orientation   150 and 250       284.46 x 463.84   131,944     14.7%
-2 x 2, MX below R0       150 and 226.04    284.46 x 439.88   125,128     8.8%
-2 x 2, R0 below MX       150 and 223.96    284.46 x 437.80   124,537     8.3%
-2 x 2, one orientation   200 and 250       334.46 x 463.84   155,136     34.9%
+Row, one orientation     150               584.78 x 214.38   125,366     8.5%
+Row, one orientation     200               734.78 x 214.38   157,523     36.3%
+2 x 2, one orientation   150 and 250       284.78 x 464.38   132,248     14.4%
+2 x 2, MX below R0       150 and 226.58    284.78 x 440.96   125,578     8.7%
+2 x 2, R0 below MX       150 and 223.42    284.78 x 437.80   124,678     7.9%
+2 x 2, one orientation   200 and 250       334.78 x 464.38   155,467     34.5%
 =======================  ================  ================  ==========  ==========
 
 10.3 Edge bumps
@@ -330,7 +330,7 @@ Row, one orientation     200               734.46 x 213.84   157,057     36.6%
 
 A chip lattice that continues across the block puts VSS pads across two
 of its edges and VDD pads across a third, which are given in the table
-below for R0. Every other pad of the chip lattice stays at least 4.99 um
+below for R0. Every other pad of the chip lattice stays at least 4.67 um
 clear of the outline.
 
 =====  ================================================  ================  ================================
@@ -341,7 +341,7 @@ West   VSS, x = -0.55, y = -6.1, 43.9, 93.9, 143.9,      x -10.55 to 9.45  West 
 South  VSS, y = -6.1, x = -0.55, 49.45, 99.45            y -16.1 to 3.9    South ends of the straps, y 0 to
                                                                            3.9
 North  VDD, y = 218.9, x = 24.45, 74.45, 124.45          y 208.9 to 228.9  North ends of the straps, y 208.9
-                                                                           to 213.84
+                                                                           to 214.38
 =====  ================================================  ================  ================================
 
 These are ten pads, since the one at (-0.55, -6.1) lies on both the west

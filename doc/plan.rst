@@ -995,37 +995,40 @@ Sign-off's ``utilisation_pct`` counts cells, taps and macros over the whole
 core, so it reads about 70% on the same database.
 
 For release 1.1 the cell area fell because of the five RTL cuts of
-section 4.11 (budget rows 1 to 5) and because synthesis now uses the
-kit's ``xp`` logic cells (row 6). The outline of release 1.1 is sized for
-56% on the final database from an expected final cell area of 10,000 um2,
-which comes from the placement trial of release 1.1 and the growth after
-placement that R31 measured. The taps of the floorplan database come on
-top of it, and the core fits whole sites and rows at 1.6:1 as before. The
-derivation is given below.
+section 4.11 (budget rows 1 to 5) and because synthesis uses the kit's
+``xp`` logic cells (row 6). The repairs after release 1.1 added 41.7 um2
+of cells, and the outline is now the one that ``make outline``
+(``flow/outline.tcl``) gives from R35's synthesized and final databases.
+It takes the final cell area, taps included, as the synthesized area
+times R35's growth to the final database, adds 0.5% of it for the spread
+between runs (the growth was 1.164 in R34 and 1.166 in R35), and picks the
+smallest core of whole sites and rows at 1.6:1 that holds that area at
+56%. The derivation is given below.
 
 =========================  ==================================================
-Quantity                   Derivation, release 1.1 outline
+Quantity                   Derivation, outline of the repairs
 =========================  ==================================================
 Macro area                 3 x 2,793.0 + 4 x 351.1 + 3 x 61.7 = 9,969 um2
-Final cell area            10,000 um2 (est.)
-Taps                       3,157 cells, 92.1 um2 (floorplan database)
-Room for cells at 56%      (10,000 + 92.1) / 0.56 = 18,022 um2 (est.)
-Core area                  18,022 + 9,969 = 27,991 um2 (est.)
-Core width                 (27,991 / 1.6)^0.5 = 132.27 um, taken as 2,450
-                           sites = 132.30 um
-Core height                1.6 x 132.30 = 211.68 um, 784 rows
-Core                       132.30 x 211.68 um = 28,005 um2
+Final cell area            8,680.1 x 1.166 = 10,119.9 um2 (R35, taps
+                           included)
+Allowance                  10,119.9 x 1.005 = 10,170.5 um2 (est.)
+Room for cells at 56%      10,170.5 / 0.56 = 18,162 um2 (est.)
+Core area                  18,162 + 9,969 = 28,131 um2 (est.)
+Core                       786 rows, 212.22 um high; 212.22 / 1.6 / 0.054
+                           = 2,456 sites, 132.624 um wide;
+                           132.624 x 212.22 um = 28,145.5 um2
 Margin                     1.08 um (four rows) on every side
-Die                        134.46 x 213.84 um = 28,753 um2
-Utilization                10,092 / (28,005 - 9,969) = 55.95% (est.)
-``utilisation_pct``        (10,092 + 9,969) / 28,005 = 71.63% (est.)
+Die                        134.784 x 214.38 um = 28,895.0 um2
+Utilization                10,119.9 / (28,145.5 - 9,968.6) = 55.67% (est.)
+``utilisation_pct``        (10,119.9 + 9,968.6) / 28,145.5 = 71.37% (est.)
 =========================  ==================================================
 
 The utilization of this outline is measured on the final database of a
 full run, and the run records give both figures. The die stays within the
 goal of 33,000 um2 that sign-off's limits set for it. The bump lattice of
-section 7.6 is fitted to this die, so a new outline needs a new lattice
-phase.
+section 7.6 keeps its phase on this die, as that section shows, and the
+feed points of ``make power-sources`` are the same as on the outline of
+release 1.1.
 
 7.2 Macro placement
 -------------------
@@ -1033,7 +1036,7 @@ phase.
 The 256x256 macros obstruct M1 to M4 only, so M5 to M7 route over them. Every
 SRAM has its pins on its west edge in R0 and on its east edge in MY, and
 the macros are placed in those two orientations only. The buffer regions
-form a C around a central hub column 132.30 - 2 x (33.25 + 2) = 61.80 um
+form a C around a central hub column 132.62 - 2 x (33.25 + 2) = 62.12 um
 wide, which runs the full height of the core. Each macro keeps a 2 um halo,
 and the channel at its pin edge carries a soft blockage (6 um deep at the
 buffer regions, 3 um at the others), so that the placer leaves it to the
@@ -1054,23 +1057,22 @@ follows:
 
 Each y is rounded down to the M4 pitch (0.048 um, in die coordinates), so
 that the pins lie on tracks. The placement that the rule makes on the
-outline of release 1.1 is given in the table below, in um from the core's
-lower-left corner, as it stands in the floorplan database of that
-outline.
+outline of section 7.1 is given in the table below, in um from the core's
+lower-left corner, as it stands in the floorplan database of R36.
 
 ================  ===========  ================  ==================  =========
 Macro             Orientation  x                 y                   Pins face
 ================  ===========  ================  ==================  =========
-Region 0          MY           0 to 33.25        127.656 to 211.656  East
-Region 2          MY           0 to 33.25        39.672 to 123.672   East
-Region 1          R0           99.05 to 132.30   127.656 to 211.656  West
+Region 0          MY           0 to 33.25        128.184 to 212.184  East
+Region 2          MY           0 to 33.25        40.200 to 124.200   East
+Region 1          R0           99.37 to 132.62   128.184 to 212.184  West
 Code table 0      R0           52.25 to 60.61    15.96 to 57.96      West
 Code table 1      MY           60.61 to 68.97    15.96 to 57.96      East
-Symbol list 0     R0           57.79 to 66.15    169.656 to 211.656  West
-Symbol list 1     MY           66.15 to 74.51    169.656 to 211.656  East
-FSE table 0       R0           126.79 to 132.30  69.96 to 81.16      West
-FSE table 1       R0           126.79 to 132.30  83.16 to 94.36      West
-FSE table 2       R0           126.79 to 132.30  96.36 to 107.56     West
+Symbol list 0     R0           57.95 to 66.31    170.184 to 212.184  West
+Symbol list 1     MY           66.31 to 74.67    170.184 to 212.184  East
+FSE table 0       R0           127.11 to 132.62  69.96 to 81.16      West
+FSE table 1       R0           127.11 to 132.62  83.16 to 94.36      West
+FSE table 2       R0           127.11 to 132.62  96.36 to 107.56     West
 ================  ===========  ================  ==================  =========
 
 The code tables and the symbol lists each stand back to back, so that each
@@ -1229,13 +1231,13 @@ Each rail has bumps on a 50 um square lattice, with VSS offset from VDD by
 The lattice's phase puts the VDD pad centres at x = 24.45 + 50i and
 y = 18.9 + 50j um from the die's lower-left corner, and the VSS pad centres
 at x = 49.45 + 50i and y = 43.9 + 50j um. The table below gives the pads that
-fit on the 134.46 by 213.84 um die.
+fit on the 134.784 by 214.38 um die.
 
 ====  =======  ====  ====  ===================================
 Rail  Columns  Rows  Pads  Column nearest the east edge, um
 ====  =======  ====  ====  ===================================
-VDD   3        4     12    124.45 (10.0 from the edge)
-VSS   2        4     8     99.45 (35.0 from the edge)
+VDD   3        4     12    124.45 (10.3 from the edge)
+VSS   2        4     8     99.45 (35.3 from the edge)
 ====  =======  ====  ====  ===================================
 
 A pad column of each rail then lies within 35 um of the FSE tables on the
@@ -1262,9 +1264,9 @@ Total              10               10.8
 =================  =====  ========  =========
 
 The phase holds for the outline of section 7.1 only. The east column of
-VDD pads ends 10 nm inside the die, so a die narrower by more than 10 nm
-loses it. The north row of VSS pads ends 9.94 um inside the die, and a
-die 15.06 um taller gains a fifth row of VDD pads. The flow's pad count
+VDD pads ends 0.334 um inside the die, so a die narrower by more than that
+loses it. The north row of VSS pads ends 10.48 um inside the die, and a
+die 14.52 um taller gains a fifth row of VDD pads. The flow's pad count
 (12 VDD and 8 VSS) therefore changes with the outline, and ``make
 power-sources`` must be run again then.
 
