@@ -44,14 +44,17 @@ set attempts 0
 
 # DRT-1231 can stop the router on a pin without an access point, on a net
 # that was not touched. Such nets lose their wires too and the router runs
-# again.
-while {[catch {detailed_route {*}$route_args} message]} {
+# again. The error that reaches Tcl holds only the message's number, so the
+# pins are read from the router's own lines, which tee keeps as well as
+# printing them.
+while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
   incr attempts
   if {$attempts > 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
   set stuck {}
-  foreach word [regexp -all -inline {[^\s(){},]+} $message] {
+  set lines [regexp -all -inline -line {^.*DRT-1231.*$} $route_log]
+  foreach word [regexp -all -inline {[^\s(){},]+} [join [concat [list $message] $lines] " "]] {
     foreach term [list [$block findITerm $word] [$block findBTerm $word]] {
       if {$term ne "NULL" && [$term getNet] ne "NULL"} {
         dict set stuck [[$term getNet] getName] [$term getNet]
@@ -59,7 +62,7 @@ while {[catch {detailed_route {*}$route_args} message]} {
     }
   }
   if {[dict size $stuck] == 0} {
-    error "No net found in the router's error: $message"
+    error "No net found in the router's error: $message [join $lines { }]"
   }
   utl::warn FLW 943 "[dict size $stuck] untouched nets lose their wires after DRT-1231."
   dict for {name net} $stuck {
