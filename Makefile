@@ -138,9 +138,14 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_route.odb flow/eco_extract.tcl flow/eco.tcl \
 	grep -q "^eco_extract: PASS$$" $(BUILD)/logs/5_4_eco_extract.log
 	$(ECO) $(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
-	$(ECO) $(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	grep -q "^eco: PASS$$" $(BUILD)/logs/5_4_eco_route.log
+	rm -f $(BUILD)/reports/5_4_eco_stuck.txt
+	for attempt in 1 2 3; do \
+	  $(ECO) $(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(LATE) run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt \
+	    && break; \
+	  grep -q "FLW-0951" $(BUILD)/logs/5_4_eco_route_$$attempt.log || exit 1; \
+	done; \
+	grep -q "^eco: PASS$$" $(BUILD)/logs/5_4_eco_route_$$attempt.log
 
 # The engine's finish reads 6_1_fill.odb, which is the ECO database here.
 # The copies are newer than 5_route.odb, so the engine keeps them.

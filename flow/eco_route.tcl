@@ -40,16 +40,39 @@ set drc_report $reports/5_4_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 
 file delete $drc_report
-set attempts 0
 
 # DRT-1231 can stop the router on a pin without an access point, on a net
-# that was not touched. Such nets lose their wires too and the router runs
-# again. The error that reaches Tcl holds only the message's number, so the
-# pins are read from the router's own lines, which tee keeps as well as
-# printing them.
-while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-  incr attempts
-  if {$attempts > 3 || ![string match *DRT-1231* $message]} {
+# that was not touched. Such nets lose their wires too, and the router runs
+# again in a new session from the repaired database: run again in the
+# session that stopped, R36's router kept 82 spacing violations between
+# clock nets and the rails through 60 passes, which it cleared in R35 from
+# a fresh start. The Makefile starts the new session, and the nets are
+# listed in a file that each session reads first. The error that reaches
+# Tcl holds only the message's number, so the pins are read from the
+# router's own lines, which tee keeps as well as printing them.
+set stuck_file $reports/5_4_eco_stuck.txt
+set stuck_names {}
+if {[file exists $stuck_file]} {
+  set file [open $stuck_file]
+  set stuck_names [lsort -unique [split [string trim [read $file]] \n]]
+  close $file
+}
+foreach name $stuck_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 952 "The net $name of $stuck_file is not in the database."
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+if {[llength $stuck_names] > 0} {
+  utl::warn FLW 943 "[llength $stuck_names] untouched nets lose their wires after DRT-1231."
+}
+
+if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+  if {![string match *DRT-1231* $message]} {
     error $message
   }
   set stuck {}
@@ -57,20 +80,18 @@ while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} mes
   foreach word [regexp -all -inline {[^\s(){},]+} [join [concat [list $message] $lines] " "]] {
     foreach term [list [$block findITerm $word] [$block findBTerm $word]] {
       if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-        dict set stuck [[$term getNet] getName] [$term getNet]
+        dict set stuck [[$term getNet] getName] 1
       }
     }
   }
-  if {[dict size $stuck] == 0} {
-    error "No net found in the router's error: $message [join $lines { }]"
+  set new_names [lsort -unique [concat $stuck_names [dict keys $stuck]]]
+  if {[llength $new_names] == [llength $stuck_names]} {
+    error "No new net found in the router's error: $message [join $lines { }]"
   }
-  utl::warn FLW 943 "[dict size $stuck] untouched nets lose their wires after DRT-1231."
-  dict for {name net} $stuck {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $name
-  }
+  set file [open $stuck_file w]
+  puts $file [join $new_names \n]
+  close $file
+  utl::error FLW 951 "DRT-1231: the nets of $stuck_file lose their wires in a new session."
 }
 
 set violations 0
