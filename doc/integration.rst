@@ -24,12 +24,12 @@ regions, two ``fakeram7_256x32`` code tables, two ``fakeram7_256x32``
 symbol lists and three ``fakeram7_64x21`` FSE tables.
 
 Figures that come from a run name it. The tables of section 12, which a
-script writes from the views, come from run R35, the repairs after release
-1.1 on that release's outline of 134.46 by 213.84 um. Figures that name
-run R32, the first full pass of release 1.1 (five RTL cuts, the kit's xp
-cells), are of the same outline, and R35 did not measure them again.
-Figures that name an earlier run describe the outline of 143.91 by
-228.96 um of releases 1.0 and 1.0.1, and neither R32 nor R35 measured
+script writes from the views, come from run R36, the repairs after release
+1.1 on the outline of section 2. Figures that name run R32, the first full
+pass of release 1.1 (five RTL cuts, the kit's xp cells), are of that
+release's outline of 134.46 by 213.84 um, and R36 did not measure them
+again. Figures that name an earlier run describe the outline of 143.91 by
+228.96 um of releases 1.0 and 1.0.1, and neither R32 nor R36 measured
 them again.
 
 2 Outline
@@ -164,8 +164,8 @@ pin to the registers, and the mean arrival at the registers, are given for
 both corners in section 12. After the clock tree of run R32, on placement
 parasitics (``make cts-report``), the 814 stream port registers sit at
 most 57.9 ps from the mean arrival at SS and 51.7 ps at FF, the worst at
-``u_ingress.u_lit_skid.ready_q``. On the routed design of R35, sign-off
-measures 34.5 ps of skew at the port registers. The port budgets of the mode SDCs
+``u_ingress.u_lit_skid.ready_q``. On the routed design of R36, sign-off
+measures 27.2 ps of skew at the port registers. The port budgets of the mode SDCs
 count from the mean arrival, and sign-off times every port register on the
 routed design against them. A top that clocks its own registers on these
 interfaces at the block's clock pin arrival plus that mean sees the block's
@@ -456,10 +456,9 @@ inside the block. ``jtag_tdo`` reads a few ps worse for setup and better
 for hold at SS, because that ``BUFx2`` delays the rising edge of
 ``jtag_tck``, from which the budget counts, more than the falling edge
 that launches TDO. At the top, the top's own tree sets both spreads.
-In run R35 three inputs read worse on a model than flat instead.
-``s_axis_seq_tvalid`` reads 29.1 ps worse for setup at SS, and
-``s_axis_lit_tvalid`` and ``s_axis_lit_tlast`` read 17.8 and 14.7 ps
-worse for hold at SS (``s_axis_lit_tvalid`` 6.7 ps at FF).
+In run R36 two inputs read worse on a model than flat instead.
+``s_axis_lit_tvalid`` reads 35.3 ps worse for setup at SS, and
+``s_axis_seq_tvalid`` 6.4 ps worse for hold at FF.
 
 The views check fails on a missing or unrelated pin, on a port with no
 arc, on a port whose model slack misses its budget, and on a port whose
@@ -489,5 +488,5 @@ so the macros must be merged in by name at the top. The power of one block
 at the workload's activity is given in *Arbroath-EVL IR drop report*,
 section 4 (sign-off's figure, an estimate for the same reason), and four
 instances draw four times that. The cell counts of
-the specification are estimates, and the block holds 93,743 standard cells
-without taps, fill and decap in run R35 (95,086 in run R29).
+the specification are estimates, and the block holds 93,785 standard cells
+without taps, fill and decap in run R36 (95,086 in run R29).
