@@ -92,7 +92,14 @@ The sign-off run of ``make signoff`` at 1b84ac1 passed every check::
   N/A   record       14 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS arbroath_evl: 30 passed; not applicable: frozen, antenna, levels, record
 
-``make signoff`` exited 0. The worst setup path runs from
+``make signoff`` exited 0. ``signoff run signoff/arbroath_evl.toml
+--release`` on the same build, from 15:25 to 15:51 with nothing else
+running, ended with an empty list of open items::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS arbroath_evl: 31 passed; not applicable: frozen, antenna, levels
+
+The worst setup path runs from
 ``u_seq_dec.window_bits[4]`` to ``u_seq_dec.window[49]`` (+4.7 ps at SS),
 and the worst hold path from ``scan_in[20]`` to
 ``u_fse_build.ml_memory[48][1]/SI`` (+3.1 ps at SS, +4.5 ps at FF). The
@@ -156,4 +163,4 @@ No clean pass from an empty build at 1b84ac1 was run, such as R31 and R33
 were for releases 1.0.1 and 1.1: R36's stages before the ECO stage ran at
 b9c951c and its ECO stage at 4807bdf, in one build folder. Whether a clean
 pass repeats R36 exactly, including the ECO route's stop and its second
-session, is therefore not shown.
+session, is therefore not shown, and no release is named for 1b84ac1.

@@ -12,23 +12,29 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of R35, drawn by `make image-final`.
+The picture is the routed design of R36, drawn by `make image-final`.
 
-**The head holds the repairs after release 1.1 and is not signed off.**
-Six RTL repairs, each with a test that fails on the RTL before it, change
-the ingress (a packet start held by ENABLE 0 alone for 4,096 cycles sets
-ENABLE, and reason 7 checks the decoded block size), the table checks on
-tables cut by `tlast`, the BIST crossings (CHECKERBOARD qualified by RUN,
-the status handshake held across a core reset and reset with the TAP, its
-TAP side cleared without a clock). Two constraint repairs follow: the
-capture mode now times `scan_en` into the scan enables, and the mode SDCs
-are delivered with plain port delays at SS, TT and FF. R35
-laid them out at fa933ee (`runs/r35_repairs_pass.rst`): sign-off passed 29
-of 30 checks, all but `rebuilt`, whose views were then committed, and 7 of
-8 own checks. The check of cells fails at 56.11% utilization against the
-specification's 56%, because the repairs add 41.7 um2 on release 1.1's
-core; the miss stands in `tb/pending`, and a new outline and a clean pass
-are still to come.
+**The repairs after release 1.1 are signed off at commit 1b84ac1 by
+R36.** Six RTL repairs, each with a test that fails on the RTL before it,
+change the ingress (a packet start held by ENABLE 0 alone for 4,096 cycles
+sets ENABLE, and reason 7 checks the decoded block size), the table checks
+on tables cut by `tlast`, and the BIST crossings (CHECKERBOARD qualified by
+RUN, the status handshake held across a core reset and reset with the TAP,
+its TAP side cleared without a clock). Two constraint repairs follow: the
+capture mode times `scan_en` into the scan enables, and the mode SDCs are
+delivered with plain port delays at SS, TT and FF. R36 laid them out on a
+core of 132.624 by 212.22 um, which `make outline` sized for 56% with 0.5%
+allowed for spread, after R35 had missed utilization on release 1.1's core
+(56.11%). `make signoff NUM_CORES=12` at 1b84ac1 ended `SIGNOFF PASS
+arbroath_evl: 30 passed` with `rebuilt` 21 of 21 and 8 of 8 own checks
+(utilization 55.76%), and exited 0 (`runs/r36_repairs_outline.rst`).
+R36's stages before the ECO stage ran at b9c951c and its ECO stage at
+4807bdf, in one build folder; the commits between change the ECO route,
+documents and views only. A clean pass of 1b84ac1 from an empty build, as
+R31 and R33 were for releases 1.0.1 and 1.1, was not run.
+`signoff run --release` on the same build then ended `SIGNOFF PASS
+arbroath_evl: 31 passed`, with an empty list of open items. No release is
+named for 1b84ac1 until a clean pass from an empty build repeats R36.
 
 **Release 1.1 is commit b9935a4, signed off by R33.** It takes the cell
 area from 12,208.6 um2 to 9,986.1 um2 (-18.2%, goal 10,377) with five RTL
@@ -96,41 +102,38 @@ figure measured, with the run that measured it. Runs are recorded in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off cell area, release 1.1 | 10,377 um2 (15% under R30's 12,208.6) | 10,027.8 um2, 93,743 cells (release 1.1: 9,986.1 um2) | R35 | met |
-| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,368 cycles | R35 | met |
-| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within release 1.1's bounds, which are tighter than the interface's (open items); with the repairs' tests the bench fails 2 of its 16 items on b9935a4 | R35 | met |
-| Line and branch coverage | 90% | 96.1% of lines, 93.9% of branches | R35 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20, survivors listed in `runs/r35_repairs_pass.rst` | R35 | met |
-| Sign-off's comparison of the final netlist with the RTL | every register matched | 7 of 7 items passed | R35 | met; gave two verdicts on R25's netlist (open items) |
-| Setup slack, four modes, SS and FF, routed | 0 or better | +4.0 ps at SS (func, mbist), +258 ps at FF; scan modes +3.77 ns, `scan_en` into the scan enables +5,390.5 ps in capture mode | R35 | met, with 4.0 ps of margin (release 1.1: +2.1 ps) |
-| Hold slack, four modes, SS and FF, routed | 0 or better | +1.9 ps at SS, +4.8 ps at FF, worst at `scan_in[1]`; `scan_en` +64.9 ps at SS and +31.2 ps at FF (paths at the SRAMs are estimates, typical-only SRAM views) | R35 | met, with 1.9 ps of margin (release 1.1: +6.2 ps) |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over (electrical 25 of 25) | R35 | met |
-| Clock-domain crossings | every crossing listed | 13 of 13 items, with CHECKERBOARD qualified by RUN and a second reset synchronizer for `jtag_trst_n`; the crossing bench passes and catches its three planted faults | R35 | met |
-| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R35 | met |
-| Utilization, cells over core less macros, final | 56%, no lower than 55.5% | 56.11% (10,119.9 um2 with taps; sign-off's figure 71.73%); release 1.1: 55.88% | R35 | open: 0.11 points over, in `tb/pending` |
-| Outline | 1.6:1, taller than wide, the same pin edges | core 132.30 x 211.68 um, die 134.46 x 213.84 um (28,752.9 um2, goal 33,000) | R35 | met |
-| SLVT share of cells | at most 35% | 1.05% | R35 | met |
-| Hold buffers | under 8% of cell area | 1,958 buffers (1,857 `HB1xp67`), 1.14% | R35 | met |
-| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.29% on VDD and 2.26% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.61% and 2.82% at 1.25 times | R35 | met, VSS with 1.2 mV left at 1.25 times |
-| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R35 | met |
-| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 453 to 454, 41 lockups, longest link 27.2 um | R35 | met |
-| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R35 | met |
-| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R35 | met |
-| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R35 | met |
-| Hand-off views read back at a top | port slacks of the models beside the flat run, and the mode SDCs' port delays equal to sign-off's | VIEWS PASS; models minus flat at SS: inputs -29.1 to +8.6 ps, outputs -2.9 to +2.5 ps; at FF -6.7 to +4.0 ps; every SDC delay equal to sign-off's | R35 | met |
-| Committed views equal to the built ones | `rebuilt` passes | 21 of 21 on R35's build once its views were committed (1 of 10 in R35's own run, whose commit held release 1.1's views) | R35 | met on R35's build; a clean pass is still to run |
+| Sign-off cell area, release 1.1 | 10,377 um2 (15% under R30's 12,208.6) | 10,043.6 um2, 93,785 cells (release 1.1: 9,986.1 um2) | R36 | met |
+| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,368 cycles | R36 | met |
+| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within release 1.1's bounds, which are tighter than the interface's (open items); with the repairs' tests the bench fails 2 of its 16 items on b9935a4 | R36 | met |
+| Line and branch coverage | 90% | 96.1% of lines, 93.9% of branches | R36 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20, survivors listed in `runs/r36_repairs_outline.rst` | R36 | met |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | 7 of 7 items passed | R36 | met; gave two verdicts on R25's netlist (open items) |
+| Setup slack, four modes, SS and FF, routed | 0 or better | +4.7 ps at SS (func, mbist), +241 ps at FF; scan modes +3.77 ns at SS, which bounds `scan_en` into the scan enables in the capture mode (+5,390.5 ps measured apart in R35) | R36 | met, with 4.7 ps of margin (release 1.1: +2.1 ps) |
+| Hold slack, four modes, SS and FF, routed | 0 or better | +3.1 ps at SS, +4.5 ps at FF, worst at `scan_in[20]`, which also bounds `scan_en` in the capture mode (+64.9 ps at SS measured apart in R35; paths at the SRAMs are estimates, typical-only SRAM views) | R36 | met, with 3.1 ps of margin (release 1.1: +6.2 ps) |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over (electrical 25 of 25) | R36 | met |
+| Clock-domain crossings | every crossing listed | 13 of 13 items, with CHECKERBOARD qualified by RUN and a second reset synchronizer for `jtag_trst_n`; the crossing bench passes and catches its three planted faults | R36 | met |
+| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R36 | met |
+| Utilization, cells over core less macros, final | 56%, no lower than 55.5% | 55.76% (10,135.9 um2 with taps; sign-off's figure 71.43%); R35 56.11% on release 1.1's core; release 1.1: 55.88% | R36 | met |
+| Outline | 1.6:1, taller than wide, the same pin edges | core 132.624 x 212.22 um, die 134.784 x 214.38 um (28,895.0 um2, goal 33,000) | R36 | met |
+| SLVT share of cells | at most 35% | 1.06% | R36 | met |
+| Hold buffers | under 8% of cell area | 1,969 buffers (1,830 `HB1xp67`), 1.15% | R36 | met |
+| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.32% on VDD and 2.24% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.65% and 2.80% at 1.25 times | R36 | met, VSS with 1.4 mV left at 1.25 times |
+| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R36 | met |
+| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 453 to 454, 45 lockups, longest link 28.5 um | R36 | met |
+| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R36 | met |
+| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R36 | met |
+| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R36 | met |
+| Hand-off views read back at a top | port slacks of the models beside the flat run, and the mode SDCs' port delays equal to sign-off's | VIEWS PASS; models minus flat at SS: inputs -35.3 to +9.7 ps, outputs -2.7 to +2.3 ps; at FF inputs -6.4 to +4.1 ps, outputs -0.1 to +0.1 ps; every SDC delay equal to sign-off's | R36 | met |
+| Committed views equal to the built ones | `rebuilt` passes | 21 of 21 in the sign-off run of `make signoff` at 1b84ac1, whose `views/` are R36's | R36 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
-| Zone density, every zone of the plan, final database | 65% | 64.6% at most (east strip), 64.0% in the hub middle | R35 | met, with 0.4 points of margin |
+| Zone density, every zone of the plan, final database | 65% | 64.6% at most (east strip), 63.5% in the hub middle | R36 | met, with 0.4 points of margin |
 | Continuous integration wall time | 20 min | 21 min 8 s at commit 007a8dc on a quiet machine (9 of 9 passed, the flow to placement 17 min 35 s); 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc; 19 min 30 s at ad87c09 (10 of 10 passed, with the crossing bench) beside R35's detailed route; 15 min 53 s at 1cf257d on a quiet machine (10 of 10 passed, the flow to placement 13 min 42 s) | CI of 1cf257d, ad87c09, 007a8dc, 16e8ca4, 0a79e3f and b233cdc | met in the last two runs |
 
-The R35 figures come from sign-off's run of R35 with `--record`
-(`runs/signoff.csv`) and the own checks of the same `make signoff`
-(`runs/r35_repairs_pass.rst`), with the flow at commit fa933ee and the
-sign-off run and own checks at ad87c09, whose later commits touch no input
-of the flow. The `scan_en` slacks come from an OpenSTA session on
-sign-off's database and parasitics of R35. Release 1.1's figures are those
-of R32 (`runs/r32_area_pass.rst`), which R33 repeated, and release 1.0.1's
-are in `runs/r31_release_pass.rst`.
+The R36 figures come from the sign-off run of `make signoff` at 1b84ac1
+on R36's build, with `--record` (`runs/signoff.csv`), and its own checks
+(`runs/r36_repairs_outline.rst`). Release 1.1's figures are those of R32
+(`runs/r32_area_pass.rst`), which R33 repeated, and release 1.0.1's are
+in `runs/r31_release_pass.rst`.
 
 ## RTL freeze
 
@@ -198,7 +201,7 @@ make from committed files.
 |---|---|
 | `doc/` | The plan (`plan.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), and for the integrator the integration notes (`integration.rst`), the test description (`test.rst`) and the IR drop report (`ir.rst`) |
 | `rtl/` | SystemVerilog, one module a file; `arbroath_evl` is the top, `LANES = 2` |
-| `tb/` | The self-checking testbench, the SRAM models and the TAP driver (the last two held by the specification's lock), and `tb/pending`, the list of open items that sign-off reads (one row, the utilization of R35) |
+| `tb/` | The self-checking testbench, the SRAM models and the TAP driver (the last two held by the specification's lock), and `tb/pending`, the list of open items that sign-off reads (empty) |
 | `model/` | The Python reference model and its zstd cross-check |
 | `tests/` | The vector generator and sets (`tests/cases/rules/` for the block size and cut-table rules), the four-state check, the BIST crossing bench (`tests/cdc/`), the scan checks, the views check, planted faults |
 | `constraints/` | One SDC for each mode, and the flow's own |
@@ -209,15 +212,13 @@ make from committed files.
 
 ## Open items
 
-- The repairs after release 1.1 are not signed off. R35's utilization is
-  56.11% against the specification's 56% (`tb/pending`): the repairs add
-  41.7 um2 of cells on release 1.1's core. Two more rows of core height
-  (0.54 um) give 55.89% at the same area. `make outline` picked the core
-  closest to the area that 56% needs, and on R35 kept 132.30 by 211.68 um
-  at 56.1%; it now picks the smallest core at or above that area, and on
-  R35 gives 132.462 by 211.95 um at 55.9%. The outline, the bump phase and
-  the zones then need a new run, its views, a clean `make signoff` and
-  `signoff run --release`. No release is made of the head until then.
+- The signed-off layout of the repairs (R36) was not repeated from an
+  empty build at 1b84ac1. Its ECO stage ran three times in one build
+  folder: the router stopped on DRT-1231 (a scan-enable pin without an
+  access point) in its third pass, and the ECO route now routes again in a
+  new session after taking the stuck nets' wires off (4807bdf). Whether a
+  clean pass meets the same stop, and routes clean in its second session,
+  is not shown.
 - A fault of release 1.1 outside the repairs: after a finished run, a
   write of RUN 1 while RUN is 1 leaves `run_pending` set in
   `evl_tap_status`, so a core reset then reads ABORTED (`17'h00004`) with
@@ -229,18 +230,19 @@ make from committed files.
   A block with an FSE-compressed tree of `h` = 255 and short packets would
   fail the bench while meeting the interface; no vector of that shape
   exists. The bench's checks were not loosened.
-- Hold margin in R35 is +1.9 ps at SS, at `scan_in[1]` into
-  `u_huf_enc.crc_data[10]`, the input that the ECO stage repaired from
-  -1.9 ps with its 1 ps margin.
+- Hold margin in R36 is +3.1 ps at SS, at `scan_in[20]` into
+  `u_fse_build.ml_memory[48][1]` (R35: +1.9 ps at `scan_in[1]`, the input
+  that its ECO stage repaired from -1.9 ps with its 1 ps margin).
 - Two detailed routes of this design side by side exceed the machine's
   48 GB: R34's ECO route was killed at 27 GB beside R35's.
 - Rows 7 and 8 of the area budget (clock-tree leaves, clock gates) were
   not taken, since rows 1 to 6 met the goal.
-- Release 1.1 meets its limits with thin margins (R32, R33), and R35 has the same drop and zone figures: setup +2.1 ps at SS, VSS drop
-  2.26% against 2.4% (1.2 mV left at 1.25 times), the east strip at 64.7%
-  against 65%, and utilization 55.88% in a window of 55.5% to 56%. A
-  lattice phase with a VSS column at the east edge would move drop margin
-  from VDD (1.29%) to VSS; it changes the views and was not tried.
+- The repairs meet their limits with thin margins (R36): setup +4.7 ps
+  at SS, hold +3.1 ps, VSS drop 2.24% against 2.4% (1.4 mV left at 1.25
+  times), the east strip at 64.6% against 65%, and utilization 55.76% in a
+  window of 55.5% to 56%. Release 1.1 had the same kind of margins (R32,
+  R33). A lattice phase with a VSS column at the east edge would move drop
+  margin from VDD (1.32%) to VSS; it changes the views and was not tried.
 - Mutant 105 (the shared builder's `walk_valid` not cleared by `clear`)
   survives the testbench, and the case was not analysed further.
 - Sign-off's `rtl` check gave two verdicts on one netlist: on the
@@ -249,7 +251,8 @@ make from committed files.
   (one with patience 0.2), and failed with the same 1,373 unproved points
   in the two runs made beside a running flow (R22x's full run, R24's
   release run). The cause inside the command was not traced; patience does
-  not explain it. It passed in R29, R30, R31, R31's release run, R32 and R35.
+  not explain it. It passed in R29, R30, R31, R31's release run, R32, R35
+  and R36.
 - Paths at the SRAMs are timed on typical-only SRAM views, so their hold
   and setup figures are estimates.
 - The hold repair by endpoint kind gives a scan input fed by a chain
@@ -259,7 +262,8 @@ make from committed files.
   it found none; in R32 it repaired one scan input (-15.0 ps) and a setup
   miss of -20.1 ps on the extracted design, to +2.1 ps, short of its 10 ps
   margin; in R35 one scan input (-1.9 ps) and a setup miss of -6.2 ps, to
-  +4.0 ps.
+  +4.0 ps; in R36 it found no miss and split one scan-enable net over the
+  slew limit.
 - CI time varies with the load: it took 15 min 53 s at 1cf257d on a quiet machine and 19 min 30 s at ad87c09 beside R35's detailed route, under the 20 min aimed at; earlier it took 21 min 8 s at 007a8dc on a quiet machine, 23 min 0 s at 16e8ca4
   beside a full flow run, 19 min 24 s at
   0a79e3f and 21 min 35 s at 4de2ec1, against the
