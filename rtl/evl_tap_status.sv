@@ -33,6 +33,7 @@ module evl_tap_status (
   logic        aborted;
   logic        running;
   logic        run_pending;
+  logic        run_was;
   logic [13:0] fail;
 
   // The stages clear asynchronously, because jtag_trst_n may come with tck
@@ -52,8 +53,11 @@ module evl_tap_status (
   assign fresh   = status_word[BIT_FRESH];
 
   // A fresh word is the first after a core reset. The reset stopped a run if
-  // the last word showed one, or if RUN was written 1 to an armed core and
-  // no word has shown the run yet, because a word takes a few tck to arrive.
+  // the last word showed one, or if a write changed RUN from 0 to 1 on an
+  // armed core and no word has shown the run yet, because a word takes a few
+  // tck to arrive. A write of RUN 1 while RUN is 1 starts no run, so it
+  // leaves run_pending as it is. run_was holds RUN from before the write,
+  // which changes RUN in the same tck as it raises run_write.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       status_ack  <= 1'b0;
@@ -62,6 +66,7 @@ module evl_tap_status (
       aborted     <= 1'b0;
       running     <= 1'b0;
       run_pending <= 1'b0;
+      run_was     <= 1'b0;
       fail        <= '0;
     end else begin
       if (capture) begin
@@ -76,9 +81,10 @@ module evl_tap_status (
           aborted <= 1'b1;
       end
 
+      run_was <= run;
       if (!run)
         run_pending <= 1'b0;
-      else if (run_write)
+      else if (run_write && !run_was)
         run_pending <= 1'b1;
       else if (capture && (fresh || status_word[BIT_RUNNING] || !status_word[BIT_ARMED]))
         run_pending <= 1'b0;
