@@ -188,24 +188,23 @@ C5    2 to 4.10, 7 and    Serious: m_axis_out_tready now reaches the  9.2 says t
                           integration notes mixed the two outlines
 C6    3, 5.1, 5.3 and 6   Serious: a TAP reset with jtag_tck stopped  The toggle synchronizer clears              Crossing bench:
       with the            left the tck side's toggle synchronizer at  asynchronously with jtag_trst_n (evl_sync   stopped-tck TAP resets
-      interface, repairs  a stale 1 while the core side reloaded the  ASYNC_RESET). The run_pending case is a     at 22 phases, and the
-      of release 1.1      word, so the first tck edge read a          fault of release 1.1 outside these repairs  planted fault of the
-                          changing word. Serious: after a finished    and stays open in the README. The           synchronous reset; R35.
-                          run, a write of RUN 1 while RUN is 1        testbench's bounds are kept, since no       The run_pending case and
-                          leaves the TAP's run_pending set, and a     check may be weakened, and the gap stays    the bench bounds: none
-                          core reset then reads ABORTED (17'h00004)   open. Interface 6, 7.2 and 8.2, plan 5.1    (open)
-                          with no run in progress. Serious: the       and 5.3, test 2.2 and 2.4 and the
-                          testbench holds reports to release 1.1's    integration notes state the minor cases
-                          tighter bounds, so a block with an          exactly
-                          FSE-compressed tree of h = 255 and short
-                          packets fails it while meeting interface
-                          5.4. Minor: a TMS reset leaves ABORTED,
-                          unlike jtag_trst_n; a TAP reset that spans
-                          the core reset's release does not count as
-                          the write of 0; RUN holds starts from the
-                          sixth clk edge, not the fourth, with the
-                          crossing's delay; the ENABLE count
-                          restarts, and counts cycles with a full
-                          input buffer; jtag_trst_n was not required
-                          at power-up
+      interface, repairs  a stale 1 while the core side reloaded the  ASYNC_RESET). run_pending is set only by a  at 22 phases, and the
+      of release 1.1      word, so the first tck edge read a          write that changes RUN from 0 to 1, so a    planted fault of the
+                          changing word. Serious: after a finished    core reset after RUN written 1 again over   synchronous reset; R35.
+                          run, a write of RUN 1 while RUN was 1 left  a finished run reads 17'h00000, and one     The run_pending case:
+                          the TAP's run_pending set, and a core       before any word has shown a run that the    the bench run bist,
+                          reset then read ABORTED (17'h00004) with    write started still reads ABORTED. The      which reads 17'h00004
+                          no run in progress. Serious: the testbench  testbench's bounds are kept, since no       after such a reset on
+                          holds reports to release 1.1's tighter      check may be weakened, and the gap stays    the RTL before the
+                          bounds, so a block with an FSE-compressed   open. Interface 6, 7.2 and 8.2, plan 5.1    repair; R38. The bench
+                          tree of h = 255 and short packets fails it  and 5.3, test 2.2 and 2.4 and the           bounds: none (open)
+                          while meeting interface 5.4. Minor: a TMS   integration notes state the minor cases
+                          reset leaves ABORTED, unlike jtag_trst_n;   exactly
+                          a TAP reset that spans the core reset's
+                          release does not count as the write of 0;
+                          RUN holds starts from the sixth clk edge,
+                          not the fourth, with the crossing's delay;
+                          the ENABLE count restarts, and counts
+                          cycles with a full input buffer;
+                          jtag_trst_n was not required at power-up
 ====  ==================  ==========================================  ==========================================  ========================

@@ -227,15 +227,21 @@ Run finished, FSE table of match lengths     ``17'h10001``           DONE 1, FAI
 failed
 Run finished, macro ``k`` failed             ``1 | 1 << (k + 3)``    DONE 1, FAIL[k]
 Core reset during a run                      ``17'h00004``           ABORTED 1
+Core reset with no run in progress, RUN      ``17'h00000``           All 0
+written 1 again after DONE included
 Run stopped by a TAP reset                   Fail bits found so far  DONE 0, PASS 0, ABORTED 0
 ===========================================  ======================  ========================
 
 A fail bit can show before DONE, as soon as the word after the wrong read
 has crossed. After an abort, the word stays ``17'h00004`` while RUN is
 still 1, because the core ignores RUN until it has been written 0 and then
-1. The next run clears ABORTED. The testbench run bist checks the pass and
-abort words through the TAP, and the run bist_fault plants a bridge in
-buffer region 1, which reads ``17'h00011`` under the checkerboard and
+1. The next run clears ABORTED. A write of RUN 1 while RUN is 1 starts no
+run, so a core reset after it and after DONE stops none and reads
+``17'h00000``, while a core reset after a write that changes RUN from 0 to
+1 reads ``17'h00004`` also before any word has shown the run. The
+testbench run bist checks the pass and abort words through the TAP, both
+of these cases included, and the run bist_fault plants a bridge in buffer
+region 1, which reads ``17'h00011`` under the checkerboard and
 ``17'h00003`` under the solid background.
 
 4 Scan
