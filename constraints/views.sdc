@@ -18,6 +18,12 @@ set stream [open $func_sdc]
 set func_text [read $stream]
 close $stream
 
+# The top's driver is kept apart for model_arcs.tcl, which measures the
+# input arcs with the slew that it gives each input.
+if {![regexp -line {^set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)\s} $func_text -> driver_cell driver_pin]} {
+  error "views.sdc: no set_driving_cell -lib_cell CELL -pin PIN line in $func_sdc"
+}
+set ::views_input_driver [list $driver_cell $driver_pin]
 set dropped [regsub -all -line {^set_driving_cell\s.*$} $func_text {} func_text]
 if {$dropped != 1 || [string match *set_driving_cell* $func_text]} {
   error "views.sdc: $func_sdc has $dropped whole set_driving_cell lines, one expected"

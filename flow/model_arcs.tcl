@@ -14,6 +14,14 @@
 # setup is the period less the setup slack and hold is the hold slack
 # negated. Only captures on a rising edge are taken, which are all the
 # inputs' arcs but those of the resets.
+#
+# The constraints are single values, so they hold for one slew at the pin.
+# Each input is driven here by the top's driver that func.sdc names
+# (views.sdc keeps it in ::views_input_driver), so that the data path has
+# the slew that this driver gives on the block's own net, as in sign-off's
+# flat run. The driver's delay is taken off again, since the top times its
+# driver itself. Measured at a slew of 0, as before, the inputs' setup read
+# up to 10.2 ps better in the model than in sign-off's flat run (R37).
 
 namespace eval model_arcs {
   variable outputs {}
@@ -67,6 +75,49 @@ proc model_arcs::measure_outputs {} {
 }
 
 # ==============================================================================
+# Input driver
+# ==============================================================================
+
+# The arrival at the first load of each input's worst path, by side and
+# transition, with the input delay of 0 and no driver: the wire's delay.
+proc model_arcs::first_loads {port} {
+  set name [get_full_name $port]
+  set loads {}
+  foreach input_rf {rise fall} {
+    foreach side {max min} {
+      set end [lindex [find_timing_paths -${input_rf}_from $port -path_delay $side -group_path_count 1] 0]
+      if {$end eq ""} {
+        continue
+      }
+      # The path's pins run from its end back to the input
+      set pins [[$end path] pins]
+      if {[llength $pins] < 2 || [get_full_name [lindex $pins end]] ne $name} {
+        utl::error FLW 936 "The $side $input_rf path from input $name does not start at it."
+      }
+      set load [lindex $pins end-1]
+      dict set loads [list $side $input_rf] [list $load [get_property $load arrival_${side}_${input_rf}]]
+    }
+  }
+  return $loads
+}
+
+# The driver's delay at the same load, once the driver is set: the load's
+# arrival less the wire's delay. OpenSTA puts a driving cell's delay on the
+# wire from the port, so the port itself keeps the arrival of 0.
+proc model_arcs::driver_delay {name loads side input_rf} {
+  set key [list $side $input_rf]
+  if {![dict exists $loads $key]} {
+    return {}
+  }
+  lassign [dict get $loads $key] load wire
+  set delay [expr {[get_property $load arrival_${side}_${input_rf}] - $wire}]
+  if {$delay <= 0 || $delay > 200} {
+    utl::error FLW 937 "Input $name has a driver delay of $delay ps at [get_full_name $load] ($side, $input_rf)."
+  }
+  return $delay
+}
+
+# ==============================================================================
 # Input constraints and file
 # ==============================================================================
 
@@ -95,16 +146,28 @@ proc model_arcs::write {design path} {
     lappend inputs $port
   }
 
+  if {![info exists ::views_input_driver] || [llength $::views_input_driver] != 2} {
+    utl::error FLW 935 "No input driver from views.sdc (::views_input_driver)."
+  }
+  lassign $::views_input_driver driver_cell driver_pin
+
   set stream [open $path w]
   puts $stream "# Derated port arcs of $design, ps"
   puts $stream [format "%-6s %-24s %-10s %-5s %-6s %-6s %s" # port clock_pin edge check input margin]
   set count 0
+  set driver_delays {}
   foreach port $inputs {
     set name [get_full_name $port]
     set launch [expr {[string match jtag_* $name] ? "tck" : "clk"}]
     set_input_delay 0 -clock $launch $port
+    set before [model_arcs::first_loads $port]
+    set_driving_cell -lib_cell $driver_cell -pin $driver_pin $port
     foreach input_rf {rise fall} {
       foreach side {max min} {
+        set driver_delay [model_arcs::driver_delay $name $before $side $input_rf]
+        if {$driver_delay ne ""} {
+          lappend driver_delays $driver_delay
+        }
         set margins {}
         foreach end [find_timing_paths -${input_rf}_from $port -path_delay $side \
                        -group_path_count 50 -endpoint_path_count 1] {
@@ -112,13 +175,16 @@ proc model_arcs::write {design path} {
           if {![$end is_check] || [$edge transition] ne "^"} {
             continue
           }
+          if {$driver_delay eq ""} {
+            utl::error FLW 938 "Input $name has a $side $input_rf path with its driver and none without."
+          }
           set clock [$edge clock]
           set clock_pin [get_full_name [lindex [get_property $clock sources] 0]]
           set slack [sta::time_sta_ui [$end slack]]
           if {$side eq "max"} {
-            set margin [expr {[get_property $clock period] - $slack}]
+            set margin [expr {[get_property $clock period] - $slack - $driver_delay}]
           } else {
-            set margin [expr {-$slack}]
+            set margin [expr {$driver_delay - $slack}]
           }
           set key [list $clock_pin rise]
           if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
@@ -141,5 +207,8 @@ proc model_arcs::write {design path} {
     puts $stream [format "%-6s %-24s %-10s %-5s %-6s %-6s %-10.5f %.5f" out $name $clock_pin $edge $side $output_rf $delay $load]
   }
   close $stream
+  set driver_delays [lsort -real $driver_delays]
+  puts [format "model_arcs: input driver %s/%s, delays %.1f to %.1f ps taken off the input constraints" \
+    $driver_cell $driver_pin [lindex $driver_delays 0] [lindex $driver_delays end]]
   puts "model_arcs: $count derated constraints of [llength $inputs] inputs and [llength $outputs] output arrivals written to $path"
 }
