@@ -196,7 +196,7 @@ C6    3, 5.1, 5.3 and 6   Serious: a TAP reset with jtag_tck stopped  The toggle
                           reset then read ABORTED (17'h00004) with    write started still reads ABORTED. The      which reads 17'h00004
                           no run in progress. Serious: the testbench  testbench's bounds are kept, since no       after such a reset on
                           holds reports to release 1.1's tighter      check may be weakened, and the gap stays    the RTL before the
-                          bounds, so a block with an FSE-compressed   open. Interface 6, 7.2 and 8.2, plan 5.1    repair; R38. The bench
+                          bounds, so a block with an FSE-compressed   open. Interface 6, 7.2 and 8.2, plan 5.1    repair; R39. The bench
                           tree of h = 255 and short packets fails it  and 5.3, test 2.2 and 2.4 and the           bounds: none (open)
                           while meeting interface 5.4. Minor: a TMS   integration notes state the minor cases
                           reset leaves ABORTED, unlike jtag_trst_n;   exactly

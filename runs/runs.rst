@@ -80,6 +80,8 @@ R33   Release 1.1, clean pass, routed     GDS        +2.1     0        +6.2     
 R34   Repairs, stopped in the ECO route   ECO        -6.2     -0.01    -9.7      0         0    \-
 R35   Repairs of release 1.1, routed      GDS        +4.0     0        +1.9      0         0    10,027.8
 R36   Repairs on the new outline, routed  GDS        +4.7     0        +3.1      0         0    10,043.6
+R37   run_pending repair, routed          GDS        +27.1    0        +6.9      0         0    9,965.2
+R38   Clean pass of ffbffb0, stopped      detailed   \-       \-       \-        \-        \-   \-
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 R21 was first started at commit 8eabe5f and stopped during synthesis,
@@ -95,6 +97,10 @@ R34's row gives the ECO stage's own worst on extracted parasitics before
 its repair, like R18, since its ECO route was stopped. R35's and R36's
 rows give sign-off's worst. R36's ECO stage ran three times in one build,
 after two changes to its route (``r36_repairs_outline.rst``).
+
+R37 laid out the repair of ``run_pending``, and its views check failed on
+the timing models' input constraints; R38 was stopped in its detailed
+route once that was known (``r37_run_pending_layout.rst``).
 
 Each run that decided something has a record in this folder
 (``rNN_*.rst``).
