@@ -82,6 +82,7 @@ R35   Repairs of release 1.1, routed      GDS        +4.0     0        +1.9     
 R36   Repairs on the new outline, routed  GDS        +4.7     0        +3.1      0         0    10,043.6
 R37   run_pending repair, routed          GDS        +27.1    0        +6.9      0         0    9,965.2
 R38   Clean pass of ffbffb0, stopped      detailed   \-       \-       \-        \-        \-   \-
+R39   Clean pass of 997a5f1, routed       GDS        +27.1    0        +6.9      0         0    9,965.2
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 R21 was first started at commit 8eabe5f and stopped during synthesis,
@@ -100,7 +101,10 @@ after two changes to its route (``r36_repairs_outline.rst``).
 
 R37 laid out the repair of ``run_pending``, and its views check failed on
 the timing models' input constraints; R38 was stopped in its detailed
-route once that was known (``r37_run_pending_layout.rst``).
+route once that was known (``r37_run_pending_layout.rst``). R39, a clean
+pass of 997a5f1, repeated R37's layout exactly and signed it off
+(``r39_clean_pass.rst``). The routed rows of R37 and R39 give sign-off's
+worst.
 
 Each run that decided something has a record in this folder
 (``rNN_*.rst``).

@@ -135,7 +135,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | Committed views equal to the built ones | `rebuilt` passes | 21 of 21 in the sign-off run of `make signoff` at 997a5f1, whose `views/` are R37's, rebuilt by the models' generator of 997a5f1 | R39 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 | Zone density, every zone of the plan, final database | 65% | 63.8% at most (east strip), 63.4% in the hub middle | R39 | met, with 1.2 points of margin |
-| Continuous integration wall time | 20 min | 21 min 8 s at commit 007a8dc on a quiet machine (9 of 9 passed, the flow to placement 17 min 35 s); 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc; 19 min 30 s at ad87c09 (10 of 10 passed, with the crossing bench) beside R35's detailed route; 15 min 53 s at 1cf257d on a quiet machine (10 of 10 passed, the flow to placement 13 min 42 s); 15 min 57 s at 6808ed4 on a quiet machine (10 of 10 passed, the flow to placement 13 min 40 s) | CI of 6808ed4, 1cf257d, ad87c09, 007a8dc, 16e8ca4, 0a79e3f and b233cdc | met in the last three runs |
+| Continuous integration wall time | 20 min | 16 min 16 s at f09d02c (the code of 997a5f1, 10 of 10 passed, the flow to placement 13 min 56 s) beside R39's sign-off run; 21 min 8 s at commit 007a8dc on a quiet machine (9 of 9 passed, the flow to placement 17 min 35 s); 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc; 19 min 30 s at ad87c09 (10 of 10 passed, with the crossing bench) beside R35's detailed route; 15 min 53 s at 1cf257d on a quiet machine (10 of 10 passed, the flow to placement 13 min 42 s); 15 min 57 s at 6808ed4 on a quiet machine (10 of 10 passed, the flow to placement 13 min 40 s) | CI of f09d02c, 6808ed4, 1cf257d, ad87c09, 007a8dc, 16e8ca4, 0a79e3f and b233cdc | met in the last four runs |
 
 The R39 figures come from the sign-off run of `make signoff` at 997a5f1
 on R39's build, with `--record` (`runs/signoff.csv`), and its own checks
@@ -282,7 +282,7 @@ which runs in every full pass and ran in R39 at 997a5f1.
   the slew limit. In R36, R37 and R39 its first detailed-route session
   stopped on DRT-1231 at a scan-enable pin, and the second, which takes
   the stuck net's wires off first, routed clean.
-- CI time varies with the load: it took 15 min 57 s at 6808ed4 and 15 min 53 s at 1cf257d on a quiet machine and 19 min 30 s at ad87c09 beside R35's detailed route, under the 20 min aimed at; earlier it took 21 min 8 s at 007a8dc on a quiet machine, 23 min 0 s at 16e8ca4
+- CI time varies with the load: it took 16 min 16 s at f09d02c beside R39's sign-off run, 15 min 57 s at 6808ed4 and 15 min 53 s at 1cf257d on a quiet machine and 19 min 30 s at ad87c09 beside R35's detailed route, under the 20 min aimed at; earlier it took 21 min 8 s at 007a8dc on a quiet machine, 23 min 0 s at 16e8ca4
   beside a full flow run, 19 min 24 s at
   0a79e3f and 21 min 35 s at 4de2ec1, against the
   20 min aimed at, with other runs beside both; 23 min 8 s on a quiet
