@@ -27,14 +27,21 @@ module evl_mbist_link (
   logic       run_sync;
   logic       write_sync;
   logic       ack_sync;
-  logic [3:0] settle;
+  logic [4:0] settle;
   logic       settled;
+  logic       settle_end;
   logic       write_delay;
   logic       write_prev;
   logic       write_event;
+  logic       run_delay;
+  logic       run_prev;
   logic       armed;
   logic       fresh;
   logic       send;
+  logic       run_active;
+  logic       run_idle;
+  logic       stopped;
+  logic       stopped_run;
 
   // ==========================================================================
   // Synchronizers
@@ -68,10 +75,11 @@ module evl_mbist_link (
     if (rst)
       settle <= '0;
     else
-      settle <= {settle[2:0], 1'b1};
+      settle <= {settle[3:0], 1'b1};
   end
 
-  assign settled = settle[3];
+  assign settled    = settle[3];
+  assign settle_end = settle[3] && !settle[4];
 
   // ==========================================================================
   // Run request
@@ -82,14 +90,20 @@ module evl_mbist_link (
   // Only a rising edge seen after the settle time counts, so a write or TAP
   // reset that began before a core reset is not taken as one after it. The
   // edge is delayed one more cycle so that the run bit, which changed with
-  // it in the TAP, has settled when the write is seen.
+  // it in the TAP, has settled when the write is seen. The run bit is
+  // delayed alongside, so that run_prev shows RUN as it was before any
+  // write that write_event can still take.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_delay <= 1'b0;
       write_prev  <= 1'b0;
+      run_delay   <= 1'b0;
+      run_prev    <= 1'b0;
     end else begin
       write_delay <= write_sync;
       write_prev  <= write_delay;
+      run_delay   <= run_sync;
+      run_prev    <= run_delay;
     end
   end
 
@@ -125,10 +139,35 @@ module evl_mbist_link (
     .rst   (tap_reset)
   );
 
+  // A core reset stops a run if one was in progress in the last settled
+  // cycle before it, or if RUN was 0 on an armed core then and a write set
+  // it before the first write that write_event can take after the reset.
+  // Such a write changed RUN from 0 to 1 before the reset, or during it, or
+  // so soon after it that the core takes it as written before. It started a
+  // run, which no status word may have shown yet. A write after that point
+  // finds the core not armed and starts no run. These three flip-flops are
+  // reset with the TAP side of the handshake and not by rst, so that they
+  // keep the state from before a core reset until the first word after it.
+  always_ff @(posedge clk) begin
+    if (tap_reset) begin
+      run_active <= 1'b0;
+      run_idle   <= 1'b0;
+      stopped    <= 1'b0;
+    end else begin
+      if (settled && !rst) begin
+        run_active <= running;
+        run_idle   <= armed && !run_sync;
+      end
+      stopped <= stopped_run && !send;
+    end
+  end
+
+  assign stopped_run = stopped || (settle_end && (run_active || (run_idle && run_prev)));
+
   // Words are sent one at a time, each after the TAP has acknowledged the
   // previous one, so status_word is stable whenever the TAP samples it. The
-  // first word after a core reset is marked fresh, which the TAP turns into
-  // ABORTED if a run was in progress.
+  // first word after a core reset is marked fresh, and carries whether the
+  // reset stopped a run, which the TAP turns into ABORTED.
   assign send = settled && !tap_reset && (ack_sync == status_toggle);
 
   always_ff @(posedge clk) begin
@@ -136,7 +175,7 @@ module evl_mbist_link (
       status_word   <= 19'h4_0000;
       status_toggle <= 1'b0;
     end else if (send) begin
-      status_word   <= {fresh, armed, running, macro_fail, done && !(|macro_fail), done};
+      status_word   <= {fresh, stopped_run, running, macro_fail, done && !(|macro_fail), done};
       status_toggle <= !status_toggle;
     end
   end

@@ -163,8 +163,6 @@ module evl_tap (
   evl_tap_status u_status (
     .tck           (jtag_tck),
     .trst_n        (jtag_trst_n),
-    .run           (mbist_run),
-    .run_write     (mbist_write),
     .status_word   (status_word),
     .status_toggle (status_toggle),
     .status_ack    (status_ack),
