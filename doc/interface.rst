@@ -499,13 +499,24 @@ symbol lists 0 to 3 and FSE tables 0 to 2 (literal lengths, offsets, match
 lengths). At ``LANES`` below 4 the bits of absent macros read 0.
 
 After a core reset RUN is ignored until the TAP has written it 0 and then
-1, so a run is never restarted by a reset alone. A TAP reset counts as the
-write of 0 only if it begins after the third rising edge of ``clk`` after
-``rst_n`` rises, one cycle after the release, since the core takes a write
-only when it sees the write begin after its synchronizers have settled.
-Test-Logic-Reset holds the write, so a TAP reset in progress at that edge
-does not count, as at power-up whichever reset is released first. After
-power-up the first run therefore needs RUN written 0 and then 1. A run
-lasts from RUN being set until DONE, the wait for the regions included. A core reset during a run sets ABORTED and clears DONE,
-PASS and FAIL, so MBIST_STATUS then reads ``17'h00004``. A new run clears
-ABORTED.
+1, so a run is never restarted by a reset alone. The core orders each
+MBIST_CTRL write against a core reset at the third rising edge of ``clk``
+after ``rst_n`` rises, one cycle after the release, since it takes a write
+only when it sees the write begin after its synchronizers have settled. A
+write begins on the rising edge of ``jtag_tck`` that leaves Update-DR. One
+that begins after that ``clk`` edge comes after the reset, and one that
+begins by that edge counts as written before it, while ``rst_n`` is low
+included. A write that begins within the setup and hold window of that edge
+may fall on either side. A TAP reset counts as the write of 0 only if it
+begins after that edge. Test-Logic-Reset holds the write, so a TAP reset in
+progress at that edge does not count, as at power-up whichever reset is
+released first. After power-up the first run therefore needs RUN written 0
+and then 1.
+
+A run starts when a write changes RUN from 0 to 1 after RUN was written 0
+after the last core reset, and lasts until DONE, the wait for the regions
+included. A core reset during a run, a run started by a write that the core
+orders before the reset included, sets ABORTED and clears DONE, PASS and
+FAIL, so MBIST_STATUS then reads ``17'h00004``, also when no status word
+has shown the run yet. A core reset with no run in progress clears DONE,
+PASS and FAIL and leaves ABORTED as it was. A new run clears ABORTED.

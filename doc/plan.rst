@@ -720,9 +720,15 @@ is reset with the TAP (``jtag_trst_n`` through an ``evl_reset_sync`` in the
 ``evl_sync`` clears asynchronously with ``jtag_trst_n``, because that reset
 may come with ``tck`` stopped and clears the ``clk`` side at once, and a
 stale toggle would then capture a word that is changing. After a core reset
-the first word sent is marked fresh. The SDC bounds each crossing to one
-``clk`` period with ``set_max_delay -ignore_clock_latency`` and removes its
-hold check, so that the data settles before the flag has passed the two
+the first word sent is marked fresh, and it carries whether the reset
+stopped a run. The core side decides this from three flip-flops reset with
+the TAP and not by the core reset: a run was in progress in the last
+settled cycle before the reset, or RUN was 0 then on a core that had seen
+it written 0, and a write that the core orders before the reset
+(*Arbroath-EVL interface*, section 8.2) has set it. The TAP side sets
+ABORTED only from that mark. The SDC bounds each crossing to one ``clk``
+period with ``set_max_delay -ignore_clock_latency`` and removes its hold
+check, so that the data settles before the flag has passed the two
 synchronizer stages.
 
 5.2 Clock branches and gates

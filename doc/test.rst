@@ -105,12 +105,16 @@ Bit   Field         Reset  Function
 ====  ============  =====  =====================================================
 
 After a core reset, RUN counts only once it has been written 0 and then 1,
-so a reset never starts a run by itself. A TAP reset counts as the write
-of 0 only if it begins late enough after the core reset's release
+so a reset never starts a run by itself. A TAP reset counts as the write of
+0 only if it begins late enough after the core reset's release
 (*Arbroath-EVL interface*, section 8.2). One that spans the release, as at
 power-up, does not, so the TAP writes RUN 0 before the first run after
-power-up. A write of RUN 1 while RUN is 1 starts no run, so a new run needs
-RUN written 0 and then 1. CHECKERBOARD is taken when a run starts.
+power-up. Any MBIST_CTRL write that begins before the point that a TAP
+reset must follow counts as written before the core reset, so a write of
+RUN 0 to 1 there, on a core that had RUN written 0, starts a run that the
+reset stops (section 3.3). A write of RUN 1 while RUN is 1 starts no run,
+so a new run needs RUN written 0 and then 1. CHECKERBOARD is taken when a
+run starts.
 
 2.5 MBIST_STATUS
 ----------------
@@ -227,22 +231,33 @@ Run finished, FSE table of match lengths     ``17'h10001``           DONE 1, FAI
 failed
 Run finished, macro ``k`` failed             ``1 | 1 << (k + 3)``    DONE 1, FAIL[k]
 Core reset during a run                      ``17'h00004``           ABORTED 1
-Core reset with no run in progress, RUN      ``17'h00000``           All 0
-written 1 again after DONE included
+Core reset with no run in progress and       ``17'h00000``           All 0
+ABORTED clear, RUN written 1 again after
+DONE or from 0 to 1 after the reset
+included
 Run stopped by a TAP reset                   Fail bits found so far  DONE 0, PASS 0, ABORTED 0
 ===========================================  ======================  ========================
 
 A fail bit can show before DONE, as soon as the word after the wrong read
 has crossed. After an abort, the word stays ``17'h00004`` while RUN is
 still 1, because the core ignores RUN until it has been written 0 and then
-1. The next run clears ABORTED. A write of RUN 1 while RUN is 1 starts no
-run, so a core reset after it and after DONE stops none and reads
-``17'h00000``, while a core reset after a write that changes RUN from 0 to
-1 reads ``17'h00004`` also before any word has shown the run. The
-testbench run bist checks the pass and abort words through the TAP, both
-of these cases included, and the run bist_fault plants a bridge in buffer
-region 1, which reads ``17'h00011`` under the checkerboard and
-``17'h00003`` under the solid background.
+1. The next run clears ABORTED. A core reset stops a run only when the
+write of RUN 0 to 1 that started it comes before the reset in the order of
+*Arbroath-EVL interface*, section 8.2, which takes a write that begins by
+the third rising edge of ``clk`` after ``rst_n`` rises as written before
+the reset. Such a reset reads ``17'h00004`` also before any word has shown
+the run. A write of RUN 1 while RUN is 1 starts no run, so a core reset
+after it and after DONE reads ``17'h00000``. A write of RUN 0 to 1 after a
+core reset, with no write of 0 between, starts no run either, so a reset
+that ends before such a write, and stopped no run itself, reads
+``17'h00000``. The testbench run bist checks the pass and abort words
+through the TAP, with these cases: core resets 0 to 60 ``clk`` cycles after
+a write of RUN 0 to 1, each from ABORTED clear after the first; resets
+after RUN written 1 again over a finished run; and resets released 204 down
+to 3 ``clk`` cycles before a write of RUN 0 to 1, which read ``17'h00000``,
+and 1 cycle before, which reads ``17'h00004``. The run bist_fault plants a
+bridge in buffer region 1, which reads ``17'h00011`` under the checkerboard
+and ``17'h00003`` under the solid background.
 
 4 Scan
 ======
