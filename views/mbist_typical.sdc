@@ -50,28 +50,28 @@ set_load 10 [all_outputs]
 # ==============================================================================
 
 # Streams
-set_input_delay -clock clk -max 814.245 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
-set_input_delay -clock clk -min 248.770 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
-set_output_delay -clock clk -max 185.755 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
-set_output_delay -clock clk -min -248.770 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
+set_input_delay -clock clk -max 830.004 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
+set_input_delay -clock clk -min 261.437 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
+set_output_delay -clock clk -max 169.996 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
+set_output_delay -clock clk -min -261.437 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
 
 # The scan pins are idle in this mode and get the stream budgets
-set_input_delay -clock clk -max 814.245 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 248.770 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 185.755 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -248.770 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 830.004 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 261.437 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 169.996 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -261.437 [get_ports {scan_out[*]}]
 
 # ==============================================================================
 # TAP interface
 # ==============================================================================
 
 # The upstream TAP launches TDI and TMS on the falling edge of tck
-set_input_delay -clock tck -clock_fall -max 16067.836 [get_ports {jtag_tdi jtag_tms}]
-set_input_delay -clock tck -clock_fall -min 58.221 [get_ports {jtag_tdi jtag_tms}]
+set_input_delay -clock tck -clock_fall -max 16060.549 [get_ports {jtag_tdi jtag_tms}]
+set_input_delay -clock tck -clock_fall -min 51.791 [get_ports {jtag_tdi jtag_tms}]
 
 # jtag_tdo leaves on the falling edge and is captured on the next rising edge
-set_output_delay -clock tck -max 15933.641 [get_ports jtag_tdo]
-set_output_delay -clock tck -min -56.933 [get_ports jtag_tdo]
+set_output_delay -clock tck -max 15941.045 [get_ports jtag_tdo]
+set_output_delay -clock tck -min -50.239 [get_ports jtag_tdo]
 
 # ==============================================================================
 # Crossings and asynchronous inputs

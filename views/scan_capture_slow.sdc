@@ -49,28 +49,28 @@ set_load 10 [all_outputs]
 # ==============================================================================
 
 # Scan pins
-set_input_delay -clock clk -max 4376.308 [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay -clock clk -min 325.580 [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay -clock clk -max 3623.692 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -325.580 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 4395.494 [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay -clock clk -min 344.218 [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay -clock clk -max 3604.506 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -344.218 [get_ports {scan_out[*]}]
 
 # The streams are idle in test and keep their functional budgets
-set_input_delay -clock clk -max 906.308 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
-set_input_delay -clock clk -min 325.580 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
-set_output_delay -clock clk -max 93.692 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
-set_output_delay -clock clk -min -325.580 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
+set_input_delay -clock clk -max 925.494 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
+set_input_delay -clock clk -min 344.218 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
+set_output_delay -clock clk -max 74.506 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
+set_output_delay -clock clk -min -344.218 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
 
 # ==============================================================================
 # TAP interface
 # ==============================================================================
 
 # The upstream TAP launches TDI and TMS on the falling edge of tck
-set_input_delay -clock tck -clock_fall -max 16093.627 [get_ports {jtag_tdi jtag_tms}]
-set_input_delay -clock tck -clock_fall -min 80.209 [get_ports {jtag_tdi jtag_tms}]
+set_input_delay -clock tck -clock_fall -max 16084.363 [get_ports {jtag_tdi jtag_tms}]
+set_input_delay -clock tck -clock_fall -min 72.119 [get_ports {jtag_tdi jtag_tms}]
 
 # jtag_tdo leaves on the falling edge and is captured on the next rising edge
-set_output_delay -clock tck -max 15909.527 [get_ports jtag_tdo]
-set_output_delay -clock tck -min -77.071 [get_ports jtag_tdo]
+set_output_delay -clock tck -max 15919.620 [get_ports jtag_tdo]
+set_output_delay -clock tck -min -68.159 [get_ports jtag_tdo]
 
 # ==============================================================================
 # Crossings and asynchronous inputs

@@ -48,28 +48,28 @@ set_load 10 [all_outputs]
 # ==============================================================================
 
 # Scan pins
-set_input_delay -clock clk -max 4232.422 [get_ports {scan_mode scan_in[*]}]
-set_input_delay -clock clk -min 203.056 [get_ports {scan_mode scan_in[*]}]
-set_output_delay -clock clk -max 3767.578 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -203.056 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 4244.513 [get_ports {scan_mode scan_in[*]}]
+set_input_delay -clock clk -min 213.840 [get_ports {scan_mode scan_in[*]}]
+set_output_delay -clock clk -max 3755.487 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -213.840 [get_ports {scan_out[*]}]
 
 # The streams are idle in test and keep their functional budgets
-set_input_delay -clock clk -max 762.422 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
-set_input_delay -clock clk -min 203.056 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
-set_output_delay -clock clk -max 237.578 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
-set_output_delay -clock clk -min -203.056 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
+set_input_delay -clock clk -max 774.513 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
+set_input_delay -clock clk -min 213.840 [get_ports {m_axis_out_tready m_axis_sts_tready s_axis_lit_tlast s_axis_lit_tvalid s_axis_seq_tlast s_axis_seq_tvalid s_axis_lit_tdata[*] s_axis_lit_tkeep[*] s_axis_seq_tdata[*]}]
+set_output_delay -clock clk -max 225.487 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
+set_output_delay -clock clk -min -213.840 [get_ports {m_axis_out_tlast m_axis_out_tvalid m_axis_sts_tlast m_axis_sts_tvalid s_axis_lit_tready s_axis_seq_tready m_axis_out_tdata[*] m_axis_out_tkeep[*] m_axis_sts_tdata[*]}]
 
 # ==============================================================================
 # TAP interface
 # ==============================================================================
 
 # The upstream TAP launches TDI and TMS on the falling edge of tck
-set_input_delay -clock tck -clock_fall -max 16053.775 [get_ports {jtag_tdi jtag_tms}]
-set_input_delay -clock tck -clock_fall -min 46.135 [get_ports {jtag_tdi jtag_tms}]
+set_input_delay -clock tck -clock_fall -max 16047.344 [get_ports {jtag_tdi jtag_tms}]
+set_input_delay -clock tck -clock_fall -min 40.609 [get_ports {jtag_tdi jtag_tms}]
 
 # jtag_tdo leaves on the falling edge and is captured on the next rising edge
-set_output_delay -clock tck -max 15947.243 [get_ports jtag_tdo]
-set_output_delay -clock tck -min -45.300 [get_ports jtag_tdo]
+set_output_delay -clock tck -max 15953.522 [get_ports jtag_tdo]
+set_output_delay -clock tck -min -39.886 [get_ports jtag_tdo]
 
 # ==============================================================================
 # Crossings and asynchronous inputs
