@@ -188,20 +188,24 @@ C5    2 to 4.10, 7 and    Serious: m_axis_out_tready now reaches the  9.2 says t
                           integration notes mixed the two outlines
 C6    3, 5.1, 5.3 and 6   Serious: a TAP reset with jtag_tck stopped  The toggle synchronizer clears              Crossing bench:
       with the            left the tck side's toggle synchronizer at  asynchronously with jtag_trst_n (evl_sync   stopped-tck TAP resets
-      interface, repairs  a stale 1 while the core side reloaded the  ASYNC_RESET). run_pending is set only by a  at 22 phases, and the
-      of release 1.1      word, so the first tck edge read a          write that changes RUN from 0 to 1, so a    planted fault of the
-                          changing word. Serious: after a finished    core reset after RUN written 1 again over   synchronous reset; R35.
-                          run, a write of RUN 1 while RUN was 1 left  a finished run reads 17'h00000, and one     The run_pending case:
-                          the TAP's run_pending set, and a core       before any word has shown a run that the    the bench run bist,
-                          reset then read ABORTED (17'h00004) with    write started still reads ABORTED. The      which reads 17'h00004
-                          no run in progress. Serious: the testbench  testbench's bounds are kept, since no       after such a reset on
-                          holds reports to release 1.1's tighter      check may be weakened, and the gap stays    the RTL before the
-                          bounds, so a block with an FSE-compressed   open. Interface 6, 7.2 and 8.2, plan 5.1    repair; R39. The bench
-                          tree of h = 255 and short packets fails it  and 5.3, test 2.2 and 2.4 and the           bounds: none (open)
-                          while meeting interface 5.4. Minor: a TMS   integration notes state the minor cases
-                          reset leaves ABORTED, unlike jtag_trst_n;   exactly
-                          a TAP reset that spans the core reset's
-                          release does not count as the write of 0;
+      interface, repairs  a stale 1 while the core side reloaded the  ASYNC_RESET). The core side decides         at 22 phases, and the
+      of release 1.1      word, so the first tck edge read a          whether a core reset stopped a run, from    planted fault of the
+                          changing word. Serious: the TAP side set    its state in the last settled cycle before  synchronous reset; R35.
+                          ABORTED at the first word after a core      the reset and the writes that it orders     The stopped-run cases:
+                          reset from its own record of a write of     before the reset (interface 8.2), and       the bench run bist,
+                          RUN 1, so the reset read ABORTED            marks the first word after the reset, from  which fails on the RTL
+                          (17'h00004) with no run in progress: after  which alone the TAP sets ABORTED. A core    before each repair; R41.
+                          a write of RUN 1 while RUN was 1 over a     reset after RUN written 1 again over a      The bench bounds: none
+                          finished run, and after a write of RUN 0    finished run, or one that ends before a     (open)
+                          to 1 that came soon after the reset and     write of RUN 0 to 1, reads 17'h00000, and
+                          started no run. Serious: the testbench      one after a write that started a run reads
+                          holds reports to release 1.1's tighter      ABORTED also before any word has shown the
+                          bounds, so a block with an FSE-compressed   run. The testbench's bounds are kept,
+                          tree of h = 255 and short packets fails it  since no check may be weakened, and the
+                          while meeting interface 5.4. Minor: a TMS   gap stays open. Interface 6, 7.2 and 8.2,
+                          reset leaves ABORTED, unlike jtag_trst_n;   plan 5.1 and 5.3, test 2.2, 2.4 and 3.3
+                          a TAP reset that spans the core reset's     and the integration notes state the minor
+                          release does not count as the write of 0;   cases exactly
                           RUN holds starts from the sixth clk edge,
                           not the fourth, with the crossing's delay;
                           the ENABLE count restarts, and counts

@@ -24,14 +24,13 @@ regions, two ``fakeram7_256x32`` code tables, two ``fakeram7_256x32``
 symbol lists and three ``fakeram7_64x21`` FSE tables.
 
 Figures that come from a run name it. The tables of section 12, which a
-script writes from the views, come from run R39, the repairs after release
-1.1 and the repair of ``run_pending`` on the outline of section 2, which
-R36 first laid out. Figures that name run R32, the first full pass of
-release 1.1 (five RTL cuts, the kit's xp cells), are of that release's
-outline of 134.46 by 213.84 um, and R39 did not measure them again.
-Figures that name an earlier run describe the outline of 143.91 by
-228.96 um of releases 1.0 and 1.0.1, and neither R32 nor R39 measured
-them again.
+script writes from the views, come from run R41, the repairs after release
+1.1 and of the BIST stop decision on the outline of section 2, which R36
+first laid out. Figures that name run R32, the first full pass of release
+1.1 (five RTL cuts, the kit's xp cells), are of that release's outline of
+134.46 by 213.84 um, and R41 did not measure them again. Figures that name
+an earlier run describe the outline of 143.91 by 228.96 um of releases 1.0
+and 1.0.1, and neither R32 nor R41 measured them again.
 
 2 Outline
 =========
@@ -165,8 +164,8 @@ pin to the registers, and the mean arrival at the registers, are given for
 both corners in section 12. After the clock tree of run R32, on placement
 parasitics (``make cts-report``), the 814 stream port registers sit at
 most 57.9 ps from the mean arrival at SS and 51.7 ps at FF, the worst at
-``u_ingress.u_lit_skid.ready_q``. On the routed design of R39, sign-off
-measures 28.7 ps of skew at the port registers. The port budgets of the mode SDCs
+``u_ingress.u_lit_skid.ready_q``. On the routed design of R41, sign-off
+measures 27.6 ps of skew at the port registers. The port budgets of the mode SDCs
 count from the mean arrival, and sign-off times every port register on the
 routed design against them. A top that clocks its own registers on these
 interfaces at the block's clock pin arrival plus that mean sees the block's
@@ -454,7 +453,7 @@ give a slower edge than a ``BUFx2`` on these nets reads the inputs'
 setup a little better than they are.
 
 Section 12 gives each port's slack on the models beside sign-off's flat
-run. In run R39 inputs read up to 6.3 ps better on a model than flat at
+run. In run R41 inputs read up to 5.3 ps better on a model than flat at
 SS and up to 2.4 ps at FF. Most of this is the clock pin's ``BUFx2`` in
 sign-off's flat run, whose 5% derates spread the late arrival, from which
 the budgets count, and the early capture apart (about 4.5 ps at SS in run
@@ -464,9 +463,9 @@ R37, more the larger the input's net inside the block. ``jtag_tdo`` reads
 a few ps worse for setup and better for hold at SS, because that
 ``BUFx2`` delays the rising edge of ``jtag_tck``, from which the budget
 counts, more than the falling edge that launches TDO. At the top, the
-top's own tree sets both spreads. In run R39 the inputs of
+top's own tree sets both spreads. In run R41 the inputs of
 ``s_axis_seq_*`` read worse for hold on a model than flat instead, by up to
-6.9 ps at SS and 10.2 ps at FF.
+12.0 ps at SS and 8.4 ps at FF.
 
 The views check fails on a missing or unrelated pin, on a port with no
 arc, on a port whose model slack misses its budget, and on a port whose
@@ -496,5 +495,5 @@ so the macros must be merged in by name at the top. The power of one block
 at the workload's activity is given in *Arbroath-EVL IR drop report*,
 section 4 (sign-off's figure, an estimate for the same reason), and four
 instances draw four times that. The cell counts of
-the specification are estimates, and the block holds 92,919 standard cells
-without taps, fill and decap in run R39 (95,086 in run R29).
+the specification are estimates, and the block holds 93,371 standard cells
+without taps, fill and decap in run R41 (95,086 in run R29).

@@ -61,7 +61,7 @@ with the DEF of the run's final database (``IR_DEF``). The generator takes
 the DEF only from the sign-off folder or from beside the database whose
 hash the run recorded, and stops on a missing file, an empty file or a line
 that it cannot parse. The tables and maps below give the figures of run
-R39, on the outline of 134.784 by 214.38 um.
+R41, on the outline of 134.784 by 214.38 um.
 
 4 Power
 =======
@@ -90,7 +90,7 @@ The drop of each rail over the outline is shown in the two maps below.
    :start-after: .. part maps
    :end-before: .. end maps
 
-In run R39 both rails meet the limit, VSS with the smaller margin (1.5 mV
+In run R41 both rails meet the limit, VSS with the smaller margin (1.5 mV
 left at 1.25 times the power, against 2.4 mV in R29). Both are worst at
 the FSE table macros on the east edge, where the three tables draw their
 power from a strip 5.5 um wide. The nearest VSS pad column stands 35.3 um
@@ -105,7 +105,7 @@ move the margin to VDD.
    :start-after: .. part worst
    :end-before: .. end worst
 
-In run R39 the worst cells of VDD stand by a clock buffer of the macros
+In run R41 the worst cells of VDD stand by a clock buffer of the macros
 (``macro_clock_buffer_6``) at the north edge of the hub, and those of VSS
 at the row ends beside the FSE tables. Tap and filler cells are listed with the others, because their
 terminals sit on the same rails.
@@ -126,10 +126,10 @@ pins into one terminal.
    :start-after: .. part levels
    :end-before: .. end levels
 
-In run R39 M5 and M6 are the largest levels at the worst VDD macro, and M6
+In run R41 M5 and M6 are the largest levels at the worst VDD macro, and M6
 and the M1 and M2 rails at the worst VSS macro. At the worst VSS cell the
-via stack from M5 to M2 and the M1 and M2 rails take about two thirds of
-the drop. At the worst VDD cell, at the north edge, they take about two
+via stack from M5 to M2 and the M1 and M2 rails take about three quarters
+of the drop. At the worst VDD cell, at the north edge, they take about two
 fifths, and the pad, the M8 and M9 mesh and the M7 straps take most of the
 rest.
 

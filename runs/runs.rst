@@ -83,6 +83,8 @@ R36   Repairs on the new outline, routed  GDS        +4.7     0        +3.1     
 R37   run_pending repair, routed          GDS        +27.1    0        +6.9      0         0    9,965.2
 R38   Clean pass of ffbffb0, stopped      detailed   \-       \-       \-        \-        \-   \-
 R39   Clean pass of 997a5f1, routed       GDS        +27.1    0        +6.9      0         0    9,965.2
+R40   Stop decision repair, routed        GDS        +1.4     0        +4.0      0         0    10,014.0
+R41   Clean pass of eacbc71, routed       GDS        +1.4     0        +4.0      0         0    10,014.0
 ====  ==================================  =========  =======  =======  ========  ========  ===  =========
 
 R21 was first started at commit 8eabe5f and stopped during synthesis,
@@ -103,8 +105,11 @@ R37 laid out the repair of ``run_pending``, and its views check failed on
 the timing models' input constraints; R38 was stopped in its detailed
 route once that was known (``r37_run_pending_layout.rst``). R39, a clean
 pass of 997a5f1, repeated R37's layout exactly and signed it off
-(``r39_clean_pass.rst``). The routed rows of R37 and R39 give sign-off's
-worst.
+(``r39_clean_pass.rst``). R40 laid out the core-side stop decision that
+replaces ``run_pending`` (``r40_stop_decision_layout.rst``), and R41, a
+clean pass of eacbc71 with R40's views, repeated R40's layout exactly and
+signed it off (``r41_clean_pass.rst``). The routed rows of R37 and R39 to
+R41 give sign-off's worst.
 
 Each run that decided something has a record in this folder
 (``rNN_*.rst``).

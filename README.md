@@ -12,37 +12,41 @@ C- memory BIST on every SRAM and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of R39, drawn by `make image-final`.
+The picture is the routed design of R41, drawn by `make image-final`.
 
-**The repairs after release 1.1, with the repair of `run_pending`, are
-signed off at commit 997a5f1 by R39, one `make signoff NUM_CORES=12` from a
-clean checkout with an empty build folder.** Six RTL repairs of release
-1.1, each with a test that fails on the RTL before it, change the ingress
-(a packet start held by ENABLE 0 alone for 4,096 cycles sets ENABLE, and
+**The repairs after release 1.1, with the BIST stop decision, are signed
+off at commit eacbc71 by R41, one `make signoff NUM_CORES=12` from a clean
+checkout with an empty build folder.** Six RTL repairs of release 1.1,
+each with a test that fails on the RTL before it, change the ingress (a
+packet start held by ENABLE 0 alone for 4,096 cycles sets ENABLE, and
 reason 7 checks the decoded block size), the table checks on tables cut by
 `tlast`, and the BIST crossings (CHECKERBOARD qualified by RUN, the status
 handshake held across a core reset and reset with the TAP, its TAP side
 cleared without a clock). Two constraint repairs follow: the capture mode
 times `scan_en` into the scan enables, and the mode SDCs are delivered with
-plain port delays at SS, TT and FF. The seventh RTL repair (7ac8fe5) sets
-`run_pending` in `evl_tap_status` only on a write that changes RUN from 0
-to 1, so a core reset after RUN was written 1 again over a finished run
-reads MBIST_STATUS `17'h00000`, and the testbench's run bist fails on
-ca18a36 (design review C6). The timing models' input constraints are
-measured with the top's `BUFx2` on each input since 997a5f1, after R37's
-views check found the models up to 10.2 ps better than the flat run.
-R39 ended `SIGNOFF PASS arbroath_evl: 30 passed` with `rebuilt` 21 of 21
-and 8 of 8 own checks, and `make signoff` exited 0
-(`runs/r39_clean_pass.rst`). Its layout repeats R37's
-(`runs/r37_run_pending_layout.rst`) exactly, on the core of 132.624 by
-212.22 um that R36 first laid out, and misses the utilization window that
-the project set: 55.33% against 55.5% to 56% (open items). `signoff run
---release` was not run on R39's build, and no release is named for
-997a5f1.
+plain port delays at SS, TT and FF. Two more RTL repairs settle when a core
+reset reads ABORTED (design review C6). Since 2a4408e the core side of the
+BIST status crossing decides whether a core reset stopped a run, from its
+state before the reset and the MBIST_CTRL writes that it orders before the
+reset (interface, section 8.2), and marks the first status word after the
+reset. The TAP side sets ABORTED from that mark alone. A core reset after
+RUN was written 1 again over a finished run, or one that ends before a
+write of RUN 0 to 1, reads MBIST_STATUS `17'h00000`, and one after a write
+that started a run reads `17'h00004`. The testbench's run bist fails on
+ca18a36 and on e2c1561, before each of the two repairs. The timing models'
+input constraints are measured with the top's `BUFx2` on each input since
+997a5f1. R41 ended `SIGNOFF PASS arbroath_evl: 30 passed` with `rebuilt`
+21 of 21 and 8 of 8 own checks, and `make signoff` ended with no error
+(`runs/r41_clean_pass.rst`). Its layout repeats R40's
+(`runs/r40_stop_decision_layout.rst`) exactly, on the core of 132.624 by
+212.22 um that R36 first laid out, at 55.60% utilization, inside the
+window that the project set. `signoff run --release` was not run on R41's
+build, and no release is named for eacbc71.
 
-R36 signed off the repairs of release 1.1 alone at 1b84ac1
-(`runs/r36_repairs_outline.rst`), with its stages before the ECO stage at
-b9c951c and its ECO stage at 4807bdf, in one build folder.
+R39 signed off the earlier `run_pending` repair at 997a5f1
+(`runs/r39_clean_pass.rst`), and R36 the repairs of release 1.1 alone at
+1b84ac1 (`runs/r36_repairs_outline.rst`), with its stages before the ECO
+stage at b9c951c and its ECO stage at 4807bdf, in one build folder.
 
 **Release 1.1 is commit b9935a4, signed off by R33.** It takes the cell
 area from 12,208.6 um2 to 9,986.1 um2 (-18.2%, goal 10,377) with five RTL
@@ -110,36 +114,36 @@ figure measured, with the run that measured it. Runs are recorded in
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off cell area, release 1.1 | 10,377 um2 (15% under R30's 12,208.6) | 9,965.2 um2, 92,919 cells (release 1.1: 9,986.1 um2) | R39 | met |
-| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,368 cycles | R39 | met |
-| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within release 1.1's bounds, which are tighter than the interface's (open items); the bench fails 2 of its 16 items on b9935a4 (the repairs of release 1.1) and its run bist on ca18a36 (`run_pending`) | R39 | met |
-| Line and branch coverage | 90% | 96.1% of lines, 93.9% of branches | R39 | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20, survivors listed in `runs/r39_clean_pass.rst` | R39 | met |
-| Sign-off's comparison of the final netlist with the RTL | every register matched | 7 of 7 items passed | R39 | met; gave two verdicts on R25's netlist (open items) |
-| Setup slack, four modes, SS and FF, routed | 0 or better | +27.1 ps at SS (func, mbist), +235.9 ps at FF; scan modes +3.77 ns at SS, which bounds `scan_en` into the scan enables in the capture mode (+5,390.5 ps measured apart in R35) | R39 | met |
-| Hold slack, four modes, SS and FF, routed | 0 or better | +14.4 ps at SS (`scan_in[2]`), +6.9 ps at FF (a chain link in `u_fse_build`), which also bound `scan_en` in the capture mode (+64.9 ps at SS measured apart in R35; paths at the SRAMs are estimates, typical-only SRAM views) | R39 | met, with 6.9 ps of margin (release 1.1: +6.2 ps) |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over (electrical 25 of 25) | R39 | met |
-| Clock-domain crossings | every crossing listed | 13 of 13 items, with CHECKERBOARD qualified by RUN and a second reset synchronizer for `jtag_trst_n`; the crossing bench passes and catches its three planted faults | R39 | met |
-| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R39 | met |
-| Utilization, cells over core less macros, final | 56%, no lower than 55.5% | 55.33% (10,057.5 um2 with taps; sign-off's figure 71.15%); R36 55.76% on the same core; release 1.1: 55.88% | R39 | missed: 0.17 points under the window (open items) |
-| Outline | 1.6:1, taller than wide, the same pin edges | core 132.624 x 212.22 um, die 134.784 x 214.38 um (28,895.0 um2, goal 33,000) | R39 | met |
-| SLVT share of cells | at most 35% | 1.05% | R39 | met |
-| Hold buffers | under 8% of cell area | 1,841 buffers (1,741 `HB1xp67`), 1.08% | R39 | met |
-| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.31% on VDD and 2.22% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.64% and 2.78% at 1.25 times | R39 | met, VSS with 1.5 mV left at 1.25 times |
-| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R39 | met |
-| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 453 to 454, 36 lockups, longest link 29.4 um | R39 | met |
-| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R39 | met |
-| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R39 | met |
-| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R39 | met |
-| Hand-off views read back at a top | port slacks of the models beside the flat run, and the mode SDCs' port delays equal to sign-off's | VIEWS PASS; models minus flat at SS: inputs -6.9 to +6.3 ps, outputs -3.6 to +3.1 ps; at FF inputs -10.2 to +2.4 ps, outputs -0.2 to +0.2 ps; every SDC delay equal to sign-off's (R37, before 997a5f1: VIEWS FAIL, input setup up to +10.2 ps) | R39 | met |
-| Committed views equal to the built ones | `rebuilt` passes | 21 of 21 in the sign-off run of `make signoff` at 997a5f1, whose `views/` are R37's, rebuilt by the models' generator of 997a5f1 | R39 | met |
+| Sign-off cell area, release 1.1 | 10,377 um2 (15% under R30's 12,208.6) | 10,014.0 um2, 93,371 cells (release 1.1: 9,986.1 um2) | R41 | met |
+| Block interval, workload of 2,048 literals and 1,024 sequences | 3,600 cycles | 3,368 cycles | R41 | met |
+| Testbench runs on the RTL | all pass | 16 of 16 bench items, every block report within release 1.1's bounds, which are tighter than the interface's (open items); the bench fails 2 of its 16 items on b9935a4 (the repairs of release 1.1), and its run bist on ca18a36 and on e2c1561 (the two repairs of the stop decision) | R41 | met |
+| Line and branch coverage | 90% | 96.1% of lines, 93.9% of branches | R41 | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20, survivors listed in `runs/r40_stop_decision_layout.rst` | R41 | met |
+| Sign-off's comparison of the final netlist with the RTL | every register matched | 7 of 7 items passed | R41 | met; gave two verdicts on R25's netlist (open items) |
+| Setup slack, four modes, SS and FF, routed | 0 or better | +1.4 ps at SS (func, mbist, `u_drain.step2[32]` to the output register `m_axis_out_tdata[197]`), +291.2 ps at FF; scan modes +3.75 ns at SS, which bounds `scan_en` into the scan enables in the capture mode (+5,390.5 ps measured apart in R35) | R41 | met, with 1.4 ps of margin (R39: +27.1 ps) |
+| Hold slack, four modes, SS and FF, routed | 0 or better | +4.8 ps at SS and +4.0 ps at FF, both at `scan_in[7]` into `u_drain.u_output.m_axis_out_tdata[60]/SI`, which also bound `scan_en` in the capture mode (+64.9 ps at SS measured apart in R35; paths at the SRAMs are estimates, typical-only SRAM views) | R41 | met, with 4.0 ps of margin (R39: +6.9 ps, release 1.1: +6.2 ps) |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | none over (electrical 25 of 25) | R41 | met |
+| Clock-domain crossings | every crossing listed | 13 of 13 items, with CHECKERBOARD qualified by RUN and a second reset synchronizer for `jtag_trst_n`; the crossing bench passes and catches its three planted faults | R41 | met |
+| Setup and hold at every SRAM input, SS and FF, routed | +5 ps or better, hold repaired at FF | `make check-macro-pins` passes at SS and FF | R41 | met |
+| Utilization, cells over core less macros, final | 56%, no lower than 55.5% | 55.60% (10,106.3 um2 with taps; sign-off's figure 71.33%); R39 55.33% and R36 55.76% on the same core; release 1.1: 55.88% | R41 | met, 0.10 points over the window's floor |
+| Outline | 1.6:1, taller than wide, the same pin edges | core 132.624 x 212.22 um, die 134.784 x 214.38 um (28,895.0 um2, goal 33,000) | R41 | met |
+| SLVT share of cells | at most 35% | 1.06% | R41 | met |
+| Hold buffers | under 8% of cell area | 1,885 buffers (1,762 `HB1xp67`), 1.11% | R41 | met |
+| Static IR drop per rail | 2.4% at workload power, 3% at 1.25 times | 1.31% on VDD and 2.23% on VSS, worst at FSE table 1 (estimate, typical SRAM views); 1.64% and 2.79% at 1.25 times | R41 | met, VSS with 1.5 mV left at 1.25 times |
+| Router violations, DRC, LVS | none | routing 6 of 6, DRC and LVS pass | R41 | met |
+| Scan chains: 24, lengths within 2%, 30 um spacing, lockups | met | 24 of 453 to 454, 41 lockups, longest link 29.4 um | R41 | met |
+| Scan shift through every chain of the final netlist | pass | pass, 24 chains | R41 | met |
+| Memory BIST on the routed netlist | pass on every macro (10 at two lanes) | gate-level runs 24 of 24 at SS and FF, BIST on all 10 macros | R41 | met |
+| Four-state check of control outputs after reset | none unknown | pass, 401 samples | R41 | met |
+| Hand-off views read back at a top | port slacks of the models beside the flat run, and the mode SDCs' port delays equal to sign-off's | VIEWS PASS; models minus flat at SS: inputs -12.0 to +5.3 ps, outputs -3.1 to +2.7 ps; at FF inputs -8.4 to +2.4 ps, outputs -0.2 to +0.1 ps; every SDC delay equal to sign-off's (R37, before 997a5f1: VIEWS FAIL, input setup up to +10.2 ps) | R41 | met |
+| Committed views equal to the built ones | `rebuilt` passes | 21 of 21 in the sign-off run of `make signoff` at eacbc71, whose `views/` are R40's | R41 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
-| Zone density, every zone of the plan, final database | 65% | 63.8% at most (east strip), 63.4% in the hub middle | R39 | met, with 1.2 points of margin |
-| Continuous integration wall time | 20 min | 16 min 16 s at f09d02c (the code of 997a5f1, 10 of 10 passed, the flow to placement 13 min 56 s) beside R39's sign-off run; 21 min 8 s at commit 007a8dc on a quiet machine (9 of 9 passed, the flow to placement 17 min 35 s); 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc; 19 min 30 s at ad87c09 (10 of 10 passed, with the crossing bench) beside R35's detailed route; 15 min 53 s at 1cf257d on a quiet machine (10 of 10 passed, the flow to placement 13 min 42 s); 15 min 57 s at 6808ed4 on a quiet machine (10 of 10 passed, the flow to placement 13 min 40 s) | CI of f09d02c, 6808ed4, 1cf257d, ad87c09, 007a8dc, 16e8ca4, 0a79e3f and b233cdc | met in the last four runs |
+| Zone density, every zone of the plan, final database | 65% | 64.2% at most (east strip), 63.2% in the hub middle | R41 | met, with 0.8 points of margin |
+| Continuous integration wall time | 20 min | 17 min 24 s at eacbc71 (10 of 10 passed, the flow to placement 14 min 23 s) beside R41's views; 17 min 29 s at e6a9268 (the code of eacbc71, 10 of 10 passed) beside R40's placement; 16 min 16 s at f09d02c (the code of 997a5f1, 10 of 10 passed, the flow to placement 13 min 56 s) beside R39's sign-off run; 21 min 8 s at commit 007a8dc on a quiet machine (9 of 9 passed, the flow to placement 17 min 35 s); 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc; 19 min 30 s at ad87c09 (10 of 10 passed, with the crossing bench) beside R35's detailed route; 15 min 53 s at 1cf257d on a quiet machine (10 of 10 passed, the flow to placement 13 min 42 s); 15 min 57 s at 6808ed4 on a quiet machine (10 of 10 passed, the flow to placement 13 min 40 s) | CI of eacbc71, e6a9268, f09d02c, 6808ed4, 1cf257d, ad87c09, 007a8dc, 16e8ca4, 0a79e3f and b233cdc | met in the last six runs |
 
-The R39 figures come from the sign-off run of `make signoff` at 997a5f1
-on R39's build, with `--record` (`runs/signoff.csv`), and its own checks
-(`runs/r39_clean_pass.rst`). Release 1.1's figures are those of R32
+The R41 figures come from the sign-off run of `make signoff` at eacbc71
+on R41's build, with `--record` (`runs/signoff.csv`), and its own checks
+(`runs/r41_clean_pass.rst`). Release 1.1's figures are those of R32
 (`runs/r32_area_pass.rst`), which R33 repeated, and release 1.0.1's are
 in `runs/r31_release_pass.rst`.
 
@@ -151,8 +155,8 @@ runs in continuous integration from here on, and an RTL change from now on
 names in its commit the report, review finding or failing test that calls
 for it. Release 1.1 lifts the freeze for changes that save area, each
 named by its row of the area budget (plan, section 4.11). The repairs after
-release 1.1 each come with a test that fails on b9935a4, and the repair
-of `run_pending` with one that fails on ca18a36.
+release 1.1 each come with a test that fails on b9935a4, and the two
+repairs of the stop decision with tests that fail on ca18a36 and e2c1561.
 
 | Commit | RTL change | Reason |
 |---|---|---|
@@ -168,6 +172,7 @@ of `run_pending` with one that fails on ca18a36.
 | 9a3aaf9 | CHECKERBOARD crosses as data qualified by RUN, and the core side of the BIST status handshake is reset by `jtag_trst_n` through a second `evl_reset_sync` | RUN and CHECKERBOARD through separate synchronizers; a core reset reloaded the status word while the TAP could capture it |
 | fa933ee | the TAP side's toggle synchronizer clears asynchronously with `jtag_trst_n` | a TAP reset with `jtag_tck` stopped let a stale toggle capture a changing word (design review C6) |
 | 7ac8fe5 | `evl_tap_status` sets `run_pending` only on a write that changes RUN from 0 to 1 | after a finished run, a write of RUN 1 while RUN was 1 made a later core reset read ABORTED with no run in progress (design review C6); the bench run bist fails on ca18a36 |
+| 2a4408e | `evl_mbist_link` decides whether a core reset stopped a run and marks the first status word after it; `evl_tap_status` sets ABORTED from that mark alone, and `run_pending` goes | a core reset that ended shortly before a write of RUN 0 to 1 read ABORTED with no run stopped or started (design review C6); the bench run bist fails on e2c1561 |
 
 ## Tools
 
@@ -208,7 +213,7 @@ make from committed files.
 No ECO or metal-change script or patch of an earlier layout is kept apart
 from the flow: the last repair of the routed design is the ECO stage of
 `make eco` (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`),
-which runs in every full pass and ran in R39 at 997a5f1.
+which runs in every full pass and ran in R41 at eacbc71.
 
 ## Contents
 
@@ -227,13 +232,13 @@ which runs in every full pass and ran in R39 at 997a5f1.
 
 ## Open items
 
-- Utilization of R39 is 55.33%, under the window of 55.5% to 56% that the
-  project set for the outline (the specification's target is 56%). The
-  outline was sized by `make outline` from R35's growth from synthesis,
-  with 0.5% allowed for a larger spread; the repaired design's layout ended
-  with 78 um2 less cell area than R36's on the same core (1,841 hold buffers
-  against 1,969, 92,919 cells against 93,785). A smaller core needs a new
-  outline, lattice check and full run, which were not made.
+- Utilization of R41 is 55.60%, 0.10 points over the floor of the window
+  of 55.5% to 56% that the project set for the outline (the
+  specification's target is 56%). It moves with the repair and hold
+  buffers of each layout: R39 ended at 55.33% on the same core, under the
+  window, with 48.8 um2 less cell area. The outline was sized by `make
+  outline` from R35's growth from synthesis, with 0.5% allowed for a
+  larger spread.
 - The testbench holds block reports to release 1.1's figures (200 cycles
   for REJECT, OVERFLOW and a malformed weight description, no `t` term,
   the re-read cycles after a refused output beat counted), which are
@@ -241,21 +246,27 @@ which runs in every full pass and ran in R39 at 997a5f1.
   A block with an FSE-compressed tree of `h` = 255 and short packets would
   fail the bench while meeting the interface; no vector of that shape
   exists. The bench's checks were not loosened.
-- Hold margin in R39 is +6.9 ps at FF, at a chain link from
-  `u_fse_build.of_running[29][5]` to `of_running[26][5]/SI`, and +14.4 ps
-  at SS at `scan_in[2]` (R36: +3.1 ps at SS at `scan_in[20]`).
+- Hold margin in R41 is +4.0 ps at FF and +4.8 ps at SS, both at
+  `scan_in[7]` into the scan input of the output register
+  `u_drain.u_output.m_axis_out_tdata[60]` (R39: +6.9 ps at FF at a chain
+  link in `u_fse_build`; R36: +3.1 ps at SS at `scan_in[20]`).
 - Two detailed routes of this design side by side exceed the machine's
   48 GB: R34's ECO route was killed at 27 GB beside R35's.
 - Rows 7 and 8 of the area budget (clock-tree leaves, clock gates) were
   not taken, since rows 1 to 6 met the goal.
-- Some limits are met with thin margins (R39): hold +6.9 ps at FF, VSS
-  drop 2.22% against 2.4% (1.5 mV left at 1.25 times), and the longest
-  chain link 29.4 um against 30 um. Setup has +27.1 ps at SS and the east
-  strip is at 63.8% against 65%. Release 1.1 had thinner margins (R32,
-  R33). A lattice phase with a VSS column at the east edge would move drop
-  margin from VDD (1.31%) to VSS; it changes the views and was not tried.
-- Mutant 105 (the shared builder's `walk_valid` not cleared by `clear`)
-  survives the testbench, and the case was not analysed further.
+- Some limits are met with thin margins (R41): setup +1.4 ps at SS, at
+  the drain's output register `m_axis_out_tdata[197]` from
+  `u_drain.step2[32]`, which the ECO stage repaired from -14.7 ps by its
+  own measure; hold +4.0 ps at FF; VSS drop 2.23% against 2.4% (1.5 mV
+  left at 1.25 times); the longest chain link 29.4 um against 30 um; the
+  east strip at 64.2% against 65%; and utilization 0.10 points over the
+  window's floor. R39 had +27.1 ps of setup and +6.9 ps of hold on the
+  same outline and flow. A lattice phase with a VSS column at the east
+  edge would move drop margin from VDD (1.31%) to VSS; it changes the
+  views and was not tried.
+- Mutant 105 (the shared builder's `walk_valid` not cleared by `clear`,
+  numbered 106 in R36 to R39) survives the testbench, and the case was not
+  analysed further.
 - Sign-off's `rtl` check gave two verdicts on one netlist: on the
   netlist of R22x, R24 and R25 (one database) it passed in the full runs
   of R24 and R25, in R25's release run and in two runs of `--only rtl -j 1`
@@ -263,7 +274,7 @@ which runs in every full pass and ran in R39 at 997a5f1.
   in the two runs made beside a running flow (R22x's full run, R24's
   release run). The cause inside the command was not traced; patience does
   not explain it. It passed in R29, R30, R31, R31's release run, R32, R35,
-  R36, R37 and R39.
+  R36, R37, R39, R40 and R41.
 - The timing models' input constraints are single values, measured with
   a `BUFx2` driving each input (997a5f1). A top whose drivers give a
   slower edge on these inputs reads their setup a little better than it
@@ -279,10 +290,13 @@ which runs in every full pass and ran in R39 at 997a5f1.
   margin; in R35 one scan input (-1.9 ps) and a setup miss of -6.2 ps, to
   +4.0 ps; in R36 it found no miss and split one scan-enable net over the
   slew limit; in R37 and R39 it found no miss and buffered three nets over
-  the slew limit. In R36, R37 and R39 its first detailed-route session
-  stopped on DRT-1231 at a scan-enable pin, and the second, which takes
-  the stuck net's wires off first, routed clean.
-- CI time varies with the load: it took 16 min 16 s at f09d02c beside R39's sign-off run, 15 min 57 s at 6808ed4 and 15 min 53 s at 1cf257d on a quiet machine and 19 min 30 s at ad87c09 beside R35's detailed route, under the 20 min aimed at; earlier it took 21 min 8 s at 007a8dc on a quiet machine, 23 min 0 s at 16e8ca4
+  the slew limit; in R40 and R41 it repaired a setup miss of -14.7 ps at
+  two output registers of the drain to +1.4 ps, short of its 10 ps margin,
+  and split one net over the slew limit. In R36, R37 and R39 its first
+  detailed-route session stopped on DRT-1231 at a scan-enable pin, and the
+  second, which takes the stuck net's wires off first, routed clean; in
+  R40 and R41 the first session routed clean.
+- CI time varies with the load: it took 17 min 24 s at eacbc71 beside R41's views, 17 min 29 s at e6a9268 beside R40's placement, 16 min 16 s at f09d02c beside R39's sign-off run, 15 min 57 s at 6808ed4 and 15 min 53 s at 1cf257d on a quiet machine and 19 min 30 s at ad87c09 beside R35's detailed route, under the 20 min aimed at; earlier it took 21 min 8 s at 007a8dc on a quiet machine, 23 min 0 s at 16e8ca4
   beside a full flow run, 19 min 24 s at
   0a79e3f and 21 min 35 s at 4de2ec1, against the
   20 min aimed at, with other runs beside both; 23 min 8 s on a quiet
