@@ -139,7 +139,7 @@ figure measured, with the run that measured it. Runs are recorded in
 | Committed views equal to the built ones | `rebuilt` passes | 21 of 21 in the sign-off run of `make signoff` at eacbc71, whose `views/` are R40's | R41 | met |
 | Model frames through the zstd tool | all decompress | 49 blocks, 26 frames | model | met |
 | Zone density, every zone of the plan, final database | 65% | 64.2% at most (east strip), 63.2% in the hub middle | R41 | met, with 0.8 points of margin |
-| Continuous integration wall time | 20 min | 17 min 24 s at eacbc71 (10 of 10 passed, the flow to placement 14 min 23 s) beside R41's views; 17 min 29 s at e6a9268 (the code of eacbc71, 10 of 10 passed) beside R40's placement; 16 min 16 s at f09d02c (the code of 997a5f1, 10 of 10 passed, the flow to placement 13 min 56 s) beside R39's sign-off run; 21 min 8 s at commit 007a8dc on a quiet machine (9 of 9 passed, the flow to placement 17 min 35 s); 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc; 19 min 30 s at ad87c09 (10 of 10 passed, with the crossing bench) beside R35's detailed route; 15 min 53 s at 1cf257d on a quiet machine (10 of 10 passed, the flow to placement 13 min 42 s); 15 min 57 s at 6808ed4 on a quiet machine (10 of 10 passed, the flow to placement 13 min 40 s) | CI of eacbc71, e6a9268, f09d02c, 6808ed4, 1cf257d, ad87c09, 007a8dc, 16e8ca4, 0a79e3f and b233cdc | met in the last six runs |
+| Continuous integration wall time | 20 min | 16 min 59 s at ef8b55a on a quiet machine (the code of eacbc71, 10 of 10 passed, the flow to placement 14 min 31 s); 17 min 24 s at eacbc71 (10 of 10 passed, the flow to placement 14 min 23 s) beside R41's views; 17 min 29 s at e6a9268 (the code of eacbc71, 10 of 10 passed) beside R40's placement; 16 min 16 s at f09d02c (the code of 997a5f1, 10 of 10 passed, the flow to placement 13 min 56 s) beside R39's sign-off run; 21 min 8 s at commit 007a8dc on a quiet machine (9 of 9 passed, the flow to placement 17 min 35 s); 23 min 0 s at commit 16e8ca4 (9 of 9 passed, the flow to placement 19 min 40 s) with a full flow run at 12 threads beside it, in a clean clone with an empty HOME; 19 min 24 s at commit 0a79e3f and 23 min 8 s on a quiet machine at commit b233cdc; 19 min 30 s at ad87c09 (10 of 10 passed, with the crossing bench) beside R35's detailed route; 15 min 53 s at 1cf257d on a quiet machine (10 of 10 passed, the flow to placement 13 min 42 s); 15 min 57 s at 6808ed4 on a quiet machine (10 of 10 passed, the flow to placement 13 min 40 s) | CI of ef8b55a, eacbc71, e6a9268, f09d02c, 6808ed4, 1cf257d, ad87c09, 007a8dc, 16e8ca4, 0a79e3f and b233cdc | met in the last seven runs |
 
 The R41 figures come from the sign-off run of `make signoff` at eacbc71
 on R41's build, with `--record` (`runs/signoff.csv`), and its own checks
@@ -296,7 +296,7 @@ which runs in every full pass and ran in R41 at eacbc71.
   detailed-route session stopped on DRT-1231 at a scan-enable pin, and the
   second, which takes the stuck net's wires off first, routed clean; in
   R40 and R41 the first session routed clean.
-- CI time varies with the load: it took 17 min 24 s at eacbc71 beside R41's views, 17 min 29 s at e6a9268 beside R40's placement, 16 min 16 s at f09d02c beside R39's sign-off run, 15 min 57 s at 6808ed4 and 15 min 53 s at 1cf257d on a quiet machine and 19 min 30 s at ad87c09 beside R35's detailed route, under the 20 min aimed at; earlier it took 21 min 8 s at 007a8dc on a quiet machine, 23 min 0 s at 16e8ca4
+- CI time varies with the load: it took 16 min 59 s at ef8b55a on a quiet machine, 17 min 24 s at eacbc71 beside R41's views, 17 min 29 s at e6a9268 beside R40's placement, 16 min 16 s at f09d02c beside R39's sign-off run, 15 min 57 s at 6808ed4 and 15 min 53 s at 1cf257d on a quiet machine and 19 min 30 s at ad87c09 beside R35's detailed route, under the 20 min aimed at; earlier it took 21 min 8 s at 007a8dc on a quiet machine, 23 min 0 s at 16e8ca4
   beside a full flow run, 19 min 24 s at
   0a79e3f and 21 min 35 s at 4de2ec1, against the
   20 min aimed at, with other runs beside both; 23 min 8 s on a quiet
